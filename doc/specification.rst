@@ -1,0 +1,292 @@
+Specification of pifo_sched
+===========================
+
+``pifo_sched`` is the egress packet scheduler of the 400G SmartNIC. It sits between the transmit queue
+manager (west) and the MAC-side transmit pipeline (east), takes one descriptor and answers one request per
+cycle at 850 MHz, and is configured over AHB-Lite from the north. It is one flat block on ASAP7 with the
+approved cell list, about 50,000 instances and ten 1R1W 128x64 register-file macros. What is seen at the
+ports and registers is in the interface note (Interface of pifo_sched); this note is the design behind it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 64
+
+   * - instance
+     - module
+     - clock
+     - contents
+   * - ``u_rank``
+     - ``pifo_rank``
+     - clk
+     - enqueue port register, rank pipeline E1 to E4 with forwarding, rank-state macro ``u_state_mem``
+   * - ``u_flowq``
+     - ``pifo_flowq``
+     - clk
+     - per-flow head, tail, count, next rank, pending, shaped and location bits; descriptor macros
+       ``u_desc_mem_0`` to ``u_desc_mem_7``; write, pop and refresh read paths
+   * - ``u_head``
+     - ``pifo_head``
+     - clk
+     - backlog queue, round-robin pick of pending flows, shaper charge, shaper macro ``u_shaper_mem``, scrubber
+   * - ``u_sched``
+     - ``pifo_sorter``
+     - clk
+     - scheduling sorter of ``N_FLOWS`` entries, the insert register, take decision, service tags and
+       virtual times per level
+   * - ``u_elig``
+     - ``pifo_elig``
+     - clk
+     - eligibility sorter of 32 entries and its release register
+   * - ``u_deq``
+     - ``pifo_deq``
+     - clk
+     - request register and counter, output FIFO, output register
+   * - ``u_csr``
+     - ``pifo_csr``
+     - clk
+     - core end of the register crossing, register decode, status counters, time counter, initialization
+   * - ``u_ahb``
+     - ``pifo_ahb``
+     - fab_clk
+     - AHB-Lite slave and the fabric end of the crossing
+   * - ``u_clkctl``
+     - ``pifo_clock_ctrl``
+     - clk
+     - the six root clock gates and their enable flops
+
+Shared wrappers: ``sram_1r1w_128x64`` (the macro), ``clock_gate`` (ICGx2 with its test enable on ``scan_en``),
+``sync_2ff`` and ``reset_sync``. Types and sizes are in ``pifo_pkg``.
+
+Enqueue pipeline
+----------------
+
+Stages are named by the register that holds the packet. ``s0`` is the port register, loaded at the edge that
+transfers a descriptor. Numbers below are edges counted from that one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - action
+   * - 0
+     - ``s0`` takes descriptor and flow.
+   * - 1
+     - The rank-state macro samples read address ``s0.flow``. ``s1`` takes the packet. In the cycle after,
+       the drop test runs: flow at or above ``N_FLOWS``, or ``count[flow]`` plus the accepted packets of the
+       same flow in ``s2``, ``s3`` and ``s4`` reaches 8.
+   * - 2
+     - ``s2`` takes the packet and the drop bit; the macro word is registered. In the cycle after,
+       ``len * w`` (14 x 12 bits) is formed, and the flow is compared with the flows in ``s3``, ``s4``,
+       ``s5`` and ``s6`` to choose the forwarding source.
+   * - 3
+     - ``s3`` takes the product and the one-hot forwarding select. In the cycle after (E3), the newest state is
+       chosen from ``s4``, ``s5``, ``s6``, ``s7`` or the macro word, and the rank and new state are computed.
+   * - 4
+     - ``s4`` takes rank, new state, descriptor and flow. In the cycle after (E4), the rank-state write and
+       the descriptor write are presented.
+   * - 5
+     - The macros sample both writes; ``tail``, ``count`` and the flow's bits update. ``s5`` takes the
+       flow and state, then ``s6`` and ``s7`` at edges 6 and 7.
+
+The packet four ahead writes the rank-state macro at the edge at which this packet reads it, and the model
+returns the old word then, so the state of packets one to four ahead comes from ``s4`` to ``s7``, newest
+first. From five ahead on it comes from the macro. The only one-cycle loop is E3: forwarding mux, a
+wrap-around compare of ``V`` with the last finish, and a 47-bit add.
+
+The rank-state word is ``[1:0]`` formula, ``[4:2]`` level, ``[16:5]`` weight factor or deadline, and
+``[63:17]`` last finish (32 integer and 15 fraction bits). A configuration write masks bits 16:0 and a state
+write bits 63:17. Last finish and ``V`` are compared with wrap-around on 47 bits. The increment added in
+E3 is ``(len * w) >> 2`` in units of 2^-15 tag.
+
+A configuration access to the rank-state macro needs one free slot: ``u_rank`` drops ``enq_ready`` for one
+cycle, and the bubble that follows carries the access. A read uses the bubble's E1 read and a write the
+bubble's write edge.
+
+Flow queue
+----------
+
+Each flow has, in flops: ``head`` and ``tail`` (3 bits, the ring slot, which is also the macro number),
+``count`` (0 to 8), ``next_rank`` (the rank of slot ``head + 1``), and the bits ``pending``, ``shaped``,
+``clear_shaped``, ``in_head``, ``in_elig`` and ``in_sched``. Macro ``k`` holds slot ``k`` of every flow at
+address = flow, as ``{rank, desc}``.
+
+At each edge, for each flow: ``count`` becomes ``count + enq - take``, where ``enq`` is E4's write to that
+flow and ``take`` the scheduler's take of it, and ``head`` and ``tail`` move with them. A take and a write of
+one flow at one edge are both counted, so a flow with one descriptor that is taken while E4 adds its next
+one keeps that one and stays scheduled (review row DR-2).
+
+Next rank. ``next_rank`` is the rank of slot ``head + 1`` whenever ``count`` is 2 or more. It is written:
+
+#. by E4, when the slot it writes is ``head + 1`` after this edge's take;
+#. by the refresh read, which every take issues for slot ``taken + 2`` of the taken flow together with the
+   taken slot's own read. Its data arrives in the next cycle and is written at the next edge, but only if
+   the slot was full before the take's edge (``count`` of 3 or more without E4's write of that edge),
+   since a slot written at the edge of its read returns the old word.
+
+The take needs the next rank of the taken flow at its own edge. It is, in this order: E4's rank if E4 writes
+slot ``head + 1`` of that flow at this edge; the arriving refresh data if the previous edge took the same
+flow and its refresh was valid; else ``next_rank``. With this one flow can be taken at every edge.
+
+Pending and backlog. When E4 writes to a flow whose ``count`` was zero, the flow is newly backlogged. Its
+``(flow, rank, length)`` is pushed into the head stage's backlog queue and ``in_head`` set. If the queue is
+full, ``pending`` is set instead. When a shaped flow is taken and keeps a descriptor, ``pending`` is set.
+An unshaped flow that is taken and keeps a descriptor goes straight back through the insert register.
+
+Shaped flags. A set request sets ``shaped``. A clear request sets ``clear_shaped``, and ``shaped`` is
+cleared at the first edge at which ``in_head`` and ``in_elig`` are both low (review case 6 of the second
+review). ``shaped_count`` is the number of set flags.
+
+Every flow with a non-zero ``count`` is in exactly one of ``pending``, ``in_head``, ``in_elig`` and
+``in_sched``, and a flow with a zero count is in none. An assertion checks this at every edge.
+
+Head stage
+----------
+
+The head stage takes one flow per cycle, from the backlog queue (4 entries) or, round-robin, from the pending
+flows, alternating between the two when both have work. A backlog entry carries its rank and length. A
+pending flow needs its head slot read from its macro, which the take path may be using: the read is then
+retried, and after three refusals in a row the head stage asks the take path to hold for one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - action
+   * - H0
+     - choose the flow; for a pending flow request the head-slot read
+   * - H1
+     - shaper macro read at address = flow (shaped flows only); head-slot data arrives for a pending flow
+   * - H2
+     - shaper word registered; ``len * rate`` formed (14 x 22 bits)
+   * - H3
+     - ``T = max(now, next_eligible)``, ``next_eligible = T + len * rate``, written back; eligible when
+       ``next_eligible <= now`` or rate is zero
+   * - out
+     - result register: (flow, rank, shaped, to_elig, T); waits until the insert register or the eligibility
+       sorter takes it, and holds the stage behind it meanwhile
+
+Unshaped flows skip the shaper read and write. The shaper word is ``[21:0]`` rate and ``[59:22]``
+``next_eligible`` (26 integer and 12 fraction bits). The scrubber takes one H0 slot every 1,024 cycles for
+the next flow in turn and rewrites its ``next_eligible`` to ``now`` when ``now`` has passed it. Because every
+shaper access goes through H1 and H3 in order, a charge of the scrubbed flow that follows the scrub always
+writes last. A configuration access to the shaper macro waits for a cycle in which H1 reads nothing and H3
+writes nothing.
+
+Sorters and the take
+--------------------
+
+``u_sched`` holds entries 0 to ``N_FLOWS - 1``, valid ones first, in rank order, equal ranks in arrival
+order. The insert register ``ins`` is loaded at every edge and always leaves at the next one: taken directly,
+or inserted into the sorter. Its new rank and the sorter's shift selects come from flops or from the take
+decision, whose inputs are all flops.
+
+The take decision in each cycle: a take happens if ``u_deq`` allows it (a counted request, room in the
+output FIFO, and no hold from the head stage) and ``ins`` or entry 0 is valid. It takes ``ins`` if ``ins`` is
+valid and strictly before entry 0 (or entry 0 is empty), else entry 0. At the edge:
+
+* entry 0 taken: all entries shift down one, and ``ins``, if valid, is inserted at its place;
+* ``ins`` taken: the sorter is unchanged;
+* no take: ``ins``, if valid, is inserted.
+
+Each sorter bit therefore chooses among hold, from the entry below, from the entry above and the new entry.
+The insert place is the number of valid entries whose rank is not after ``ins``'s.
+
+``ins`` is loaded with, in this order: the taken flow's next descriptor (review case 4 of the second review);
+the release register of the eligibility sorter; the head stage's result. A candidate's tag behind its level's
+service tag is raised to it, and a shaped candidate takes the service tag as its tag. The service tag and,
+for start-time fair queuing, ``V`` of a level are updated one edge after each take from that level: the
+service tag to the taken tag, and ``V`` forward by the distance to the taken tag when that is ahead.
+A level with its ``LEVEL_EDF`` bit set and no entry in the sorter or ``ins`` has its service tag follow
+``now / 16``. The service tags and virtual times are on the ungated clock.
+
+``u_elig`` keeps 32 entries of (time, flow, level) in time order, compared with wrap-around on 26 bits, and
+moves its first entry into its release register once ``now`` has reached the time and the register is empty.
+
+Dequeue path
+------------
+
+``u_deq`` registers ``deq_req`` and counts requests on the ungated clock (at most 63). At the take edge
+``u_flowq`` presents the taken slot's read, and in the next cycle the macro word goes into the output FIFO
+(4 entries) with the flow. The output register loads from the FIFO whenever it is empty or ``deq_ready`` is
+high. A take needs a counted request (the registered ``deq_req`` counts at once) and FIFO room for it and the
+one in flight.
+
+Clocks, resets and gating
+-------------------------
+
+``clk`` (1,176 ps) runs the core and ``fab_clk`` (2,500 ps) the AHB slave; they are asynchronous. The crossing
+is a four-phase handshake: the fabric end holds address, direction and data, raises ``req``, and waits for
+``ack``; the core end performs the access, holds read data and error, and raises ``ack``. Each level crosses
+through a ``sync_2ff``, and the held words are sampled only after the level is seen. The core end also
+presents a synchronized ``core_ready``, low in reset and initialization, and the fabric end starts no access
+while it is low.
+
+``rst_n`` and ``fab_rst_n`` each go through a ``reset_sync`` in their domain, and ``fab_rst_n`` through a
+second one on ``clk`` for the core end of the crossing. All flops reset synchronously, so every flop maps to
+a scan flop.
+
+Six root clock gates cover ``u_rank`` (past the port register), the per-flow state and descriptor macros of
+``u_flowq``, ``u_head``, ``u_sched`` (past its service tags), ``u_elig`` and ``u_deq`` (past the request
+register and counter). Each enable is a flop on the ungated clock, loaded one cycle ahead from the port
+inputs ``enq_valid`` and ``deq_req`` and from the units' occupancy, and forced on in reset. Idle, with
+nothing queued and no request, all six are off; the time counter, synchronizers, AHB slave, port registers
+and the root of the tree keep running. Synthesis adds gates on enabled register groups below these.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 25 25
+
+   * - instance
+     - word
+     - read port
+     - write port
+   * - ``u_flowq.u_desc_mem_k``, k = 0 to 7
+     - ``{rank[15:0], desc[47:0]}``
+     - take (taken slot and refresh slot), head stage (head slot of a pending flow)
+     - E4
+   * - ``u_rank.u_state_mem``
+     - config and last finish
+     - E1, configuration reads
+     - E4 state, configuration writes
+   * - ``u_head.u_shaper_mem``
+     - rate and next eligible time
+     - H1, configuration reads
+     - H3 state, configuration writes
+
+The address is the flow ID in every macro. The take path reads at most two macros per cycle, always two
+different ones. The Liberty view is typical only, so timing derates it by 10% and every figure that rests
+on it is an estimate.
+
+Sizing
+------
+
+The first synthesis counts cells per unit, and ``N_FLOWS`` is then chosen within 96 to 128 to come nearest
+50,000 instances. The counts and the choice are recorded here at that point.
+
+Timing budget
+-------------
+
+Period 1,176 ps with 35 ps of setup uncertainty and 5% derate. The sorter insert path: ``ins`` flop 60, rank
+fan-out 90, 16-bit wrap compare 170, place logic 80, take decision joining late, select fan-out 90, 4:1 mux
+50, setup 30, about 570 ps before derate. The take decision itself is a 16-bit compare of two flops plus the
+request and room flops. The next paths are E3, the macro read address and enables from the take decision
+(compare, head slot lookup, decode), and the head stage's pick over 128 pending bits.
+
+Floorplan
+---------
+
+The outline is 1.6:1, wider than tall, sized for 52% utilization. The macros stand in a row along the south
+edge, R0 or MY, with their pins facing a channel: the rank-state and shaper macros at the west end, below
+``u_rank`` and ``u_head``, then the eight descriptor macros as back-to-back pairs toward the east, below
+``u_flowq`` and near ``u_deq``. ``u_sched`` fills the middle with entry 0 toward the south-east, ``u_elig``
+sits west of it, and ``u_ahb`` and ``u_csr`` under the north edge. Enqueue pins are on the west edge,
+dequeue pins on the east, AHB and the fabric clock and reset on the north, and ``clk``, ``rst_n`` and scan
+on the south. Signals use M1 to M7, and the supply M8 and M9 over the M1 and M2 rails.
