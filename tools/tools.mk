@@ -1,0 +1,34 @@
+# SYNTHESIS
+SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_L
+SYNTH_TOOL_SOURCES := tools/tools.mk tools/synth.tcl
+
+define synth-run
+	@mkdir -p $(BUILD)/synth
+	SYNTH_OUT=$(BUILD)/synth SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIB)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)" \
+	SYNTH_DONT_USE=$(DONT_USE) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+	gatesyn tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(BUILD)/synth/synth.log || true
+endef
+
+# LAYOUT
+# OpenROAD's command line; the hooks hold this tool's own commands and run at the end of a stage's setup.
+PNR := laypnr -no_splash -threads $(THREADS) -exit
+PNR_HOOKS := tools/hooks/timing.tcl
+PNR_TOOL_SOURCES := tools/tools.mk $(PNR_HOOKS)
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder with
+# its inputs one folder below. Scan is compared in functional mode, without the scan outputs.
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+
+define equiv-run
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIB),--lib $(lib)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 tools/equiv.py --top $(TOP) --netlist $(1) --libs "$(SLOW_LIBS) $(MACRO_LIB)" \
+	  --stages $(realpath $(BUILD))/synth --out $(EQUIV_DIR)
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+endef
