@@ -1,0 +1,104 @@
+source flow/settings.tcl
+
+set top $::env(FLOW_TOP)
+set layout $::env(FLOW_LAYOUT)
+set reports $layout/reports
+file mkdir $reports
+
+foreach lib $::env(FLOW_SLOW_LIBS) {
+  read_liberty $lib
+}
+
+# Only the cells of the libraries read here; the list also names those of other corners and flavours
+proc dont_use_cells {} {
+  set handle [open $::env(FLOW_DONT_USE)]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  set cells {}
+  foreach name $names {
+    lappend cells {*}[get_lib_cells -quiet */$name]
+  }
+  return $cells
+}
+
+# Constraints, wire values and the dont-use list of every stage after the netlist is in
+proc constrain {} {
+  read_sdc $::env(FLOW_SDC)
+  # Layout leaves scan enable free, so that repair builds its tree and sees the shift paths; the modes of
+  # sign-off hold it by case analysis.
+  unset_case_analysis [get_ports scan_en]
+  source $::env(FLOW_PLATFORM)/setRC.tcl
+  set_dont_use [dont_use_cells]
+  foreach hook $::env(FLOW_HOOKS) {
+    source $hook
+  }
+}
+
+proc read_stage {name} {
+  read_db $::layout/$name.odb
+  constrain
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc write_stage {name} {
+  write_db $::layout/$name.odb
+  write_def $::layout/$name.def
+  write_verilog $::layout/$name.v
+}
+
+proc report_stage {name} {
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+    > $::reports/$name.setup.rpt
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $::reports/$name.hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/$name.electrical.rpt
+  report_design_area > $::reports/$name.area.rpt
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
+    dict incr counts [lindex [split [$master getName] _] end]
+  }
+  set cells [tcl::mathop::+ {*}[dict values $counts]]
+  set slvt [expr {[dict exists $counts SL] ? [dict get $counts SL] : 0}]
+  puts [format "flow: %s %d cells, %s, SLVT %.1f%%" $name $cells $counts [expr {100.0 * $slvt / $cells}]]
+  set wns [sta::worst_slack_cmd max]
+  set tns [sta::total_negative_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  puts [format "flow: %s wns %.1f ps tns %.1f ps hold %.1f ps" $name [sta::time_sta_ui $wns] \
+    [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
+}
+
+proc place_ports {south_start} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set south_end [expr {double([$die xMax]) / $dbu - 2 * $::core_margin}]
+  set ports {}
+  foreach {side patterns} $::pin_sides {
+    set names {}
+    foreach pattern $patterns {
+      foreach bterm [$block getBTerms] {
+        if {[string match $pattern [$bterm getName]] && [$bterm getName] ni $ports} {
+          lappend names [$bterm getName]
+        }
+      }
+    }
+    if {![llength $names]} {
+      error "pins: no port for the $side side"
+    }
+    lappend ports {*}$names
+    set edge [dict get {west left east right north top south bottom} $side]
+    if {$side eq "south"} {
+      set edge [format "bottom:%.3f-%.3f" $south_start $south_end]
+    } else {
+      set edge "$edge:*"
+    }
+    set_io_pin_constraint -pin_names $names -region $edge
+  }
+  set signals [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm}}]
+  if {[llength $ports] != [llength $signals]} {
+    error "pins: [expr {[llength $signals] - [llength $ports]}] ports have no side"
+  }
+  place_pins -hor_layers [lindex $::pin_layers 0] -ver_layers [lindex $::pin_layers 1] -corner_avoidance 2 \
+    -min_distance 0.2
+}
