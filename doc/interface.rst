@@ -133,8 +133,8 @@ Ranks
 Each descriptor gets a 16-bit rank when it is enqueued, from its flow's configuration (``FLOW_CFG``)
 and state. ``rank[15:13]`` is the strict-priority level (0 is served first) and ``rank[12:0]`` is a tag.
 Lower ranks leave first. Two ranks of one level are compared as tags with wrap-around: tag ``a`` is before
-tag ``b`` when ``(a - b) mod 2^13`` is 4,096 or more. Every level has a service tag, the tag of the last
-descriptor taken from that level, and all live tags of a level lie within 4,096 after it.
+tag ``b`` when ``(a - b) mod 2^13`` is 4,096 or more. Every level has a service tag, the highest tag taken
+from that level so far, and every tag that enters the scheduling sorter is held within 2,047 units after it.
 
 The three formulas, with ``len`` the descriptor's length, ``w`` the flow's 12-bit weight factor,
 ``d`` its 11-bit deadline, ``V`` the level's virtual time and ``now`` the time counter:
@@ -148,8 +148,8 @@ The three formulas, with ``len`` the descriptor's length, ``w`` the flow's 12-bi
      - tag and state update
    * - start-time fair queuing
      - 0
-     - ``start = max(V, last_finish)``, ``last_finish = start + len * w / 2^17``, tag = ``start`` modulo
-       2^13. ``last_finish`` and ``V`` are fixed point with 15 fraction bits, and ``len * w / 2^17`` keeps
+     - ``start = max(V, last_finish)``, ``last_finish = start + len * w / 2^18``, tag = ``start`` modulo
+       2^13. ``last_finish`` and ``V`` are fixed point with 15 fraction bits, and ``len * w / 2^18`` keeps
        them.
    * - strict priority
      - 1
@@ -158,10 +158,10 @@ The three formulas, with ``len`` the descriptor's length, ``w`` the flow's 12-bi
      - 2
      - tag = ``(now / 16 + d)`` modulo 2^13; no state.
 
-The scale ``2^17`` comes from the ring depth: eight queued packets of 16,383 bytes at factor 4,095 span
-``8 * 16,383 * 4,095 / 2^17 = 4,095`` units, which is inside the 4,096-unit window. The 15 fraction bits
-let a 64-byte packet at factor 1 still advance its flow by ``64 / 4 = 16`` fraction steps, so small
-packets never stop a flow's finish tag. ``V`` is the start tag of the last start-time fair queuing
+The scale ``2^18`` comes from the ring depth: eight queued packets of 16,383 bytes at factor 4,095 span
+``8 * 16,383 * 4,095 / 2^18 = 2,047`` units, half the 4,096-unit compare window, which leaves the other half
+as margin (see below). The 15 fraction bits let a 64-byte packet at factor 1 still advance its flow by
+``64 / 8 = 8`` fraction steps, so small packets never stop a flow's finish tag. ``V`` is the start tag of the last start-time fair queuing
 descriptor taken at that level, 32 integer bits wide, so a flow that idles for a long time comes back at
 ``V`` and never with a wrapped tag.
 
@@ -175,7 +175,11 @@ tags without any conversion. The order between such flows is defined by the tags
 only when software has chosen weights and deadlines on one scale.
 
 A descriptor enters the scheduling sorter with a tag behind its level's service tag only after the level has
-moved on while it waited. Its tag is then raised to the service tag, and ``RAISE_COUNT`` incremented.
+moved on while it waited. Its tag is then raised to the service tag. A tag more than 2,047 units after the
+service tag, which mixed formulas in one level can produce, is lowered to service tag plus 2,047. Both
+increment ``RAISE_COUNT``. Holding every entering tag to half the compare window keeps the tags of a level
+less than 4,096 apart at all times, where wrap-around comparison is a true order; without it the sorter's
+insert place would not be unique.
 
 A shaped flow's descriptor (``FLOW_RATE`` not zero when it was charged) is paced by its rate, and when it
 becomes eligible it takes its level's service tag as its tag. Its stored tag may have aged past the 4,096
@@ -190,8 +194,10 @@ yet answered, and the output FIFO has room, the block takes one descriptor: the 
 is valid and strictly before the sorter's first entry, otherwise the first entry's. The taken flow's next
 descriptor, if the flow is unshaped and has one, is loaded into the insert register at the same edge with
 its stored rank, so it competes for the very next take. The insert register otherwise takes, in this order,
-a flow that has just become eligible in the eligibility sorter and a flow from the head stage. Its content
-goes into the sorter at the next edge unless it is taken directly.
+a flow that has just become eligible in the eligibility sorter, a flow from the head stage, and an unshaped
+flow that E4 has just made backlogged, straight from E4. Its content goes into the sorter at the next edge
+unless it is taken directly. The last source keeps one flow's credit loop short: a descriptor that finds its
+flow empty can be taken six edges after it was transferred.
 
 This gives the order that the bench checks:
 

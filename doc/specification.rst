@@ -100,7 +100,7 @@ wrap-around compare of ``V`` with the last finish, and a 47-bit add.
 The rank-state word is ``[1:0]`` formula, ``[4:2]`` level, ``[16:5]`` weight factor or deadline, and
 ``[63:17]`` last finish (32 integer and 15 fraction bits). A configuration write masks bits 16:0 and a state
 write bits 63:17. Last finish and ``V`` are compared with wrap-around on 47 bits. The increment added in
-E3 is ``(len * w) >> 2`` in units of 2^-15 tag.
+E3 is ``(len * w) >> 3`` in units of 2^-15 tag.
 
 A configuration access to the rank-state macro needs one free slot: ``u_rank`` drops ``enq_ready`` for one
 cycle, and the bubble that follows carries the access. A read uses the bubble's E1 read and a write the
@@ -133,9 +133,10 @@ The take needs the next rank of the taken flow at its own edge. It is, in this o
 slot ``head + 1`` of that flow at this edge; the arriving refresh data if the previous edge took the same
 flow and its refresh was valid; else ``next_rank``. With this one flow can be taken at every edge.
 
-Pending and backlog. When E4 writes to a flow whose ``count`` was zero, the flow is newly backlogged. Its
-``(flow, rank, length)`` is pushed into the head stage's backlog queue and ``in_head`` set. If the queue is
-full, ``pending`` is set instead. When a shaped flow is taken and keeps a descriptor, ``pending`` is set.
+Pending and backlog. When E4 writes to a flow whose ``count`` was zero, the flow is newly backlogged. An
+unshaped one is offered straight to the insert register, as its lowest-priority source. Otherwise, or if the
+insert register is taken, its ``(flow, rank, length)`` is pushed into the head stage's backlog queue and
+``in_head`` set. If the queue is full, ``pending`` is set instead. When a shaped flow is taken and keeps a descriptor, ``pending`` is set.
 An unshaped flow that is taken and keeps a descriptor goes straight back through the insert register.
 
 Shaped flags. A set request sets ``shaped``. A clear request sets ``clear_shaped``, and ``shaped`` is
@@ -200,10 +201,19 @@ Each sorter bit therefore chooses among hold, from the entry below, from the ent
 The insert place is the number of valid entries whose rank is not after ``ins``'s.
 
 ``ins`` is loaded with, in this order: the taken flow's next descriptor (review case 4 of the second review);
-the release register of the eligibility sorter; the head stage's result. A candidate's tag behind its level's
-service tag is raised to it, and a shaped candidate takes the service tag as its tag. The service tag and,
-for start-time fair queuing, ``V`` of a level are updated one edge after each take from that level: the
-service tag to the taken tag, and ``V`` forward by the distance to the taken tag when that is ahead.
+the release register of the eligibility sorter; the head stage's result; a newly backlogged unshaped flow from
+E4. A candidate's tag is held within ``[S, S + 2047]`` of its level's service tag ``S``, raised to ``S`` when
+behind it and lowered to ``S + 2047`` when further ahead, and a shaped candidate takes ``S`` as its tag.
+``S`` here already includes a take recorded at this edge. The service tag and ``V`` of a level are updated one
+edge after each take from that level: the service tag to the taken tag if that is not behind it, so it only
+moves forward while the level holds descriptors, and ``V`` forward by the distance to the taken tag when that
+is ahead.
+
+The hold to half the window matters for the sorter's structure, not only for order. The insert place is
+decoded from one compare per entry, and it is unique only while the compares agree with the entries' order,
+which wrap-around comparison guarantees for tags less than 4,096 apart. Tags of mixed formulas, or a service
+tag one take behind, could otherwise put two tags of a level 4,096 apart; a random run found such a case,
+in which an entry was copied and another lost.
 A level with its ``LEVEL_EDF`` bit set and no entry in the sorter or ``ins`` has its service tag follow
 ``now / 16``. The service tags and virtual times are on the ungated clock.
 

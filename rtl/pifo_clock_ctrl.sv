@@ -42,7 +42,7 @@ module pifo_clock_ctrl (
       enable_rank  <= enq_valid | busy_rank;
       enable_flowq <= rank_tail_busy | busy_flowq | busy_head | busy_sched | busy_elig | busy_deq | deq_req;
       enable_head  <= rank_tail_busy | busy_head | busy_sched | busy_flowq;
-      enable_sched <= busy_sched | busy_head | busy_elig | busy_deq | deq_req;
+      enable_sched <= rank_tail_busy | busy_sched | busy_head | busy_elig | busy_deq | deq_req;
       enable_elig  <= busy_elig | busy_head;
       enable_deq   <= busy_deq | deq_req;
     end

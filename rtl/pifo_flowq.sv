@@ -33,6 +33,8 @@ module pifo_flowq
   output logic [RANK_BITS-1:0]   backlog_rank,
   output logic [LENGTH_BITS-1:0] backlog_length,
   input  logic                   backlog_full,
+  output logic                   direct_valid,
+  input  logic                   direct_accept,
   output logic [N_FLOWS-1:0]     pending,
   output logic [N_FLOWS-1:0]     shaped,
   input  logic                   take_valid,
@@ -152,6 +154,7 @@ module pifo_flowq
   logic [SLOT_BITS-1:0]  e4_slot;
   logic                  e4_taken;
   logic                  e4_new;
+  logic                  e4_queued;
   logic [COUNT_BITS-1:0] e4_count_next;
   logic                  e4_next_slot;
 
@@ -166,7 +169,11 @@ module pifo_flowq
 
   assign e1_count = count[e1_flow];
 
-  assign backlog_push = e4_new & ~backlog_full;
+  // A newly backlogged unshaped flow goes straight to the insert register when no other source needs it, which
+  // keeps one flow's credit loop short; otherwise it waits in the head stage.
+  assign direct_valid = e4_new & ~shaped[e4_flow];
+  assign e4_queued = e4_new & ~direct_accept;
+  assign backlog_push = e4_queued & ~backlog_full;
   assign backlog_flow = e4_flow;
   assign backlog_rank = e4_rank;
   assign backlog_length = e4_desc[32 +: LENGTH_BITS];
@@ -188,7 +195,7 @@ module pifo_flowq
   assign e4_rank_select = flow_select(e4_valid & e4_next_slot, e4_flow);
   // A refresh is dropped when its flow is taken again, because that take reads the following slot
   assign refresh_select = flow_select(pop_q_valid & pop_q_refresh & ~(pop_valid & taken_refreshed), pop_q_flow);
-  assign new_select = flow_select(e4_new, e4_flow);
+  assign new_select = flow_select(e4_queued, e4_flow);
   assign head_take_select = flow_select(take_valid, take_flow);
   assign head_done_select = flow_select(head_done, head_done_flow);
   assign move_done_select = flow_select(move_done, move_done_flow);

@@ -7,6 +7,7 @@ package pifo_pkg;
   localparam int TAG_BITS    = 13;
   localparam int LEVEL_BITS  = 3;
   localparam int LEVELS      = 8;
+  localparam int TAG_SPAN    = 2048;  // live tags of a level lie within this after its service tag
   localparam int LENGTH_BITS = 14;
   localparam int SLOT_BITS   = 3;
   localparam int SLOTS       = 8;

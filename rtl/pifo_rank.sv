@@ -46,7 +46,7 @@ module pifo_rank
 
   localparam int WORD_BITS      = 64;
   localparam int PRODUCT_BITS   = LENGTH_BITS + FACTOR_BITS;
-  localparam int INCREMENT_BITS = PRODUCT_BITS - 2;
+  localparam int INCREMENT_BITS = PRODUCT_BITS - 3;
   localparam int SOURCES        = 5;   // s4, s5, s6, s7 and the memory word
 
   // PORT REGISTER
@@ -202,7 +202,7 @@ module pifo_rank
 
   // Length times factor over 2^17 tag units, kept with 15 fraction bits
   assign s2_increment = INCREMENT_BITS'((PRODUCT_BITS'(s2_desc[DESC_BITS-3 -: LENGTH_BITS])
-                                         * PRODUCT_BITS'(s2_word[CFG_BITS-1 -: FACTOR_BITS])) >> 2);
+                                         * PRODUCT_BITS'(s2_word[CFG_BITS-1 -: FACTOR_BITS])) >> 3);
 
   // Newest state first, since the packets one to four ahead sit in s4 to s7 when this one reaches E3
   always_comb begin

@@ -138,6 +138,8 @@ module pifo_sched
   logic [RANK_BITS-1:0]   backlog_rank;
   logic [LENGTH_BITS-1:0] backlog_length;
   logic                   backlog_full;
+  logic                   direct_valid;
+  logic                   direct_accept;
   logic [N_FLOWS-1:0]     pending;
   logic [N_FLOWS-1:0]     shaped;
   logic                   take_valid;
@@ -261,6 +263,8 @@ module pifo_sched
     .backlog_rank      (backlog_rank),
     .backlog_length    (backlog_length),
     .backlog_full      (backlog_full),
+    .direct_valid      (direct_valid),
+    .direct_accept     (direct_accept),
     .pending           (pending),
     .shaped            (shaped),
     .take_valid        (take_valid),
@@ -348,6 +352,10 @@ module pifo_sched
     .head_rank       (head_rank),
     .head_shaped     (head_shaped),
     .head_accept     (head_accept_sched),
+    .direct_valid    (direct_valid),
+    .direct_flow     (backlog_flow),
+    .direct_rank     (backlog_rank),
+    .direct_accept   (direct_accept),
     .level_vtime     (level_vtime),
     .level_stag      (level_stag),
     .event_raise     (event_raise),

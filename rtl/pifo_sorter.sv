@@ -30,6 +30,10 @@ module pifo_sorter
   input  logic [RANK_BITS-1:0]   head_rank,
   input  logic                   head_shaped,
   output logic                   head_accept,
+  input  logic                   direct_valid,
+  input  logic [FLOW_BITS-1:0]   direct_flow,
+  input  logic [RANK_BITS-1:0]   direct_rank,
+  output logic                   direct_accept,
 
   // LEVEL STATE
   output logic [VTIME_BITS-1:0]  level_vtime [LEVELS],
@@ -130,29 +134,95 @@ module pifo_sorter
     end
   end
 
+  // TAKEN RANK
+  logic                 taken_valid;
+  logic [RANK_BITS-1:0] taken_rank;
+
+  always_ff @(posedge gclk) begin
+    if (reset) begin
+      taken_valid <= 1'b0;
+    end else begin
+      taken_valid <= pop_valid;
+    end
+    if (pop_valid) begin
+      taken_rank <= insert_first ? insert.rank : entries[0].rank;
+    end
+  end
+
+  logic [LEVEL_BITS-1:0] recorded_level;
+  logic [TAG_BITS-1:0]   recorded_tag;
+
+  assign recorded_level = taken_rank[RANK_BITS-1 -: LEVEL_BITS];
+  assign recorded_tag = taken_rank[TAG_BITS-1:0];
+
   // INSERT CANDIDATES
-  // A tag behind its level's service tag is raised to it, and a shaped flow takes the service tag outright.
+  // Every candidate's tag is held within 2,047 units after its level's service tag: a tag behind it is raised to
+  // it, and one further ahead is lowered to its far end. With half the compare window as margin, the service tag's
+  // one-take lag cannot put two tags of a level 4,096 apart, where the wrap-around order would stop being an order
+  // and the sorter's insert place would no longer be unique. A shaped flow takes the service tag outright.
+  logic [TAG_BITS-1:0]   service_tag [LEVELS];
+  logic [TAG_BITS-1:0]   service_end [LEVELS];
+
+  always_comb begin
+    for (int l = 0; l < LEVELS; l++) begin
+      if (taken_valid & (recorded_level == LEVEL_BITS'(l)) & ~tag_before(recorded_tag, level_stag[l])) begin
+        service_tag[l] = recorded_tag;
+      end else begin
+        service_tag[l] = level_stag[l];
+      end
+      service_end[l] = service_tag[l] + TAG_BITS'(TAG_SPAN - 1);
+    end
+  end
+
+  function automatic logic [TAG_BITS-1:0] held_tag(input logic [TAG_BITS-1:0] tag,
+                                                   input logic [TAG_BITS-1:0] start,
+                                                   input logic [TAG_BITS-1:0] finish);
+    logic [TAG_BITS-1:0] distance;
+    distance = tag - start;
+    if (distance[TAG_BITS-1]) begin
+      return start;
+    end
+    if (distance[TAG_BITS-2]) begin
+      return finish;
+    end
+    return tag;
+  endfunction
+
+  function automatic logic tag_moved(input logic [TAG_BITS-1:0] tag, input logic [TAG_BITS-1:0] start);
+    logic [TAG_BITS-1:0] distance;
+    distance = tag - start;
+    return distance[TAG_BITS-1] | distance[TAG_BITS-2];
+  endfunction
+
   logic [LEVEL_BITS-1:0] reinsert_level;
-  logic [TAG_BITS-1:0]   reinsert_stag;
   logic                  reinsert_raise;
   logic [RANK_BITS-1:0]  reinsert_rank;
   logic [LEVEL_BITS-1:0] head_level;
-  logic [TAG_BITS-1:0]   head_stag;
   logic                  head_raise;
   logic [RANK_BITS-1:0]  head_new_rank;
+  logic [LEVEL_BITS-1:0] direct_level;
+  logic                  direct_raise;
+  logic [RANK_BITS-1:0]  direct_new_rank;
 
   assign reinsert_level = next_rank[RANK_BITS-1 -: LEVEL_BITS];
-  assign reinsert_stag = level_stag[reinsert_level];
-  assign reinsert_raise = tag_before(next_rank[TAG_BITS-1:0], reinsert_stag);
-  assign reinsert_rank = {reinsert_level, reinsert_raise ? reinsert_stag : next_rank[TAG_BITS-1:0]};
+  assign reinsert_raise = tag_moved(next_rank[TAG_BITS-1:0], service_tag[reinsert_level]);
+  assign reinsert_rank = {reinsert_level, held_tag(next_rank[TAG_BITS-1:0], service_tag[reinsert_level],
+                                                   service_end[reinsert_level])};
 
   assign head_level = head_rank[RANK_BITS-1 -: LEVEL_BITS];
-  assign head_stag = level_stag[head_level];
-  assign head_raise = ~head_shaped & tag_before(head_rank[TAG_BITS-1:0], head_stag);
-  assign head_new_rank = {head_level, (head_shaped | head_raise) ? head_stag : head_rank[TAG_BITS-1:0]};
+  assign head_raise = ~head_shaped & tag_moved(head_rank[TAG_BITS-1:0], service_tag[head_level]);
+  assign head_new_rank = {head_level, head_shaped ? service_tag[head_level]
+                                                  : held_tag(head_rank[TAG_BITS-1:0], service_tag[head_level],
+                                                             service_end[head_level])};
+
+  assign direct_level = direct_rank[RANK_BITS-1 -: LEVEL_BITS];
+  assign direct_raise = tag_moved(direct_rank[TAG_BITS-1:0], service_tag[direct_level]);
+  assign direct_new_rank = {direct_level, held_tag(direct_rank[TAG_BITS-1:0], service_tag[direct_level],
+                                                   service_end[direct_level])};
 
   assign move_accept = move_valid & ~reinsert;
   assign head_accept = head_valid & ~reinsert & ~move_valid;
+  assign direct_accept = direct_valid & ~reinsert & ~move_valid & ~head_valid;
 
   entry_t insert_next;
   logic   raise_next;
@@ -162,11 +232,14 @@ module pifo_sorter
       insert_next = '{valid: 1'b1, rank: reinsert_rank, flow: pop_flow};
       raise_next = reinsert_raise;
     end else if (move_valid) begin
-      insert_next = '{valid: 1'b1, rank: {move_level, level_stag[move_level]}, flow: move_flow};
+      insert_next = '{valid: 1'b1, rank: {move_level, service_tag[move_level]}, flow: move_flow};
       raise_next = 1'b0;
+    end else if (head_valid) begin
+      insert_next = '{valid: 1'b1, rank: head_new_rank, flow: head_flow};
+      raise_next = head_raise;
     end else begin
-      insert_next = '{valid: head_valid, rank: head_new_rank, flow: head_flow};
-      raise_next = head_valid & head_raise;
+      insert_next = '{valid: direct_valid, rank: direct_new_rank, flow: direct_flow};
+      raise_next = direct_valid & direct_raise;
     end
   end
 
@@ -203,29 +276,10 @@ module pifo_sorter
     end
   end
 
-  // TAKEN RANK
-  logic                 taken_valid;
-  logic [RANK_BITS-1:0] taken_rank;
-
-  always_ff @(posedge gclk) begin
-    if (reset) begin
-      taken_valid <= 1'b0;
-    end else begin
-      taken_valid <= pop_valid;
-    end
-    if (pop_valid) begin
-      taken_rank <= insert_first ? insert.rank : entries[0].rank;
-    end
-  end
-
   // SERVICE TAGS AND VIRTUAL TIMES
-  logic [LEVEL_BITS-1:0] recorded_level;
-  logic [TAG_BITS-1:0]   recorded_tag;
   logic [TAG_BITS-1:0]   advance;
   logic [VTIME_BITS-1:0] advanced_vtime;
 
-  assign recorded_level = taken_rank[RANK_BITS-1 -: LEVEL_BITS];
-  assign recorded_tag = taken_rank[TAG_BITS-1:0];
   assign advance = recorded_tag - level_vtime[recorded_level][TAG_BITS-1:0];
   assign advanced_vtime = level_vtime[recorded_level] + VTIME_BITS'(advance);
 
@@ -235,7 +289,10 @@ module pifo_sorter
         level_stag[l] <= '0;
         level_vtime[l] <= '0;
       end else if (taken_valid & (recorded_level == LEVEL_BITS'(l))) begin
-        level_stag[l] <= recorded_tag;
+        // The service tag only moves forward while the level holds descriptors
+        if (~tag_before(recorded_tag, level_stag[l])) begin
+          level_stag[l] <= recorded_tag;
+        end
         if (~advance[TAG_BITS-1]) begin
           level_vtime[l] <= advanced_vtime;
         end
