@@ -1,0 +1,6 @@
+# OWN CHECKS
+# The scripts fill in {out}, {files}, {top}, {args} and {vcd}. Cell models come from the same Liberty files that
+# synthesis maps to; the simulator runs in four states, so an unknown at a scan output fails the flush.
+OWN_CELL_MODELS = gatesyn models $(addprefix --lib ,$(SLOW_LIBS)) -o {out}
+OWN_SIMULATE = poppy sim --threads $(OWN_THREADS) --timescale 1ns/1ps -f {files} --top {top} {args}
+OWN_SIM_DUMP = -vcd {vcd}
