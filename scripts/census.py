@@ -1,0 +1,166 @@
+#!/usr/bin/env python3
+import argparse
+import gzip
+import re
+import sys
+from collections import Counter
+
+SLVT_LIMIT = 0.25
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
+DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1", "reg"}
+KINDS = ("register", "clock gate", "logic", "buffer", "tie", "tap", "filler", "decap", "macro")
+PHYSICAL_KINDS = ("tap", "filler", "decap")
+FLAVOURS = ("LVT", "RVT", "SLVT", "SRAM")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def open_text(path):
+    return gzip.open(path, "rt") if path.endswith(".gz") else open(path)
+
+
+def read_approved(path):
+    approved = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) != 3:
+                raise Unreadable(f"{path}:{number}: unparsed line: {line.strip()}")
+            approved[words[0]] = (words[1], words[2])
+    if not approved:
+        raise Unreadable(f"{path} is empty")
+    return approved
+
+
+def statements(path):
+    """Yield the token list of each statement of a structural Verilog file, comments removed."""
+    with open_text(path) as handle:
+        text = handle.read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    current = []
+    for token in TOKEN.findall(text):
+        if token == "endmodule" and not current:
+            yield ["endmodule"]
+            continue
+        current.append(token)
+        if token == ";":
+            yield current
+            current = []
+    if current:
+        raise Unreadable(f"{path}: the last statement does not end: {' '.join(current[:8])}")
+
+
+def read_instances(path):
+    """Master of every instance of the netlist's single module."""
+    modules = []
+    instances = []
+    for tokens in statements(path):
+        head = tokens[0]
+        if head == "module":
+            modules.append(tokens[1])
+        elif head == "endmodule" or head in DECLARATIONS or head == "assign":
+            continue
+        elif len(tokens) >= 4 and re.fullmatch(r"\\?\S+", head) and tokens[2] == "(" and tokens[-2] == ")":
+            instances.append((tokens[1], head))
+        else:
+            raise Unreadable(f"{path}: unparsed statement: {' '.join(tokens[:8])}")
+    if len(modules) != 1:
+        raise Unreadable(f"{path}: {len(modules)} modules, a flat netlist has one")
+    return modules[0], instances
+
+
+def kind_of(master, approved_kind, macros):
+    if master in macros:
+        return "macro"
+    name = master.split("_")[0]
+    if approved_kind == "physical":
+        for prefix, kind in (("TAPCELL", "tap"), ("FILLER", "filler"), ("DECAP", "decap")):
+            if name.startswith(prefix):
+                return kind
+        raise Unreadable(f"{master} is physical but neither a tap, a filler nor a decap")
+    if approved_kind == "sequential":
+        return "clock gate" if name.startswith("ICG") else "register"
+    if name.startswith(("TIEHI", "TIELO")):
+        return "tie"
+    if name.startswith(("BUF", "HB", "INV", "CKINV")):
+        return "buffer"
+    return "logic"
+
+
+def census(args):
+    approved = read_approved(args.approved)
+    top, instances = read_instances(args.netlist)
+    if not instances:
+        raise Unreadable(f"{args.netlist}: no instances")
+    macros = set(args.macro)
+
+    # COUNTS
+    table = Counter()
+    unapproved = Counter()
+    unapproved_slvt = 0
+    for _, master in instances:
+        if master in macros:
+            table["macro", "macro"] += 1
+            continue
+        if master not in approved:
+            unapproved[master] += 1
+            unapproved_slvt += master.endswith("_SL")
+            continue
+        approved_kind, flavour = approved[master]
+        table[kind_of(master, approved_kind, macros), flavour] += 1
+
+    # TABLE
+    columns = [flavour for flavour in FLAVOURS if any(table[kind, flavour] for kind in KINDS)] + ["macro"]
+    print(f"census: {args.netlist}, module {top}, {len(instances)} instances")
+    print(f"  {'kind':<11}" + "".join(f"{column:>8}" for column in columns) + f"{'total':>8}")
+    for kind in KINDS:
+        row = [table[kind, column] for column in columns]
+        if sum(row):
+            print(f"  {kind:<11}" + "".join(f"{count:>8}" for count in row) + f"{sum(row):>8}")
+    totals = [sum(table[kind, column] for kind in KINDS) for column in columns]
+    print(f"  {'total':<11}" + "".join(f"{count:>8}" for count in totals) + f"{sum(totals):>8}")
+    if unapproved:
+        print(f"  {'unapproved':<11}{sum(unapproved.values()):>8}")
+
+    # RULES
+    # The share is taken over the instances that carry logic, so taps, fillers, decaps and macros are left out.
+    # An unapproved master counts by its name.
+    failed = 0
+    for master, count in sorted(unapproved.items()):
+        print(f"FAIL census: {master} is not on the approved list ({count} instance{'s' if count > 1 else ''})")
+        failed += 1
+    logic = sum(count for (kind, _), count in table.items() if kind not in PHYSICAL_KINDS + ("macro",))
+    logic += sum(unapproved.values())
+    slvt = sum(count for (kind, flavour), count in table.items() if flavour == "SLVT" and kind not in PHYSICAL_KINDS)
+    slvt += unapproved_slvt
+    if not logic:
+        raise Unreadable("no logic instances to take the SLVT share of")
+    share = slvt / logic
+    verdict = "PASS" if share <= SLVT_LIMIT else "FAIL"
+    failed += verdict == "FAIL"
+    print(f"{verdict} census: SLVT {slvt} of {logic} logic instances, {100 * share:.1f}% "
+          f"(at most {100 * SLVT_LIMIT:.0f}%)")
+    if not unapproved:
+        print(f"PASS census: every master is approved or a macro ({', '.join(sorted(macros))})")
+    return failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Instance census of a netlist against the approved cell list.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--approved", required=True, help="build/cells/approved.txt")
+    parser.add_argument("--macro", action="append", default=[], help="a macro's master name")
+    args = parser.parse_args()
+    try:
+        failed = census(args)
+    except (Unreadable, OSError, ValueError) as error:
+        print(f"FAIL census: could not run: {error}")
+        return 1
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

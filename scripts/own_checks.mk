@@ -1,0 +1,106 @@
+# OWN CHECKS
+# They read the final layout. Before routing, name an earlier stage and let the parasitics be estimated, as in
+# make own-checks OWN_STAGE=4_cts OWN_PARASITICS=placement
+include tools/own_checks_tools.mk
+
+OWN_THREADS ?= 4
+OWN_STAGE ?= 6_final
+OWN_DEF ?= $(LAYOUT)/$(OWN_STAGE).def
+OWN_NETLIST ?= $(LAYOUT)/$(OWN_STAGE).v
+OWN_PARASITICS ?= $(LAYOUT)/$(OWN_STAGE).spef
+OWN_CHAINS ?= $(LAYOUT)/reports/scan_chains.txt
+OWN_OUT := $(BUILD)/checks
+OWN_CASES := $(OWN_OUT)/cases
+OWN_NAMES := utilization clock-report census idle-ratio scan-flush
+
+# Corners in one word each: the cells of the slow corner's libraries, with the typical-only macro view
+OWN_SLOW_LIBS = $(SLOW_LIBS) $(MACRO_LIB)
+OWN_TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS)) $(MACRO_LIB)
+OWN_FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS)) $(MACRO_LIB)
+OWN_CORNERS = --corner SS "$(OWN_SLOW_LIBS)" --corner TT "$(OWN_TYPICAL_LIBS)" --corner FF "$(OWN_FAST_LIBS)"
+OWN_LEFS = $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF),--lef $(lef))
+OWN_SESSION = openroad -no_splash -threads 1 -exit
+OWN_MODELS = --cell-models '$(OWN_CELL_MODELS)' --model rtl/macro_models/fakeregfile_128x64.sv \
+  --gate-model tb/cells/ICGx2_ASAP7_75t_L.sv --simulate '$(OWN_SIMULATE)'
+
+# $(call own-run,NAME,COMMAND) keeps the output in the check's log and passes on its exit status
+define own-run
+	@mkdir -p $(OWN_OUT)
+	@$(2) > $(OWN_OUT)/$(1).log 2>&1; status=$$?; cat $(OWN_OUT)/$(1).log; exit $$status
+endef
+
+OWN_UTILIZATION = python3 scripts/utilization.py $(OWN_LEFS) --settings flow/settings.tcl
+OWN_CLOCK_REPORT = python3 scripts/clock_report.py --def $(OWN_DEF) $(OWN_LEFS) --parasitics $(OWN_PARASITICS) \
+  --platform $(PLATFORM) --openroad '$(OWN_SESSION)' --sessions $(OWN_THREADS)
+OWN_CENSUS = python3 scripts/census.py --approved $(APPROVED) --macro fakeregfile_128x64
+OWN_IDLE_RATIO = python3 scripts/idle_ratio.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) $(OWN_LEFS) $(OWN_CORNERS) \
+  --sdc $(FUNC_SDC) --parasitics $(OWN_PARASITICS) --platform $(PLATFORM) --openroad '$(OWN_SESSION)' \
+  --sessions $(OWN_THREADS)
+OWN_SCAN_FLUSH = python3 scripts/scan_flush.py --chains $(OWN_CHAINS) --settings flow/settings.tcl $(OWN_MODELS)
+
+.PHONY: own-checks $(addprefix own-,$(OWN_NAMES)) own-bad-cases $(addprefix own-bad-,$(OWN_NAMES))
+
+# Every check runs, and the target fails if any of them did
+own-checks:
+	@status=0; for name in $(OWN_NAMES); do $(MAKE) --no-print-directory own-$$name || status=1; done; exit $$status
+
+own-utilization:
+	$(call own-run,utilization,$(OWN_UTILIZATION) --def $(OWN_DEF))
+
+own-clock-report:
+	$(call own-run,clock_report,$(OWN_CLOCK_REPORT) $(OWN_CORNERS) --mode func $(FUNC_SDC) --mode shift $(SHIFT_SDC) \
+	  --settings flow/settings.tcl --work $(OWN_OUT)/clock_report)
+
+own-census:
+	$(call own-run,census,$(OWN_CENSUS) --netlist $(OWN_NETLIST))
+
+own-idle-ratio:
+	$(call own-run,idle_ratio,$(OWN_IDLE_RATIO) $(OWN_MODELS) --dump '$(OWN_SIM_DUMP)' --work $(OWN_OUT)/idle_ratio)
+
+own-scan-flush:
+	$(call own-run,scan_flush,$(OWN_SCAN_FLUSH) --netlist $(OWN_NETLIST) --work $(OWN_OUT)/scan_flush)
+
+# BAD CASES
+# Each check must fail on its bad case, and on the fault that the case holds.
+# $(call own-expect-fail,NAME,COMMAND,MESSAGE)
+define own-expect-fail
+	@mkdir -p $(OWN_CASES)
+	@if $(2) > $(OWN_CASES)/$(1).log 2>&1; then cat $(OWN_CASES)/$(1).log; \
+	  echo "own-bad-$(1): the check passed its bad case"; exit 1; fi
+	@if ! grep -q -F '$(3)' $(OWN_CASES)/$(1).log; then cat $(OWN_CASES)/$(1).log; \
+	  echo "own-bad-$(1): the check failed its bad case, but not on the fault ($(3))"; exit 1; fi
+	@grep -F '$(3)' $(OWN_CASES)/$(1).log
+	@echo "own-bad-$(1): the check failed its bad case, as it must"
+endef
+
+own-bad-cases:
+	@status=0; for name in $(OWN_NAMES); do $(MAKE) --no-print-directory own-bad-$$name || status=1; done; exit $$status
+
+own-bad-utilization:
+	python3 tests/cases/utilization/make_case.py --out $(OWN_CASES)/utilization
+	$(OWN_UTILIZATION) --def $(OWN_CASES)/utilization/good.def
+	$(call own-expect-fail,utilization,$(OWN_UTILIZATION) --def $(OWN_CASES)/utilization/bad.def,no LEF gives the size of 1 masters: fakeregfile_256x64)
+
+own-bad-census:
+	python3 tests/cases/census/make_case.py --out $(OWN_CASES)/census
+	$(OWN_CENSUS) --netlist $(OWN_CASES)/census/good.v
+	$(call own-expect-fail,census,$(OWN_CENSUS) --netlist $(OWN_CASES)/census/bad.v,DFFHQNx1_ASAP7_75t_SL is not on the approved list)
+
+# The layout's own clocks against targets of 1 ps, at one corner and mode
+OWN_TIGHT_TARGETS := 1 / 1  over: skew, insertion
+own-bad-clock-report:
+	python3 tests/cases/clock_report/make_case.py --settings flow/settings.tcl --out $(OWN_CASES)/clock_report
+	$(call own-expect-fail,clock-report,$(OWN_CLOCK_REPORT) --corner TT "$(OWN_TYPICAL_LIBS)" --mode func $(FUNC_SDC) \
+	  --settings $(OWN_CASES)/clock_report/settings.tcl --work $(OWN_CASES)/clock_report/work,$(OWN_TIGHT_TARGETS))
+
+# The workload's activity taken for the idle run too gives a ratio of one. It reuses the dumps of own-idle-ratio.
+own-bad-idle-ratio:
+	$(call own-expect-fail,idle-ratio,$(OWN_IDLE_RATIO) --activity idle=$(OWN_OUT)/idle_ratio/workload.window.vcd \
+	  --activity workload=$(OWN_OUT)/idle_ratio/workload.window.vcd --work $(OWN_CASES)/idle_ratio,FAIL idle_ratio: standard cells draw 100.0%)
+
+# A flop of chain 5 is passed by in a copy of the netlist, so the chain is one flop short
+own-bad-scan-flush:
+	python3 tests/cases/scan_flush/make_case.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --chain 5 \
+	  --out $(OWN_CASES)/scan_flush
+	$(call own-expect-fail,scan-flush,$(OWN_SCAN_FLUSH) --netlist $(OWN_CASES)/scan_flush/broken.v \
+	  --work $(OWN_CASES)/scan_flush/work,FAIL scan_flush: 1 of 16 chains broken: 5)
