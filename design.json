@@ -33,7 +33,20 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=line_one",
+      "+test=line_multi",
+      "+test=order",
+      "+test=review",
+      "+test=review2",
+      "+test=resets",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pifo_model.sv",

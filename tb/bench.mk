@@ -1,0 +1,25 @@
+# TESTBENCH
+BENCH_DIR := $(BUILD)/tb
+BENCH_BIN := $(BENCH_DIR)/obj/Vtb_pifo
+BENCH_PERIOD := 1.176
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_MODELS := rtl/macro_models/fakeregfile_128x64.sv tb/cells/ICGx2_ASAP7_75t_L.sv
+BENCH_FILES := $(RTL_FILES) $(BENCH_MODELS) \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# Every plusargs entry of design.json, as sign-off runs them
+.PHONY: bench
+bench: $(BENCH_BIN)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	{ status=0; while read -r run; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+	  $(BENCH_BIN) $$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  if grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log || ! grep -qx 'BENCH PASS' $(BENCH_DIR)/$$name.log; then \
+	    echo "bench: $$run failed, see $(BENCH_DIR)/$$name.log"; grep -m 5 'BENCH FAIL' $(BENCH_DIR)/$$name.log; status=1; \
+	  else echo "bench: $$run passed"; fi; \
+	done; exit $$status; }
+
+$(BENCH_BIN): $(BENCH_FILES) design.json
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --top $(BENCH_TOP) --timescale 1ns/1ps \
+	  -j 4 -Mdir $(BENCH_DIR)/obj $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
