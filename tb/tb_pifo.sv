@@ -29,6 +29,7 @@ module tb_pifo;
   localparam int REQ_EVERY     = 1;
   localparam int REQ_RANDOM    = 2;
   localparam int REQ_BUDGET    = 3;
+  localparam int REQ_SCHEDULE  = 4;
 
   localparam int READY_HIGH    = 0;
   localparam int READY_TOGGLE  = 1;
@@ -257,6 +258,7 @@ module tb_pifo;
   } request_t;
 
   request_t    request_queue [$];
+  longint      request_edges [$];    // edges at which REQ_SCHEDULE requests, in order
 
   // WHAT THE MODEL KNOWS
   // Traffic outside the exact-order tests moves last finish tags, virtual times and service tags in ways the
@@ -370,6 +372,7 @@ module tb_pifo;
     presentations = 0;
     present_active = 0;
     request_queue.delete();
+    request_edges.delete();
     free_slots = 0;
     enq_ready_low = 0;
     rank_state_accesses = 0;
@@ -834,6 +837,13 @@ module tb_pifo;
       REQ_BUDGET: begin
         if (req_budget > 0) begin
           req_budget--;
+          return 1'b1;
+        end
+        return 1'b0;
+      end
+      REQ_SCHEDULE: begin
+        if (request_edges.size() != 0 && request_edges[0] == edge_ahead) begin
+          void'(request_edges.pop_front());
           return 1'b1;
         end
         return 1'b0;
@@ -2229,6 +2239,108 @@ module tb_pifo;
     check_counters("full sorter, fair queuing");
   endtask
 
+  // Every flow at one level with ranks one unit apart, so that a wrong next rank of any flow changes the
+  // order. A first descriptor of 128 f bytes at factor 2,048 leaves flow f a last finish of f units, and three
+  // more of 16,256 bytes each then give it tags f, f + 127 and f + 254. The second comes from the next rank
+  // that E4 stores and the third from the refresh read.
+  task automatic test_order_dense();
+    core_reset_pin(CORE_RESET_CYCLES);
+    wait_core_ready();
+    for (int f = 0; f < FLOWS; f++) begin
+      configure_flow(f, FORMULA_SFQ, 0, 2048);
+    end
+    exact_begin();
+    for (int f = 0; f < FLOWS; f++) begin
+      send(f, f == 0 ? 1 : 128 * f);
+    end
+    exact_end("dense ranks, offsets");
+    exact_begin();
+    for (int k = 0; k < 3; k++) begin
+      for (int f = 0; f < FLOWS; f++) begin
+        send(f, 16256);
+      end
+    end
+    exact_end("dense ranks");
+    check_counters("dense ranks");
+  endtask
+
+  // SERVICE TAG
+  // A flow that reaches the insert register at the edge at which a later tag of its level is taken, and is taken
+  // at the next edge, falls behind the service tag that the first take set, which must stay. Each level gets a
+  // descriptor at tag 255 and a new flow at tag 0 timed to reach the insert register at its take. Fair-queuing
+  // and strict-priority descriptors sent afterwards both get tag 255 and must leave in the order sent.
+  task automatic test_service_lag();
+    int ahead;
+    int late;
+    int fair;
+    int strict;
+    int id;
+    longint transfer_edge;
+    int position [FLOWS];
+    core_reset_pin(CORE_RESET_CYCLES);
+    wait_core_ready();
+    for (int l = 0; l < LEVELS; l++) begin
+      configure_flow(96 + 4 * l, FORMULA_SFQ, l, 4095);
+      configure_flow(97 + 4 * l, FORMULA_SFQ, l, 100);
+      configure_flow(98 + 4 * l, FORMULA_SFQ, l, 100);
+      configure_flow(99 + 4 * l, FORMULA_SP, l, 0);
+    end
+    for (int l = 0; l < LEVELS; l++) begin
+      send(96 + 4 * l, 16383);
+    end
+    drain("service tag, last finish");
+
+    // LATE FLOW AT EACH LEVEL
+    log_clear();
+    for (int l = 0; l < LEVELS; l++) begin
+      ahead = 96 + 4 * l;
+      late = 97 + 4 * l;
+      send(ahead, 64);
+      wait_sent();
+      cycles(30);
+      id = records.size();
+      send(late, 64);
+      while (records.size() <= id) begin
+        @(posedge clk);
+      end
+      transfer_edge = records[id].enq_edge;
+
+      // Requests sampled four and five edges after the transfer take the queued descriptor at the edge that
+      // loads the new flow into the insert register, and the new flow at the next.
+      request_edges = '{transfer_edge + 4, transfer_edge + 5};
+      req_mode = REQ_SCHEDULE;
+      cycles(30);
+      req_mode = REQ_OFF;
+      if (output_flows.size() != 2 * (l + 1) || output_flows[2 * l] != ahead || output_flows[2 * l + 1] != late
+          || output_edges[2 * l + 1] != output_edges[2 * l] + 1) begin
+        fail($sformatf("service tag: level %0d, flow %0d did not follow flow %0d at the next edge", l, late, ahead));
+      end
+    end
+    reg_expect(REG_RAISE_COUNT, 32'd0, "service tag, no raise for the late flow");
+
+    // EQUAL TAGS AFTERWARDS
+    for (int l = 0; l < LEVELS; l++) begin
+      send(98 + 4 * l, 64);
+      send(99 + 4 * l, 64);
+    end
+    wait_sent();
+    cycles(30);
+    log_clear();
+    drain("service tag");
+    foreach (output_flows[i]) begin
+      position[output_flows[i]] = i;
+    end
+    for (int l = 0; l < LEVELS; l++) begin
+      fair = 98 + 4 * l;
+      strict = 99 + 4 * l;
+      if (position[strict] < position[fair]) begin
+        fail($sformatf("service tag: level %0d went back to the late flow's tag, strict-priority flow %0d passed flow %0d",
+                       l, strict, fair));
+      end
+    end
+    reg_expect(REG_RAISE_COUNT, 32'd0, "service tag, no raise");
+  endtask
+
   task automatic test_order();
     test_order_spacing();
     test_order_product();
@@ -2236,6 +2348,8 @@ module tb_pifo;
     test_order_random(8);
     test_order_raise();
     test_order_full();
+    test_order_dense();
+    test_service_lag();
   endtask
 
   // DESIGN REVIEW ROWS
@@ -3057,6 +3171,268 @@ module tb_pifo;
     check_counters("pending flows");
   endtask
 
+  // A pending flow's head-slot read gives way to the take path, which can read the same memory in every cycle.
+  // Thirty-two level 1 flows whose head descriptors all sit in slot 1 are taken one per cycle, while a shaped
+  // level 0 flow that has just been taken waits for the read of its own slot 1. After three refusals in a row
+  // the take path holds for one cycle, so the shaped flow's second descriptor must leave a few cycles after its
+  // first and not after the level 1 flows.
+  localparam int HOLD_LIMIT = 20;
+
+  task automatic test_head_read_hold();
+    int shaped_seen [$];
+    int gap;
+    core_reset_pin(CORE_RESET_CYCLES);
+    wait_core_ready();
+    configure_flow(8, FORMULA_SFQ, 0, 100);
+    configure_rate(8, 22'd1);
+    for (int f = 32; f < 64; f++) begin
+      configure_flow(f, FORMULA_SP, 1, 0);
+    end
+    for (int f = 32; f < 64; f++) begin
+      send(f, 64);
+    end
+    drain("head-slot hold, heads to slot 1");
+    log_clear();
+    for (int f = 32; f < 64; f++) begin
+      send(f, 64);
+    end
+    send(8, 64);
+    send(8, 64);
+    wait_sent();
+    cycles(40);
+    drain("head-slot hold");
+    foreach (output_flows[i]) begin
+      if (output_flows[i] == 8) begin
+        shaped_seen.push_back(i);
+      end
+    end
+    if (shaped_seen.size() != 2) begin
+      fail($sformatf("head-slot hold: %0d of 2 shaped descriptors left", shaped_seen.size()));
+    end else begin
+      gap = int'(output_edges[shaped_seen[1]] - output_edges[shaped_seen[0]]);
+      note($sformatf("head-slot hold: the shaped flow's second descriptor left %0d cycles after its first", gap));
+      if (gap > HOLD_LIMIT) begin
+        fail($sformatf("head-slot hold: the shaped flow's second descriptor left %0d cycles after its first, behind %0d others",
+                       gap, shaped_seen[1] - shaped_seen[0] - 1));
+      end
+    end
+    clear_rates();
+    check_counters("head-slot hold");
+  endtask
+
+  // ROUND-ROBIN ORDER OF PENDING FLOWS
+  // Fourteen level 0 flows of eight descriptors reinsert at every take, so the insert register stays busy while
+  // ten fillers fill the head stage's pipeline (result queue and H3 to H0) and its backlog queue, and every flow
+  // backlogged after them goes pending. The first two pending flows are picked at once and set the pointer, and
+  // the rest wait. Once the insert register is free again, the head stage places the six fillers of its
+  // pipeline, then pending flows and the other four fillers in turn, the pending flows round-robin from the
+  // pointer. Equal strict-priority ranks at level 3 keep that order to the output. Each round moves the pointer
+  // on by 16 flows, with pending flows on both sides of it.
+  localparam int HEAD_PIPELINE = 6;
+  localparam int FILLERS       = 10;
+  localparam int BLOCKERS      = 14;
+
+  task automatic test_pending_order();
+    int base;
+    int index;
+    int swap;
+    int fillers [$];
+    int blockers [$];
+    int waiting [$];
+    int shuffled [$];
+    int expected_order [$];
+    int placed [$];
+    bit blocker_now [FLOWS];
+    bit blocker_set [FLOWS];
+    core_reset_pin(CORE_RESET_CYCLES);
+    wait_core_ready();
+    for (int f = 0; f < FLOWS; f++) begin
+      configure_flow(f, FORMULA_SP, 3, 0);
+      blocker_set[f] = 0;
+    end
+    for (int round = 0; round < 8; round++) begin
+      base = 8 + 16 * round;
+
+      // ROLES
+      // The waiting flows are listed in round-robin order from base + 2.
+      fillers.delete();
+      blockers.delete();
+      waiting.delete();
+      for (int f = 0; f < FLOWS; f++) begin
+        blocker_now[f] = 0;
+      end
+      for (int k = 0; k < FILLERS; k++) begin
+        fillers.push_back((base + 24 + k) % FLOWS);
+      end
+      for (int k = 0; k < BLOCKERS; k++) begin
+        blockers.push_back((base + 36 + k) % FLOWS);
+        blocker_now[(base + 36 + k) % FLOWS] = 1;
+      end
+      for (int k = 2; k < 22; k++) begin
+        waiting.push_back((base + k) % FLOWS);
+      end
+      for (int k = -20; k < 0; k++) begin
+        waiting.push_back((base + k + FLOWS) % FLOWS);
+      end
+      for (int f = 0; f < FLOWS; f++) begin
+        if (blocker_set[f] != blocker_now[f]) begin
+          configure_flow(f, FORMULA_SP, blocker_now[f] ? 0 : 3, 0);
+          blocker_set[f] = blocker_now[f];
+        end
+      end
+
+      // EXPECTED PLACING ORDER
+      expected_order.delete();
+      for (int k = 0; k < HEAD_PIPELINE; k++) begin
+        expected_order.push_back(fillers[k]);
+      end
+      for (int k = 0; k < waiting.size() + 2; k++) begin
+        expected_order.push_back(k == 0 ? base : (k == 1 ? (base + 1) % FLOWS : waiting[k - 2]));
+        if (HEAD_PIPELINE + k < FILLERS) begin
+          expected_order.push_back(fillers[HEAD_PIPELINE + k]);
+        end
+      end
+
+      // FILL
+      foreach (blockers[i]) begin
+        for (int k = 0; k < RING_SLOTS; k++) begin
+          send(blockers[i], 64);
+        end
+      end
+      wait_sent();
+      cycles(30);
+
+      // The scrubber takes an H0 slot every 1,024 cycles, which would shift the pipeline by one, so the fill
+      // keeps clear of it.
+      while (now_at(edge_ahead) % 1024 < 32 || now_at(edge_ahead) % 1024 > 900) begin
+        @(posedge clk);
+      end
+      log_clear();
+      request(BLOCKERS * RING_SLOTS);
+
+      // Odd rounds start the fill a cycle later, so the head stage stalls for an odd number of cycles in half of
+      // them, and the turn after the stall must not depend on its length.
+      cycles(round % 2);
+      foreach (fillers[i]) begin
+        send(fillers[i], 64);
+      end
+      send(base, 64, 10);
+      send((base + 1) % FLOWS, 64);
+      shuffled = waiting;
+      for (int i = shuffled.size() - 1; i > 0; i--) begin
+        index = pick(0, i);
+        swap = shuffled[i];
+        shuffled[i] = shuffled[index];
+        shuffled[index] = swap;
+      end
+      foreach (shuffled[i]) begin
+        send(shuffled[i], 64);
+      end
+      wait_sent();
+      cycles(100);
+      drain($sformatf("pending order, round %0d", round));
+
+      // CHECK
+      placed.delete();
+      foreach (output_flows[i]) begin
+        if (!blocker_now[output_flows[i]]) begin
+          placed.push_back(output_flows[i]);
+        end
+      end
+      if (placed.size() != expected_order.size()) begin
+        fail($sformatf("pending order, round %0d: %0d of %0d level 3 descriptors left", round, placed.size(),
+                       expected_order.size()));
+      end else begin
+        foreach (placed[i]) begin
+          if (placed[i] != expected_order[i]) begin
+            fail($sformatf("pending order, round %0d: place %0d went to flow %0d, expected flow %0d (pointer at %0d)",
+                           round, i, placed[i], expected_order[i], base + 2));
+            break;
+          end
+        end
+      end
+    end
+    check_counters("pending order");
+  endtask
+
+  // Shaped flows, always backlogged, with periods spread over four to one. The eligibility sorter then releases
+  // an entry and inserts another at the same edge again and again, at most places. Thirty-two flows at periods
+  // of 40 to 164 cycles keep 22 to 32 entries, at 16 to 78 cycles 3 to 17, where the shortest are bound by
+  // their loop through the take and the head stage rather than by their rate, and six flows keep a few. Each
+  // flow must keep its period, and every descriptor must leave exactly once.
+  localparam int CHURN_FIRST = 40;
+  localparam int CHURN_SLACK = 40;   // loop through the take and the head stage, with margin
+
+  task automatic test_elig_churn();
+    int period [FLOWS];
+    longint last_edge [FLOWS];
+    longint end_edge;
+    int flows;
+    int flow;
+    int late;
+    core_reset_pin(CORE_RESET_CYCLES);
+    wait_core_ready();
+    for (int f = CHURN_FIRST; f < CHURN_FIRST + SHAPED_LIMIT; f++) begin
+      configure_flow(f, FORMULA_SFQ, 4, 100);
+    end
+    set_lengths(CHURN_FIRST, CHURN_FIRST + SHAPED_LIMIT - 1, 64, 64);
+    pace_check = 1;
+    for (int scale = 0; scale < 3; scale++) begin
+      flows = scale == 2 ? 6 : SHAPED_LIMIT;
+      for (int i = 0; i < flows; i++) begin
+        flow = CHURN_FIRST + i;
+        case (scale)
+          0: period[flow] = 40 + 4 * ((i * 13) % SHAPED_LIMIT);
+          1: period[flow] = 16 + 2 * ((i * 7) % SHAPED_LIMIT);
+          default: period[flow] = 20 + 8 * i;
+        endcase
+        configure_rate(flow, 22'(period[flow] * 64));
+      end
+      use_flows(CHURN_FIRST, CHURN_FIRST + flows - 1);
+      choose_mode = CHOOSE_MOST_CREDITS;
+      enq_percent = 100;
+      req_cap = 4;
+      req_mode = REQ_EVERY;
+      cycles(400);
+      log_clear();
+      cycles(2500);
+      end_edge = edge_ahead;
+
+      // PERIODS
+      // A flow's first descriptor in the window is measured from the window's first output.
+      for (int f = 0; f < FLOWS; f++) begin
+        last_edge[f] = output_edges.size() == 0 ? end_edge - 2500 : output_edges[0];
+      end
+      late = 0;
+      foreach (output_flows[i]) begin
+        flow = output_flows[i];
+        if (output_edges[i] > last_edge[flow] + period[flow] + CHURN_SLACK) begin
+          late++;
+          if (late <= 3) begin
+            note($sformatf("eligibility churn: flow %0d left %0d cycles after its last, period %0d", flow,
+                           output_edges[i] - last_edge[flow], period[flow]));
+          end
+        end
+        last_edge[flow] = output_edges[i];
+      end
+      for (int f = CHURN_FIRST; f < CHURN_FIRST + flows; f++) begin
+        if (end_edge > last_edge[f] + period[f] + CHURN_SLACK) begin
+          late++;
+          note($sformatf("eligibility churn: flow %0d silent for the last %0d cycles, period %0d", f,
+                         end_edge - last_edge[f], period[f]));
+        end
+      end
+      if (late != 0) begin
+        fail($sformatf("eligibility churn, %0d flows from period %0d: %0d descriptors or flows late beyond their period",
+                       flows, period[CHURN_FIRST], late));
+      end
+      req_mode = REQ_OFF;
+      drain("eligibility churn", 4000);
+    end
+    clear_rates();
+    check_counters("eligibility churn");
+  endtask
+
   task automatic test_review2();
     test_case1();
     test_case2();
@@ -3064,8 +3440,11 @@ module tb_pifo;
     test_case5();
     test_case6();
     test_elig_order();
+    test_elig_churn();
     test_head_alternation();
     test_pending_pressure();
+    test_head_read_hold();
+    test_pending_order();
     test_case3();
   endtask
 
