@@ -16,10 +16,17 @@ LIB_DIR := $(PLATFORM)/lib/NLDM
 SLOW_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) \
   $(sort $(filter-out %_SEQ_RVT_SS_nldm_220123.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*))) \
   $(sort $(filter-out %_SEQ_SLVT_SS_nldm_220123.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)))
+# The same cells at the fast and the typical corner
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 MACRO_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
 TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 MACRO_LEF := $(PLATFORM)/lef/fakeregfile_128x64.lef
+CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+# The register file has no layout of its own, so its cell stays empty in the GDS
+GDS_ALLOW_EMPTY := fakeregfile_.*
+PYTHON_EXE ?= python3
 
 # RESULTS
 APPROVED := $(BUILD)/cells/approved.txt
@@ -29,12 +36,19 @@ LAYOUT := $(BUILD)/layout
 FLOORPLAN_DB := $(LAYOUT)/1_floorplan.odb
 POWER_DB := $(LAYOUT)/2_power.odb
 PLACE_DB := $(LAYOUT)/3_place.odb
+CTS_DB := $(LAYOUT)/4_cts.odb
+GROUTE_DB := $(LAYOUT)/5_1_groute.odb
+ROUTE_DB := $(LAYOUT)/5_2_route.odb
+ECO_DB := $(LAYOUT)/6_eco.odb
+FINAL := $(LAYOUT)/6_final
+VIEWS := $(BUILD)/views
 STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
 
-.PHONY: all cells synth floorplan power place equiv early check-layout check-bad-case pictures layout-script FORCE
-all: place
+.PHONY: all cells synth floorplan power place cts groute route eco finish gds picture views signoff signoff-run \
+  signoff-quick equiv early check-layout check-bad-case pictures layout-script FORCE
+all: finish
 
 # $(call stamp,NAME,FILES,WORDS) rewrites the stamp only when the content of the files or the words changes, so
 # a stage is redone after a real change and never after a touch or a fresh checkout.
@@ -70,17 +84,19 @@ export FLOW_TOP := $(TOP)
 export FLOW_LAYOUT := $(LAYOUT)
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SLOW_LIBS := $(SLOW_LIBS) $(MACRO_LIB)
+export FLOW_FAST_LIBS := $(FAST_LIBS) $(MACRO_LIB)
+export FLOW_TYPICAL_LIBS := $(TYPICAL_LIBS) $(MACRO_LIB)
 export FLOW_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)
 export FLOW_DONT_USE := $(DONT_USE)
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_PLATFORM := $(PLATFORM)
-export FLOW_HOOKS := $(PNR_HOOKS)
+export FLOW_HOOK_DIR := $(PNR_HOOK_DIR)
 LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_SOURCES) $(PNR_TOOL_SOURCES)
 
 define layout-run
 	@mkdir -p $(LAYOUT)/logs $(LAYOUT)/reports
 	$(PNR) flow/$(1).tcl > $(LAYOUT)/logs/$(1).log 2>&1 || { tail -30 $(LAYOUT)/logs/$(1).log; exit 1; }
-	@grep -h '^flow:' $(LAYOUT)/logs/$(1).log || true
+	@grep -a -h "^flow:" $(LAYOUT)/logs/$(1).log || true
 endef
 
 floorplan: $(FLOORPLAN_DB)
@@ -101,13 +117,70 @@ $(STAMPS)/place: $(POWER_DB) FORCE
 $(PLACE_DB): $(STAMPS)/place
 	$(call layout-run,place)
 
+cts: $(CTS_DB)
+$(STAMPS)/cts: $(PLACE_DB) FORCE
+	$(call stamp,cts,$(PLACE_DB) flow/cts.tcl $(LAYOUT_COMMON),$(FLOW_FAST_LIBS))
+$(CTS_DB): $(STAMPS)/cts
+	$(call layout-run,cts)
+
+# Global routes are judged before the detailed route is started
+groute: $(GROUTE_DB)
+$(STAMPS)/groute: $(CTS_DB) FORCE
+	$(call stamp,groute,$(CTS_DB) flow/groute.tcl $(LAYOUT_COMMON),)
+$(GROUTE_DB): $(STAMPS)/groute
+	$(call layout-run,groute)
+
+route: $(ROUTE_DB)
+$(STAMPS)/route: $(GROUTE_DB) FORCE
+	$(call stamp,route,$(GROUTE_DB) flow/route.tcl $(LAYOUT_COMMON),)
+$(ROUTE_DB): $(STAMPS)/route
+	$(call layout-run,route)
+
+eco: $(ECO_DB)
+$(STAMPS)/eco: $(ROUTE_DB) FORCE
+	$(call stamp,eco,$(ROUTE_DB) flow/eco.tcl $(LAYOUT_COMMON),)
+$(ECO_DB): $(STAMPS)/eco
+	$(call layout-run,eco)
+
+# FINISH
+# Final database, DEF, netlist, parasitics and constraints, then the GDS and a picture for the README
+finish: $(FINAL).gds $(FINAL).png
+$(STAMPS)/finish: $(ECO_DB) FORCE
+	$(call stamp,finish,$(ECO_DB) flow/finish.tcl $(LAYOUT_COMMON),)
+$(FINAL).def: $(STAMPS)/finish
+	$(call layout-run,finish)
+
+gds: $(FINAL).gds
+$(FINAL).gds: $(FINAL).def scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $< --lefs "$(FLOW_LEFS)" --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --cells "$(CELL_GDS)" --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@
+
+picture: $(FINAL).png
+$(FINAL).png: $(FINAL).gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --outline '$(GDS_ALLOW_EMPTY)' --lef $(MACRO_LEF) --out $@
+
+# VIEWS
+# LEF, netlist, parasitics and constraints come from the final stage; Liberty is written one corner a session.
+VIEW_CORNERS := slow typical fast
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+	cp $(FINAL).lef $(VIEWS)/$(TOP).lef
+	cp $(FINAL).v $(VIEWS)/$(TOP).v
+	cp $(FINAL).spef $(VIEWS)/$(TOP).spef
+	cp $(FINAL).sdc $(VIEWS)/$(TOP).sdc
+$(VIEWS)/$(TOP)_%.lib: $(FINAL).def flow/views.tcl $(FUNC_SDC)
+	@mkdir -p $(VIEWS) $(LAYOUT)/logs
+	FLOW_VIEWS=$(VIEWS) FLOW_VIEW_CORNER=$* $(PNR) flow/views.tcl > $(LAYOUT)/logs/views_$*.log 2>&1 \
+	  || { tail -30 $(LAYOUT)/logs/views_$*.log; exit 1; }
+	@grep -h '^flow:' $(LAYOUT)/logs/views_$*.log || true
+
 # A script of one's own in a stage's setting: make layout-script SCRIPT=file.tcl
 layout-script:
 	$(PNR) $(SCRIPT)
 
 # PICTURES
-pictures: $(PLACE_DB)
-	FLOW_PICTURE=3_place QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+PICTURE_STAGE ?= 3_place
+pictures:
+	FLOW_PICTURE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
 	  > $(LAYOUT)/logs/picture.log 2>&1 || { tail -20 $(LAYOUT)/logs/picture.log; exit 1; }
 
 # CHECKS
@@ -133,8 +206,55 @@ EARLY_OUT := $(BUILD)/signoff/early
 early: $(PLACE_DB)
 	signoff run signoff/$(TOP).toml --early $(LAYOUT)/3_place.def --out $(EARLY_OUT)
 
+# A whole run takes about 20 minutes and 36 GB, so only one runs at a time. The quick run judges slack and
+# limits between layouts.
+# The project's own checks of what sign-off does not measure
+OWN_CHECKS := $(wildcard scripts/own_checks.mk)
+-include $(OWN_CHECKS)
+
+SIGNOFF_OUT := $(BUILD)/signoff/full
+SIGNOFF_STATUS := $(BUILD)/signoff/full.status
+QUICK_OUT := $(BUILD)/signoff/quick
+# The project's own checks run after sign-off even when it fails, and the target fails if either did
+signoff: signoff-run $(if $(OWN_CHECKS),own-checks)
+	@status=$$(cat $(SIGNOFF_STATUS)); test "$$status" = 0 || { echo "signoff: exit $$status"; exit 1; }
+
+signoff-run: $(FINAL).gds
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(if $(RECORD),--record); \
+	  echo $$? > $(SIGNOFF_STATUS)
+
+signoff-quick: $(FINAL).gds
+	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out $(QUICK_OUT)
+
 # Equivalence of the last netlist of the flow with the RTL
-equiv: $(PLACE_DB)
-	$(call equiv-run,$(LAYOUT)/3_place.v)
+equiv: $(FINAL).def
+	$(call equiv-run,$(FINAL).v)
+
 
 FORCE:
+
+# CONTINUOUS INTEGRATION
+# Every landing: sign-off's function checks, and beside them the flow through placement with the floorplan
+# check and its bad case, the early sign-off of the placed layout, and equivalence of the placed netlist with
+# the RTL. Both halves always run to the end, and either one failing fails the whole.
+CI_OUT := $(BUILD)/signoff/ci
+CI_FUNCTION_LOG := $(BUILD)/ci-function.log
+.PHONY: ci ci-function ci-layout
+ci:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory ci-function > $(CI_FUNCTION_LOG) 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	wait $$function; status=$$?; cat $(CI_FUNCTION_LOG); \
+	echo "ci: layout checks exit $$layout, function checks exit $$status"; \
+	test $$layout -eq 0 -a $$status -eq 0
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)
+
+ci-layout: check-layout check-bad-case early
+	$(call equiv-run,$(LAYOUT)/3_place.v)
+
+# TESTBENCH
+include tb/bench.mk
+include tools/sim.mk

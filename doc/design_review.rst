@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through it, and again later by reading the
 plan against the requirements. Each row gives the failing case, its severity, the fix that the specification
 carries, and the test or run that covers it. Test names are bench runs (``+test=NAME``) of the top-level
-testbench.
+testbench; every one of them passes on the RTL of the commit that this table was last changed in.
 
 First review
 ------------
@@ -31,13 +31,13 @@ First review
      - serious
      - Count merged once a cycle from both sides; the take sees E4's write and reinserts; an assertion that every
        flow with a descriptor is in exactly one place.
-     - ``light``: one descriptor per flow with enqueues timed onto takes; the assertion in every run
+     - ``review``: one descriptor per flow with enqueues timed onto takes; the assertions in every run
    * - DR-3
      - The reinsert through the head stage takes six to seven cycles, so one flow gets about 130 Mpps.
      - serious
      - The take's next descriptor goes straight into the insert register from the per-flow next rank, refreshed
        by a second read at each take, so one flow is taken every cycle.
-     - ``line_rate``: one, two and four flows; ``workload`` for the goal
+     - ``line_one`` (680 Mpps, limited by the eight credits), ``line_multi`` (850 Mpps), ``workload`` (850 Mpps)
    * - DR-4
      - A 13-bit last finish wraps while a flow idles, and its next packet waits behind thousands of units.
      - serious
@@ -47,55 +47,55 @@ First review
      - An idle earliest-deadline level keeps a stale service tag, so two new packets leave in arrival order.
      - serious
      - ``LEVEL_EDF`` makes an empty level's service tag follow the scaled time counter; deadlines at most 2^11.
-     - ``order``: an idle gap longer than the window, then two flows with crossed arrival and deadline order
+     - ``review``: an idle gap longer than the window, then two flows with crossed arrival and deadline order
    * - DR-6
      - 32 shaped flows fill the eligibility sorter, one set to rate 0 stays, and a 33rd is accepted.
      - serious
      - Shaped flag cleared only when the flow is in neither the head stage nor the eligibility sorter; the 33rd
        flag write gets ERROR; rate 0 means eligible.
-     - ``shaping``: the sequence with the ERROR expected; the sorter's overflow assertion
+     - ``review``: the sequence with the ERROR expected; the sorter's overflow assertion
    * - DR-7
      - An AHB write in the first fabric cycles after ``rst_n`` releases is lost in the initialization.
      - serious
      - The crossing's core end reports not ready until the initialization ends; the access waits.
-     - ``resets``: accesses in the first fabric cycle after each reset and in mid-initialization, read back
+     - ``review`` and ``resets``: accesses in the first fabric cycle after each reset and in mid-initialization
    * - DR-8
      - A registered ``deq_ready`` presents a taken descriptor twice.
      - serious
      - ``deq_ready`` drives the output register's load and the FIFO read in the same cycle.
-     - ``backpressure``: ``deq_ready`` toggling and random, no loss or duplicate
+     - ``review``: ``deq_ready`` toggling and random, no loss or duplicate; port timing in sign-off
    * - DR-9
      - A core reset alone discards queued descriptors whose credits never return.
      - serious
      - ``rst_n`` is shared with the neighbours' credit and request state; the interface note says the
        descriptors are discarded.
-     - ``resets``: core reset in mid-traffic with the neighbour models reset too, then every flow sends again
+     - ``review`` and ``resets``: core reset in mid-traffic with the neighbour models reset too, then every flow sends again
    * - DR-10
      - A shaped flow idles for half the time counter's range and its stored time reads as future.
      - serious
      - The scrubber rewrites passed times to now, one flow every 1,024 cycles; rate 0 tested before times.
-     - ``shaping``: a shaped flow idle past the scrub period, then sent at its rate
+     - ``review``: a shaped flow idle past the scrub period, then sent at its rate (the full 2^25-cycle idle is not simulated)
    * - DR-11
      - Idle with every root gate closed, the first enqueue or request is lost.
      - serious
      - Port registers and the request counter on the ungated clock, enables loaded from ``enq_valid`` and
        ``deq_req``.
-     - ``idle``: a transfer in the first cycle after a long idle, on RTL and on netlists
+     - ``idle`` and ``review``: a transfer in the first cycle after a long idle, on RTL and in sign-off's gate-level runs
    * - DR-12
      - E2 holds a macro read and a 14 x 16 multiply, about 920 ps.
      - minor
      - 12-bit weight factor; the macro word is registered at edge 2 and the multiply has all of E2.
-     - placed timing of E2
+     - placed and routed timing (runs/004, runs/009): no E2 path among the worst
    * - DR-13
      - ``deq_req`` has no ready and the request count no bound.
      - minor
      - At most 63 outstanding; beyond that a request is counted as an overflow and dropped.
-     - ``backpressure``: 64 requests with every flow empty
+     - ``review``: 64 requests with every flow empty
    * - DR-14
      - Root gate enables reset to off, so sorters keep stale state through reset.
      - minor
      - Enables forced on during reset; the reset's minimum length counts the gate.
-     - gate-level simulation from random and all-ones starts
+     - ``review`` toggles the reset and ``scan_en``; sign-off's gate-level runs from random and all-ones starts
 
 Second review
 -------------
@@ -115,32 +115,57 @@ Second review
      - serious
      - Per-flow next rank in flops and the insert register, whose content competes with entry 0 at the next
        edge.
-     - ``line_rate``: levels 0 and 7; ranks 1, 3, 5 against 2, 4, 6
+     - ``line_multi`` and ``review2``: levels 0 and 7; interleaved ranks, one take a cycle
    * - R2-2
      - Fair-queuing tags without fraction bits: a 64-byte packet at a small factor adds nothing, and the other
        flow starves.
      - serious
      - 15 fraction bits in last finish and virtual time; the rank takes the integer part.
-     - ``order``: factors 1,000 and 4,095 with 64-byte packets, shares checked
+     - ``review2``: factors 1,000 and 4,095 with 64-byte packets, shares 4.10 against 4.10 expected
    * - R2-3
      - The head stage and the take share each macro's read port, which halves throughput when every flow holds
        one descriptor.
      - serious
      - Newly backlogged flows reach the head stage with rank and length from E4; a taken flow's next rank comes
        from flops; the memory is read only for pending flows.
-     - ``light``: one packet to each of 128 flows with a request every cycle
+     - ``review2``: one packet to each of 128 flows with a request every cycle, 128 leave within 128 cycles
    * - R2-4
      - The reinsert has the last claim on the insert port, so level-1 packets overtake a level-0 flow.
      - serious
      - The taken flow's next descriptor has the first claim on the insert register.
-     - ``line_rate``: two level-0 flows with eight descriptors against 100 pending level-1 flows
+     - ``review2``: four level-0 flows with eight descriptors against 100 level-1 flows
    * - R2-5
      - A shaped flow's stored tag wraps while it waits, and it is released behind many packets.
      - serious
      - A released shaped descriptor takes its level's service tag.
-     - ``shaping``: a slow shaped flow beside an unshaped one at the same level
+     - ``review2``: a slow shaped flow beside an unshaped one at the same level
    * - R2-6
      - A shaped flag clears while its flow is in the head stage, so the eligibility sorter can overflow.
      - serious
      - The flag clears only when the flow is in neither the head stage nor the eligibility sorter.
-     - ``shaping``: rate set to 0 during the charge, a 33rd rate write refused until the flag clears
+     - ``review2``: rate set to 0 while the packet waits, a 33rd rate write refused until the flag clears
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - L-1
+     - Tags of mixed formulas in one level 4,096 apart: the wrap-around compares disagree with the sorter's order,
+       the insert place decodes twice, and one entry is copied while another is lost.
+     - serious
+     - Entering tags held within 2,047 after a service tag that only moves forward; fair-queuing scale 2^18.
+     - ``random`` seed 3 (found it), seeds 1 to 100; ``order`` (service tag at every level)
+   * - L-2
+     - One flow limited by its eight credits reaches only 425 Mpps, because each time its ring empties its next
+       descriptor goes through the head stage.
+     - serious
+     - A newly backlogged unshaped flow goes from E4 straight into the insert register when it is free.
+     - ``line_one``: 680 Mpps
