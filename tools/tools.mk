@@ -13,10 +13,11 @@ define synth-run
 endef
 
 # LAYOUT
-# OpenROAD's command line; the hooks hold this tool's own commands and run at the end of a stage's setup.
+# OpenROAD's command line. The hooks hold this tool's own commands and options, and the stages source them
+# at named points.
 PNR := laypnr -no_splash -threads $(THREADS) -exit
-PNR_HOOKS := tools/hooks/timing.tcl
-PNR_TOOL_SOURCES := tools/tools.mk $(PNR_HOOKS)
+PNR_HOOK_DIR := tools/hooks
+PNR_TOOL_SOURCES := tools/tools.mk $(wildcard $(PNR_HOOK_DIR)/*.tcl)
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder with
