@@ -206,7 +206,7 @@ EARLY_OUT := $(BUILD)/signoff/early
 early: $(PLACE_DB)
 	signoff run signoff/$(TOP).toml --early $(LAYOUT)/3_place.def --out $(EARLY_OUT)
 
-# A whole run takes about 20 minutes and 36 GB, so only one runs at a time. The quick run judges slack and
+# A whole run takes about 30 minutes and up to 36 GB, so only one runs at a time. The quick run judges slack and
 # limits between layouts.
 # The project's own checks of what sign-off does not measure
 OWN_CHECKS := $(wildcard scripts/own_checks.mk)

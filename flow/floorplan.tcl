@@ -1,4 +1,5 @@
 source flow/setup.tcl
+load_corners slow
 
 # NETLIST
 foreach lef $::env(FLOW_LEFS) {
@@ -125,6 +126,31 @@ foreach inst $ordered {
 set row_east [expr {$x + $channel / 2}]
 if {$row_east > $core_margin + $core_width} {
   error [format "floorplan: the macro row needs %.1f um of a %.1f um core" [expr {$row_east - $core_margin}] $core_width]
+}
+
+# PIN ACCESS
+# A via dropped from the layer above straight onto a macro pin leaves its end too close to the macro's own
+# supply bars, which start 48 nm inside the edge. A blockage on that layer over the pin column makes the
+# router reach every pin along its own layer from the channel.
+foreach inst $ordered {
+  set box [$inst getBBox]
+  set pins_x {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin_box [$iterm getBBox]
+    lappend pins_x [$pin_box xMin] [$pin_box xMax]
+    set pin_level [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getRoutingLevel]
+  }
+  set above [[$db getTech] findRoutingLayer [expr {$pin_level + 1}]]
+  set keepout [expr {int($macro_pin_keepout * $dbu)}]
+  if {[tcl::mathfunc::min {*}$pins_x] == [$box xMin]} {
+    set west [$box xMin]
+    set east [expr {$west + $keepout}]
+  } else {
+    set east [$box xMax]
+    set west [expr {$east - $keepout}]
+  }
+  odb::dbObstruction_create $block $above $west [$box yMin] $east [$box yMax]
 }
 
 # ROWS AND TAPS

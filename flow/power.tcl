@@ -1,4 +1,5 @@
 source flow/setup.tcl
+load_corners slow
 read_stage 1_floorplan
 
 set db [ord::get_db]
@@ -28,7 +29,7 @@ if {$rail_width == 0} {
 
 # CORE GRID
 # Supply straps run on the top layer only, and the block's supply pins are those straps, where the chip's grid
-# lands. The pitch puts a strap of each net over every macro.
+# lands. Between two straps of one net there is less than a macro's width, so each macro has both nets above it.
 lassign $strap_layers lower_strap upper_strap
 define_pdn_grid -name core -voltage_domains CORE -pins $upper_strap
 foreach layer $rail_layers {
@@ -36,8 +37,9 @@ foreach layer $rail_layers {
 }
 add_pdn_stripe -grid core -layer $upper_strap -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
 add_pdn_connect -grid core -layers $rail_layers
-# A rail meets a strap through a stack of single vias, which leaves the signal layers between them open
-add_pdn_connect -grid core -layers [list [lindex $rail_layers 1] $upper_strap] -max_rows 1 -max_columns 2
+# A rail meets a strap through a stack of single vias, which leaves the signal layers between them open. Two
+# cuts side by side would stand 34 nm apart on V6, where the deck asks 45.
+add_pdn_connect -grid core -layers [list [lindex $rail_layers 1] $upper_strap] -max_rows 1 -max_columns 1
 
 # MACRO GRID
 # The macros take their supply on M4 bars across their width. Straps on the next layer up cross every bar, and
@@ -47,7 +49,8 @@ add_pdn_stripe -grid macros -layer $macro_strap_layer -width $macro_strap_width 
   -offset [expr {$macro_strap_pitch / 2}]
 add_pdn_stripe -grid macros -layer $lower_strap -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
 add_pdn_connect -grid macros -layers [list M4 $macro_strap_layer]
-add_pdn_connect -grid macros -layers [list $macro_strap_layer $lower_strap] -cut_pitch {0.34 0.08}
+# The stack's pads on M6 may stand at most 0.64 um tall, so it takes six rows of cuts, not the bar's width
+add_pdn_connect -grid macros -layers [list $macro_strap_layer $lower_strap] -cut_pitch {0.34 0.08} -max_rows 6
 add_pdn_connect -grid macros -layers $strap_layers -cut_pitch {0.114 0.114}
 
 pdngen

@@ -7,6 +7,7 @@ set macro_orientations {MY R0}   ;# west to east, repeated along the row
 set macro_order {u_rank.u_state_mem.* u_head.u_shaper_mem.* u_flowq.u_desc_mem_*}
 set macro_halo 2.16              ;# keep-out on the macro sides without pins and above the row, um
 set channel_track_use 0.5        ;# share of the vertical tracks in and over a pair that the pins may take
+set macro_pin_keepout 0.15       ;# um over the pin column where no via may reach a pin from above
 set pin_layers {M4 M5}           ;# horizontal, vertical
 
 # PINS
@@ -25,8 +26,8 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # POWER GRID
 set rail_layers {M1 M2}
 set strap_layers {M8 M9}
-set strap_width 1.6
-set strap_pitch 10.8
+set strap_width 0.8
+set strap_pitch 5.4
 set macro_strap_layer M5
 set macro_strap_width 0.12
 set macro_strap_pitch 2.16
@@ -36,4 +37,31 @@ set place_density 0.62
 set signal_layers M2-M7
 set clock_layers M4-M7
 set tap_distance 25
-set hold_margin 10               ;# ps
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_sink_cluster 24        ;# clock pins a leaf buffer drives
+set clock_sink_diameter 20       ;# um
+set macro_clock_pins {rclk wclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_buffer_delay 30        ;# ps, first guess of the delay through it at SS
+set macro_feed_weight 0.5        ;# ps a um between the clock pins and the driver of the feed
+set root_gates {u_clkctl.u_gate_*}
+# Skew and latest insertion delay at the registers and macros, in ps, at every corner with derates
+set clock_targets {
+  clk     {skew 50 insertion 300}
+  fab_clk {skew 20 insertion 100}
+}
+set clock_tree_skew 40           ;# ps the tree builder may spend, leaving 10 for the macros hung after it
+set setup_margin 20              ;# ps, at SS, for what the routed wires take
+set hold_margin 10               ;# ps, at both corners
+
+# ROUTING
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_SL}
+
+# ECO
+set eco_hold_margin 4            ;# ps, on extracted wires
+set eco_slew_margin 10           ;# percent of the slew limits

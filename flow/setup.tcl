@@ -5,8 +5,21 @@ set layout $::env(FLOW_LAYOUT)
 set reports $layout/reports
 file mkdir $reports
 
-foreach lib $::env(FLOW_SLOW_LIBS) {
-  read_liberty $lib
+# Placement times the slow corner alone. From the clock tree on, a stage loads the slow and the fast corner
+# together, so that one repair sees setup and hold at both.
+proc load_corners {names} {
+  if {[llength $names] > 1} {
+    define_corners {*}$names
+  }
+  foreach name $names {
+    foreach lib $::env(FLOW_[string toupper $name]_LIBS) {
+      if {[llength $names] > 1} {
+        read_liberty -corner $name $lib
+      } else {
+        read_liberty $lib
+      }
+    }
+  }
 }
 
 # Only the cells of the libraries read here; the list also names those of other corners and flavours
@@ -28,9 +41,17 @@ proc constrain {} {
   # sign-off hold it by case analysis.
   unset_case_analysis [get_ports scan_en]
   source $::env(FLOW_PLATFORM)/setRC.tcl
+  # The platform prices clock wires at a mean of all layers; the tree is routed on the upper ones
+  set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use [dont_use_cells]
-  foreach hook $::env(FLOW_HOOKS) {
-    source $hook
+  hook timing
+}
+
+# A hook of the layout tool's own, where the tool set has one for this point of the flow
+proc hook {point} {
+  set script $::env(FLOW_HOOK_DIR)/$point.tcl
+  if {[file exists $script]} {
+    uplevel #0 [list source $script]
   }
 }
 
@@ -41,6 +62,8 @@ proc read_stage {name} {
 }
 
 proc write_stage {name} {
+  # Cells added since the grid was built take their supplies here
+  global_connect
   write_db $::layout/$name.odb
   write_def $::layout/$name.def
   write_verilog $::layout/$name.v

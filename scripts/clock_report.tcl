@@ -29,6 +29,13 @@ proc set_max_transition {args} {
 set ::clock_tree_built 1
 read_sdc [setting CLOCK_SDC]
 
+# The timer passes no clock edge through a clock gate whose test enable is held at 1, although the gate is
+# then transparent. The tree's arrival does not depend on scan_en, so shift mode is measured with it free.
+if {[string match *shift* [file tail [setting CLOCK_SDC]]]} {
+  unset_case_analysis [get_ports scan_en]
+  puts "clock_report: scan_en left free in shift mode, so the clock passes the gates"
+}
+
 # PARASITICS
 set parasitics [setting CLOCK_PARASITICS]
 if {$parasitics eq "placement"} {

@@ -1,0 +1,206 @@
+source flow/setup.tcl
+load_corners {slow fast}
+read_stage 3_place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MACRO CLOCK PINS
+# The tree builder would put the macros on a tree of their own, clocked well before the flops beside them, so
+# their clock pins leave the clock nets here and are hung on the register tree once it stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    dict lappend macro_clocks [[$iterm getNet] getName] $iterm
+    $iterm disconnect
+  }
+}
+
+# TREE
+set cts_options {}
+hook cts
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_sink_cluster -sink_clustering_max_diameter $clock_sink_diameter {*}$cts_options
+
+# Nets of a gated clock's own tree, reached through buffers and inverters only, and the flops of the whole
+# domain, those behind inferred gates too
+proc tree_nets {net} {
+  set nets {}
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return $nets
+}
+
+proc domain_flops {net} {
+  set flops {}
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+          lappend flops [$inst getName]
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master]} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return $flops
+}
+
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  error "cts: net [$net getName] has no driver"
+}
+
+proc late_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc mean_arrival {flops} {
+  set sum 0.0
+  foreach flop $flops {
+    set sum [expr {$sum + [late_arrival $flop/CLK]}]
+  }
+  return [expr {$sum / [llength $flops]}]
+}
+
+# Of the tree's nets, the one whose arrival, with the delay through the macro's buffer, comes nearest to the
+# domain's flops. Distance counts too, since a long feed wire adds delay that the guess leaves out.
+proc best_feed {nets at target delay} {
+  set best ""
+  foreach net $nets {
+    set driver [[ord::get_db_block] findInst [lindex [split [driver_pin $net] /] 0]]
+    lassign [$driver getLocation] x y
+    set far [expr {(abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])) / 1000.0}]
+    set cost [expr {abs([late_arrival [driver_pin $net]] + $delay - $target) + $::macro_feed_weight * $far}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# MACRO CLOCK BUFFERS
+# Each macro gets a BUFx12f of its own beside its clock pins. Its feed is the net of the gated clock's own
+# tree, not behind an inferred gate, that brings the macro nearest to the mean arrival of the domain's flops.
+# The delay through the new buffer is guessed first and measured for a second choice.
+estimate_parasitics -placement
+set macro_buffers {}
+dict for {net_name iterms} $macro_clocks {
+  set root_net [$block findNet $net_name]
+  set flops [domain_flops $root_net]
+  if {![llength $flops]} {
+    error "cts: no flop is clocked from $net_name"
+  }
+  set nets [tree_nets $root_net]
+  set target [mean_arrival $flops]
+  foreach inst [lsort -unique [lmap iterm $iterms {$iterm getInst}]] {
+    set pins [lmap iterm $iterms {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
+    set at [lrange [[lindex $pins 0] getAvgXY] 1 2]
+    set feed [best_feed $nets $at $target $macro_buffer_delay]
+
+    set buffer_name "clkbuf_macro_[expr {[llength $macro_buffers] + 1}]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $buffer_name]
+    [$buffer findITerm A] connect $feed
+    set clock_net [odb::dbNet_create $block "${buffer_name}_clock"]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm Y] connect $clock_net
+    foreach iterm $pins {
+      $iterm connect $clock_net
+    }
+    # Just above the macro row, over the clock pins
+    $buffer setLocation [lindex $at 0] [expr {[[$inst getBBox] yMax] + int($macro_halo * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers [list $buffer $inst $nets $at $target]
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+set moved 0
+foreach entry $macro_buffers {
+  lassign $entry buffer inst nets at target
+  set feed [[$buffer findITerm A] getNet]
+  set delay [expr {[late_arrival [$inst getName]/rclk] - [late_arrival [driver_pin $feed]]}]
+  set better [best_feed $nets $at $target $delay]
+  if {$better ne $feed} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $better
+    incr moved
+  }
+}
+puts "flow: [llength $macro_buffers] macros hung on the register tree, $moved fed again after measuring"
+estimate_parasitics -placement
+
+# REPAIR
+# Port budgets follow the tree from here on, so the constraints are read again.
+set ::clock_tree_built 1
+constrain
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# CLOCK REPORTS
+report_clock_skew > $reports/4_cts.skew.rpt
+report_clock_skew -hold >> $reports/4_cts.skew.rpt
+foreach corner {slow fast} {
+  report_clock_latency -clock {clk fab_clk} -corner $corner > $reports/4_cts.latency.$corner.rpt
+}
+# Each macro's clock against the mean of its domain's flops: late arrivals are the slow corner's, early
+# ones the fast corner's
+set record [open $reports/4_cts.macro_clocks.rpt w]
+puts $record [format "%-30s %10s %10s %10s %10s" macro late flops early flops]
+dict for {net_name iterms} $macro_clocks {
+  set flops [domain_flops [$block findNet $net_name]]
+  foreach inst [lsort -unique [lmap iterm $iterms {[$iterm getInst] getName}]] {
+    set line [format "%-30s" $inst]
+    foreach side {max min} {
+      set sum 0.0
+      foreach flop $flops {
+        set sum [expr {$sum + [get_property [get_pins $flop/CLK] arrival_${side}_rise]}]
+      }
+      append line [format " %10.1f %10.1f" [get_property [get_pins $inst/rclk] arrival_${side}_rise] \
+        [expr {$sum / [llength $flops]}]]
+    }
+    puts $record $line
+  }
+}
+close $record
+
+# The root gates' enables are launched at the leaves of the tree and checked at the root
+report_checks -to [get_pins $root_gates/ENA] -group_path_count 6 \
+  -format full_clock_expanded > $reports/4_cts.root_gates.rpt
+
+report_stage 4_cts
+write_stage 4_cts
