@@ -3,3 +3,17 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 002,2026-12-25,453ca8c (work tree),place,72.7,0.0,20.7,,,
 003,2026-12-25,453ca8c (work tree),early,,,,,,
 004,2026-12-25,453ca8c (work tree),place,66.0,0.0,20.8,0,,10141
+005,2026-12-25,f4cebeb (work tree),cts,21.9,0.0,10.0,,,
+006a,2026-12-25,f4cebeb (work tree),route,,,,0,256,
+006b,2026-12-25,f4cebeb (work tree),route,,,,0,1413,
+006c,2026-12-25,f4cebeb (work tree),route,23.9,0.0,-6.8,0,0,
+006d,2026-12-25,f4cebeb (work tree),route,31.0,0.0,8.4,0,0,10412
+007a,2026-12-25,f4cebeb (work tree),signoff-quick,37.2,,11.0,,,
+007b,2026-12-25,f4cebeb (work tree),signoff-quick,28.6,,8.9,,,
+008,2026-12-25,f4cebeb (work tree),route,57.7,0.0,9.3,0,0,
+009,2026-12-25,f4cebeb (work tree),signoff,43.5,,7.8,,1197,10430
+010,2026-12-25,f4cebeb (work tree),signoff-layout,,,,,0,
+011,2026-12-25,f4cebeb (work tree),signoff,71.2,,9.3,0,0,10466
+012,2026-12-25,f4cebeb (work tree),route,47.9,0.0,9.4,0,0,10482
+013,2026-12-25,f4cebeb (work tree),signoff,61.7,,9.5,0,0,10482
+014,2026-12-25,f4cebeb (work tree),own-checks,,,,,,
