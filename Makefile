@@ -190,16 +190,22 @@ check-layout: $(PLACE_DB)
 	python3 scripts/check_layout.py --def $(LAYOUT)/3_place.def --settings flow/settings.tcl \
 	  --floorplan $(LAYOUT)/reports/floorplan.json $(CHECK_LEFS)
 
-# The check must pass a small good layout and fail the same layout with one macro turned to R180
+# The check must pass a small good layout, and fail the same layout with one macro turned to R180 and with the
+# outline two rows taller than the frozen one
 CASE := $(BUILD)/cases/layout
+CASE_CHECK = python3 scripts/check_layout.py --settings $(CASE)/settings.tcl --floorplan $(CASE)/floorplan.json \
+  $(CHECK_LEFS) --def
 check-bad-case:
-	python3 tests/cases/layout/make_case.py --lef $(MACRO_LEF) --out $(CASE)
-	python3 scripts/check_layout.py --def $(CASE)/good.def --settings flow/settings.tcl \
-	  --floorplan $(CASE)/floorplan.json $(CHECK_LEFS)
-	@if python3 scripts/check_layout.py --def $(CASE)/bad.def --settings flow/settings.tcl \
-	  --floorplan $(CASE)/floorplan.json $(CHECK_LEFS); then \
-	  echo "check-bad-case: the layout check passed a bad layout"; exit 1; \
-	else echo "check-bad-case: the layout check failed the bad layout, as it must"; fi
+	python3 tests/cases/layout/make_case.py --lef $(MACRO_LEF) --settings flow/settings.tcl --out $(CASE)
+	$(CASE_CHECK) $(CASE)/good.def
+	@for case in bad:orientation resized:die; do \
+	  if $(CASE_CHECK) $(CASE)/$${case%%:*}.def > $(CASE)/$${case%%:*}.log; then cat $(CASE)/$${case%%:*}.log; \
+	    echo "check-bad-case: the layout check passed $${case%%:*}.def"; exit 1; fi; \
+	  if ! grep -q "^FAIL $${case##*:}" $(CASE)/$${case%%:*}.log; then cat $(CASE)/$${case%%:*}.log; \
+	    echo "check-bad-case: $${case%%:*}.def failed, but not on $${case##*:}"; exit 1; fi; \
+	  grep "^FAIL" $(CASE)/$${case%%:*}.log; \
+	  echo "check-bad-case: the layout check failed $${case%%:*}.def, as it must"; \
+	done
 
 # SIGN-OFF
 EARLY_OUT := $(BUILD)/signoff/early

@@ -5,6 +5,8 @@ create_clock -name clk -period 1176 [get_ports clk]
 create_clock -name fab_clk -period 2500 [get_ports fab_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# Above 60 ps a launching flop loses more than 1% of the period in clock-to-output at SS
+set_max_transition -clock_path 60 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

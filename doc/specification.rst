@@ -331,10 +331,95 @@ fan-out 90, 16-bit wrap compare 170, place logic 80, take decision joining late,
 request and room flops. The next paths are E3, the macro read address and enables from the take decision
 (compare, head slot lookup, decode), and the head stage's pick over 128 pending bits.
 
+Clock tree
+----------
+
+The clock slew limit is 60 ps at every pin of the tree, set in both modes' constraints and met at SS. It is
+taken from what a slower clock edge costs the registers at SS. The setup times of the scan flops fall as the
+clock edge slows, so the cost is the launching flop's clock-to-output, and the capturing flop may sit on a
+sharper branch. We allow 1% of the period (12 ps) against a 10 ps edge. The scan flops' clock-to-QN at a
+1.44 fF load, rising output, from their Liberty tables at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Clock slew
+     - SDFHx1
+     - SDFHx2
+     - SDFHx3
+     - SDFHx4
+   * - 10 ps
+     - 60.3 ps
+     - 61.3 ps
+     - 67.6 ps
+     - 52.4 ps
+   * - 40 ps
+     - 67.7 ps
+     - 68.8 ps
+     - 75.0 ps
+     - 60.2 ps
+   * - 60 ps
+     - 70.7 ps
+     - 71.8 ps
+     - 78.1 ps
+     - 63.3 ps
+   * - 80 ps
+     - 73.7 ps
+     - 74.8 ps
+     - 81.1 ps
+     - 66.5 ps
+
+At 60 ps every flop loses 10.4 to 10.9 ps, and at 70 ps about 12 ps. The register file's view gives a
+clock-to-output of 218 ps and setup times that do not depend on the clock slew anywhere in its table
+(9 to 227 ps), so it sets no tighter limit.
+
+The macros' clock pins take 25 fF each. Every macro has a BUFx24 beside its pins and a BUFx12f beside the
+driver of its feed, so the tree's own nets carry no long branch to the macro row. The feed is the net of the
+gated clock's tree that brings the macro nearest to the mean arrival of its domain's flops.
+
+The clock report measures, at every corner and in both modes, the latest arrival of the rising edge at every
+register and macro, derates included. Its targets are 40 ps of skew and 300 ps of insertion delay for
+``clk``, and 20 ps and 100 ps for ``fab_clk``. Skew of 40 ps with the 35 ps setup uncertainty leaves 94% of
+the period to the logic. Insertion within a quarter of the period keeps what the 5% derates take from the
+unshared parts of two clock paths under 30 ps.
+
 Floorplan
 ---------
 
-The outline is 1.6:1, wider than tall, sized for 52% utilization. The macros stand in a row along the south
+The outline was fixed at RTL freeze (9febaaa) from that netlist, and the flow places every later netlist in
+it without sizing it again. The netlist holds 6,974.3 um2 of cells, counting each flop at the size of its scan
+flop, and 2,809.0 um2 of macros. With about 50 um2 of taps that is 9,834 um2, so 52% utilization asks for a
+core of 18,911 um2. A 1.6:1 die with the 1.08 um core margin on every side then has a core height of
+108.31 um, which rounds up to 402 rows (201 row pairs), and a width of 1.6 times the die height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Die
+     - Core
+   * - Width
+     - 177.120 um
+     - 174.960 um (3,240 sites)
+   * - Height
+     - 110.700 um
+     - 108.540 um (402 rows)
+   * - Aspect
+     - 1.600
+     - 1.612
+   * - Area
+     - 19,607 um2
+     - 18,990 um2
+   * - Utilization at the freeze
+     -
+     - 51.8%
+
+The floorplan stage stops when a netlist's cells and taps need more of the rows beside the macros than the
+placement density of 62%. The freeze netlist needs 47.7% of them.
+
+The macros stand in a row along the south
 edge, R0 or MY, with their pins facing a channel: the rank-state and shaper macros at the west end, below
 ``u_rank`` and ``u_head``, then the eight descriptor macros as back-to-back pairs toward the east, below
 ``u_flowq`` and near ``u_deq``. ``u_sched`` fills the middle with entry 0 toward the south-east, ``u_elig``

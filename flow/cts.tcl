@@ -92,9 +92,10 @@ proc mean_arrival {flops} {
 
 # Of the tree's nets, the one whose arrival, with the delay through the macro's buffer, comes nearest to the
 # domain's flops. Distance counts too, since a long feed wire adds delay that the guess leaves out.
-proc best_feed {nets at target delay} {
+proc best_feed {nets at target delay {taken {}}} {
   set best ""
   foreach net $nets {
+    if {[llength [lsearch -all -exact $taken $net]] >= $::macro_feed_share} continue
     set driver [[ord::get_db_block] findInst [lindex [split [driver_pin $net] /] 0]]
     lassign [$driver getLocation] x y
     set far [expr {(abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])) / 1000.0}]
@@ -108,9 +109,20 @@ proc best_feed {nets at target delay} {
 }
 
 # MACRO CLOCK BUFFERS
-# Each macro gets a BUFx12f of its own beside its clock pins. Its feed is the net of the gated clock's own
-# tree, not behind an inferred gate, that brings the macro nearest to the mean arrival of the domain's flops.
-# The delay through the new buffer is guessed first and measured for a second choice.
+# Each macro gets a large buffer of its own beside its clock pins, and a smaller one beside the driver of its
+# feed, which keeps the feed net's load and the long wire off the tree. The feed is the net of the gated clock's
+# own tree, not behind an inferred gate, that brings the macro nearest to the mean arrival of the domain's flops.
+# The delay through the pair is guessed first and measured for a second choice.
+proc feed_nets {entries {except ""}} {
+  lmap entry $entries {expr {[lindex $entry 0] eq $except ? [continue] : [[[lindex $entry 1] findITerm A] getNet]}}
+}
+
+proc place_feed_buffer {feed_buffer feed} {
+  set driver [[ord::get_db_block] findInst [lindex [split [driver_pin $feed] /] 0]]
+  $feed_buffer setLocation {*}[$driver getLocation]
+  $feed_buffer setPlacementStatus PLACED
+}
+
 estimate_parasitics -placement
 set macro_buffers {}
 dict for {net_name iterms} $macro_clocks {
@@ -124,11 +136,16 @@ dict for {net_name iterms} $macro_clocks {
   foreach inst [lsort -unique [lmap iterm $iterms {$iterm getInst}]] {
     set pins [lmap iterm $iterms {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
     set at [lrange [[lindex $pins 0] getAvgXY] 1 2]
-    set feed [best_feed $nets $at $target $macro_buffer_delay]
+    set feed [best_feed $nets $at $target $macro_buffer_delay [feed_nets $macro_buffers]]
 
     set buffer_name "clkbuf_macro_[expr {[llength $macro_buffers] + 1}]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $buffer_name]
-    [$buffer findITerm A] connect $feed
+    set feed_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_feed_buffer] ${buffer_name}_feed]
+    [$feed_buffer findITerm A] connect $feed
+    set drive_net [odb::dbNet_create $block "${buffer_name}_drive"]
+    $drive_net setSigType CLOCK
+    [$feed_buffer findITerm Y] connect $drive_net
+    [$buffer findITerm A] connect $drive_net
     set clock_net [odb::dbNet_create $block "${buffer_name}_clock"]
     $clock_net setSigType CLOCK
     [$buffer findITerm Y] connect $clock_net
@@ -138,7 +155,8 @@ dict for {net_name iterms} $macro_clocks {
     # Just above the macro row, over the clock pins
     $buffer setLocation [lindex $at 0] [expr {[[$inst getBBox] yMax] + int($macro_halo * $dbu)}]
     $buffer setPlacementStatus PLACED
-    lappend macro_buffers [list $buffer $inst $nets $at $target]
+    place_feed_buffer $feed_buffer $feed
+    lappend macro_buffers [list $buffer $feed_buffer $inst $nets $at $target]
   }
 }
 global_connect
@@ -147,16 +165,18 @@ estimate_parasitics -placement
 
 set moved 0
 foreach entry $macro_buffers {
-  lassign $entry buffer inst nets at target
-  set feed [[$buffer findITerm A] getNet]
+  lassign $entry buffer feed_buffer inst nets at target
+  set feed [[$feed_buffer findITerm A] getNet]
   set delay [expr {[late_arrival [$inst getName]/rclk] - [late_arrival [driver_pin $feed]]}]
-  set better [best_feed $nets $at $target $delay]
+  set better [best_feed $nets $at $target $delay [feed_nets $macro_buffers $buffer]]
   if {$better ne $feed} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $better
+    [$feed_buffer findITerm A] disconnect
+    [$feed_buffer findITerm A] connect $better
+    place_feed_buffer $feed_buffer $better
     incr moved
   }
 }
+detailed_placement
 puts "flow: [llength $macro_buffers] macros hung on the register tree, $moved fed again after measuring"
 estimate_parasitics -placement
 

@@ -41,31 +41,22 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Each row takes an end cap at both ends and, as this kit's tap pattern turned out, a tap every three tap
-# distances. The outline before them gives their count.
-set tap_master [$db findMaster TAPCELL_ASAP7_75t_L]
-set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_height [expr {sqrt($core_area / $core_aspect)}]
-  set core_width [expr {$core_height * $core_aspect}]
-  set taps [expr {($core_height / $row_height) * ($core_width / (3 * $tap_distance) + 2)}]
-  set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_utilization}]
+# The die and core come from the settings. A netlist that does not fit them stops the flow below.
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set core_sites [expr {$core_width / $site_width}]
+set core_rows [expr {$core_height / $row_height}]
+if {abs($core_sites - round($core_sites)) > 1e-6 || abs($core_rows - round($core_rows)) > 1e-6
+    || int(round($core_rows)) % 2} {
+  error [format "floorplan: a core of %.3f x %.3f um is not whole sites and row pairs" $core_width $core_height]
 }
-# Rows come in pairs so that both rails end alike at the top
-set core_rows [expr {2 * int(ceil($core_height / $row_height / 2))}]
-set core_sites [expr {int(ceil($core_width / $site_width))}]
-set core_width [expr {$core_sites * $site_width}]
-set core_height [expr {$core_rows * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
   -site [$site getName]
 source $::env(FLOW_PLATFORM)/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-puts [format "flow: core %.3f x %.3f um, cells %.1f um2 with %d scan flops, macros %.1f um2, about %.0f taps" \
-  $core_width $core_height $cell_area $flops $macro_area $taps]
+puts [format "flow: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2 with %d scan flops, macros %.1f um2" \
+  $die_width $die_height $core_width $core_height $cell_area $flops $macro_area]
 
 # MACRO CHANNELS
 # Each MY and R0 pair faces its pins into one channel. Their wires leave on the vertical layers above the
@@ -158,6 +149,30 @@ foreach inst $ordered {
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x [expr {$channel / 2}] -halo_width_y $macro_halo
 
+# FIT
+# The placer needs the cells and taps within its target density of the rows left beside the macros.
+set tap_area 0.0
+set taps 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP ENDCAP} || [string match TAPCELL_* [$master getName]]} {
+    set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr taps
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set row_density [expr {($cell_area + $tap_area) / $row_area}]
+puts [format "flow: %d taps, cells and taps take %.1f%% of %.1f um2 of rows, placement density %.2f" \
+  $taps [expr {100 * $row_density}] $row_area $place_density]
+if {$row_density > $place_density} {
+  error [format "floorplan: the netlist needs %.1f%% of the rows, over the placement density of %.0f%%" \
+    [expr {100 * $row_density}] [expr {100 * $place_density}]]
+}
+
 # PINS
 # South pins stay east of the macro row, where wires reach the logic without crossing a channel.
 set south_start [expr {$row_east + $macro_halo}]
@@ -176,10 +191,11 @@ foreach inst [$block getInsts] {
 set utilization [expr {$used / ($core_width * $core_height)}]
 puts [format "flow: %.1f%% of the core used by cells with scan flops, taps and macros" [expr {100 * $utilization}]]
 set record [open $reports/floorplan.json w]
-puts $record [format {{"core_width_um": %.3f, "core_height_um": %.3f, "core_margin_um": %.3f, "utilization": %.3f,
- "aspect": %.3f, "channel_um": %.3f, "macro_halo_um": %.3f, "cell_area_um2": %.1f, "macro_area_um2": %.1f,
- "taps_estimate": %.0f, "macro_row_east_um": %.3f, "floorplan_utilization": %.4f}} $core_width $core_height \
-  $core_margin $core_utilization $core_aspect $channel $macro_halo $cell_area $macro_area $taps $row_east $utilization]
+puts $record [format {{"die_width_um": %.3f, "die_height_um": %.3f, "core_width_um": %.3f, "core_height_um": %.3f,
+ "core_margin_um": %.3f, "utilization": %.3f, "channel_um": %.3f, "macro_halo_um": %.3f, "cell_area_um2": %.1f,
+ "macro_area_um2": %.1f, "taps": %d, "row_density": %.4f, "macro_row_east_um": %.3f, "floorplan_utilization": %.4f}} \
+  $die_width $die_height $core_width $core_height $core_margin $core_utilization $channel $macro_halo $cell_area \
+  $macro_area $taps $row_density $row_east $utilization]
 close $record
 
 report_stage 1_floorplan

@@ -1,7 +1,11 @@
 # FLOORPLAN
-set core_utilization 0.52        ;# cells, taps and macros over the core
-set core_aspect 1.6              ;# core width over height
+# The outline was frozen with the RTL and is never sized again from a netlist. It gives the freeze netlist's
+# cells, scan flops, taps and macros 52% of the core, in a 1.6:1 die of whole sites and row pairs.
+set die_width 177.120            ;# um, 3,240 sites and the margins
+set die_height 110.700           ;# um, 402 rows and the margins
+set die_aspect 1.6
 set core_margin 1.08             ;# die edge to core on every side, um
+set core_utilization 0.52        ;# cells, taps and macros over the core, at the freeze
 set macro_master fakeregfile_128x64
 set macro_orientations {MY R0}   ;# west to east, repeated along the row
 set macro_order {u_rank.u_state_mem.* u_head.u_shaper_mem.* u_flowq.u_desc_mem_*}
@@ -45,16 +49,19 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_sink_cluster 24        ;# clock pins a leaf buffer drives
 set clock_sink_diameter 20       ;# um
 set macro_clock_pins {rclk wclk}
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
-set macro_buffer_delay 30        ;# ps, first guess of the delay through it at SS
+# Both clock pins of a macro take 50 fF, which only the largest buffer drives within the slew limit
+set macro_clock_buffer BUFx24_ASAP7_75t_L
+set macro_feed_buffer BUFx12f_ASAP7_75t_L
+set macro_buffer_delay 75        ;# ps, first guess of the delay through both at SS
 set macro_feed_weight 0.5        ;# ps a um between the clock pins and the driver of the feed
+set macro_feed_share 2           ;# macro buffers on one net of the tree, to hold its slew
 set root_gates {u_clkctl.u_gate_*}
 # Skew and latest insertion delay at the registers and macros, in ps, at every corner with derates
 set clock_targets {
-  clk     {skew 50 insertion 300}
+  clk     {skew 40 insertion 300}
   fab_clk {skew 20 insertion 100}
 }
-set clock_tree_skew 40           ;# ps the tree builder may spend, leaving 10 for the macros hung after it
+set clock_tree_skew 40           ;# ps the tree builder may spend on data paths
 set setup_margin 20              ;# ps, at SS, for what the routed wires take
 set hold_margin 10               ;# ps, at both corners
 

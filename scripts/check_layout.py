@@ -7,7 +7,8 @@ import sys
 # TARGETS
 UTILIZATION = 0.52           # floorplan, cells with scan flops, taps and macros over the core
 UTILIZATION_GROWTH = 0.10    # what scan stitching, port buffers and repair may add by placement
-ASPECT = 1.6
+ASPECT = 1.6                 # die width over height, within a site or a row
+SITE_WIDTH = 0.054
 TOP_SIGNAL_LAYER = 7         # M7
 RAIL_LAYERS = {"M1", "M2"}
 STRAP_LAYER = "M9"
@@ -184,8 +185,10 @@ def check(args):
     # FLOW SETTINGS
     report.item("settings utilization", abs(float(settings["core_utilization"]) - UTILIZATION) < 1e-6,
                 f"{settings['core_utilization']} against {UTILIZATION}")
-    report.item("settings aspect", abs(float(settings["core_aspect"]) - ASPECT) < 1e-6,
-                f"{settings['core_aspect']} against {ASPECT}")
+    die_width, die_height = float(settings["die_width"]), float(settings["die_height"])
+    report.item("settings outline", abs(die_width - ASPECT * die_height) <= SITE_WIDTH + 1e-6 or
+                abs(die_width / ASPECT - die_height) <= ROW_HEIGHT + 1e-6,
+                f"die {die_width:.3f} x {die_height:.3f} um, {die_width / die_height:.4f} against {ASPECT}")
     for key in ("signal_layers", "clock_layers"):
         top = layer_level(settings[key].split("-")[-1])
         report.item(f"settings {key}", top is not None and top <= TOP_SIGNAL_LAYER,
@@ -198,12 +201,12 @@ def check(args):
 
     # OUTLINE AND UTILIZATION
     die_x1, die_y1, die_x2, die_y2 = design["die"]
-    margin = round(floorplan["core_margin_um"] * dbu)
+    report.item("die", (die_x1, die_y1, die_x2, die_y2) == (0, 0, round(die_width * dbu), round(die_height * dbu)),
+                f"{(die_x2 - die_x1) / dbu:.3f} x {(die_y2 - die_y1) / dbu:.3f} um placed, "
+                f"{die_width:.3f} x {die_height:.3f} um frozen, {(die_x2 - die_x1) / (die_y2 - die_y1):.4f}")
+    margin = round(float(settings["core_margin"]) * dbu)
     core = (die_x1 + margin, die_y1 + margin, die_x2 - margin, die_y2 - margin)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
-    aspect = (core[2] - core[0]) / (core[3] - core[1])
-    report.item("aspect", abs(aspect - ASPECT) < 0.02, f"core {(core[2] - core[0]) / dbu:.3f} x "
-                f"{(core[3] - core[1]) / dbu:.3f} um, {aspect:.3f}")
     used = 0.0
     for entry in components.values():
         master = masters[entry["master"]]

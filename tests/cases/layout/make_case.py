@@ -2,11 +2,12 @@
 import argparse
 import json
 import os
+import re
 
 DBU = 1000
 ROW = 0.27
 MARGIN = 1.08
-CORE = (64.8, 40.5)           # 1.6 to 1
+CORE = (66.096, 40.5)         # a 1.6 to 1 die
 CHANNEL = 6.372
 HALO = 2.16
 FLOP = ("SDFHx1_ASAP7_75t_L", 1.35)
@@ -27,8 +28,8 @@ def macro_size(lef):
     raise SystemExit(f"make_case: no SIZE in {lef}")
 
 
-def write_case(path, macro_orients, macro_width, macro_height):
-    die = (CORE[0] + 2 * MARGIN, CORE[1] + 2 * MARGIN)
+def write_case(path, macro_orients, macro_width, macro_height, extra_rows=0):
+    die = (CORE[0] + 2 * MARGIN, CORE[1] + 2 * MARGIN + extra_rows * ROW)
     core_x, core_y = MARGIN, MARGIN
     macros = [(f"u_mem_{index}.u_macro", core_x + index * (macro_width + CHANNEL), core_y, orient)
               for index, orient in enumerate(macro_orients)]
@@ -113,12 +114,20 @@ def write_case(path, macro_orients, macro_width, macro_height):
 def main():
     parser = argparse.ArgumentParser(description="Write a small good layout and the same one with a macro turned.")
     parser.add_argument("--lef", required=True, help="the macro's LEF")
+    parser.add_argument("--settings", required=True, help="the flow's settings, copied with the case's outline")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     width, height = macro_size(args.lef)
     row_east = write_case(os.path.join(args.out, "good.def"), ["FN", "N"], width, height)
     write_case(os.path.join(args.out, "bad.def"), ["FN", "S"], width, height)
+    # A netlist that grew and was given two more rows
+    write_case(os.path.join(args.out, "resized.def"), ["FN", "N"], width, height, extra_rows=2)
+    settings = open(args.settings).read()
+    settings = re.sub(r"^set die_width \S+", f"set die_width {CORE[0] + 2 * MARGIN:.3f}", settings, flags=re.M)
+    settings = re.sub(r"^set die_height \S+", f"set die_height {CORE[1] + 2 * MARGIN:.3f}", settings, flags=re.M)
+    with open(os.path.join(args.out, "settings.tcl"), "w") as out:
+        out.write(settings)
     with open(os.path.join(args.out, "floorplan.json"), "w") as out:
         json.dump({"core_margin_um": MARGIN, "utilization": 0.52, "floorplan_utilization": 0.52,
                    "channel_um": CHANNEL, "macro_halo_um": HALO, "macro_row_east_um": row_east}, out)
