@@ -13,7 +13,10 @@ SESSION = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_report
 CLOCK_LINE = re.compile(r"clock (\S+) sinks (\d+) earliest (-?[\d.]+) latest (-?[\d.]+) skew (-?[\d.]+) "
                         r"first (\S+) last (\S+)$")
 UNREACHED_LINE = re.compile(r"unreached (\S+) (\d+) of (\d+) sinks, such as (\S+)$")
-SLEW_LINE = re.compile(r"slew_limit (\S+) limit (-?[\d.eE+]+) worst (-?[\d.]+) at (\S*)$")
+LIMIT_LINE = re.compile(r"limit (\S+) (none|[\d.]+(?:[eE][-+]?\d+)?)$")
+SLEW_LINE = re.compile(r"slew (\S+) read (\d+) of (\d+) sinks (\d+) tree (\d+) buffers (\d+) inverters (\d+) "
+                       r"gates (\d+) other (\d+) worst (-?[\d.]+) at (\S*)$")
+UNREAD_LINE = re.compile(r"unread (\S+) (\d+) such as (\S+)$")
 
 
 class Failed(Exception):
@@ -53,7 +56,7 @@ def session(args, corner, libs, mode, sdc):
     environment = dict(os.environ, CLOCK_RESULT=result, CLOCK_LEFS=" ".join(args.lef), CLOCK_LIBS=libs,
                        CLOCK_DEF=args.def_file, CLOCK_SDC=sdc, CLOCK_PARASITICS=args.parasitics,
                        CLOCK_PLATFORM=args.platform or "")
-    command = shlex.split(args.openroad) + [SESSION]
+    command = shlex.split(args.tool) + [SESSION]
     with open(log, "w") as out:
         try:
             status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, env=environment,
@@ -86,9 +89,11 @@ def report(args):
 
     # RESULTS
     rows = []
-    limits = []
+    slews = {}
+    limits = {}
     problems = []
     unreached_counts = {}
+    sdcs = dict(args.mode)
     for corner, mode, lines in outcomes:
         if isinstance(lines, str):
             problems.append(f"{corner} {mode}: {lines}")
@@ -96,7 +101,9 @@ def report(args):
         seen = set()
         for line in lines:
             clock = CLOCK_LINE.match(line)
+            limit = LIMIT_LINE.match(line)
             slew = SLEW_LINE.match(line)
+            unread = UNREAD_LINE.match(line)
             unreached = UNREACHED_LINE.match(line)
             if unreached:
                 seen.add(unreached.group(1))
@@ -107,8 +114,15 @@ def report(args):
                 seen.add(clock.group(1))
                 rows.append((clock.group(1), corner, mode, int(clock.group(2)), float(clock.group(3)),
                              float(clock.group(4)), float(clock.group(5)), clock.group(7)))
+            elif limit:
+                limits[limit.group(1), corner, mode] = None if limit.group(2) == "none" else float(limit.group(2))
             elif slew:
-                limits.append((slew.group(1), corner, mode, float(slew.group(2)), float(slew.group(3)), slew.group(4)))
+                read, expected, sinks, tree = map(int, slew.group(2, 3, 4, 5))
+                slews[slew.group(1), corner, mode] = (read, expected, sinks, tree, int(slew.group(9)),
+                                                      float(slew.group(10)), slew.group(11))
+            elif unread:
+                problems.append(f"{corner} {mode}: no slew read at {unread.group(2)} pins of the tree of "
+                                f"{unread.group(1)}, such as {unread.group(3)}")
             elif line.startswith("parasitics "):
                 annotation = re.search(r" unannotated (\d+) of (\d+) nets$", line)
                 if not annotation and line != "parasitics placement":
@@ -116,12 +130,20 @@ def report(args):
                 elif annotation and int(annotation.group(1)) > int(annotation.group(2)) * PARASITIC_GAPS:
                     problems.append(f"{corner} {mode}: {annotation.group(1)} of {annotation.group(2)} nets lack "
                                     f"parasitics, so the SPEF is not this layout's")
-            elif line != "slew_limit none":
+            else:
                 problems.append(f"{corner} {mode}: unparsed result line: {line}")
         for clock in sorted(set(targets) - seen):
             problems.append(f"{corner} {mode}: no result for {clock}")
         for clock in sorted(seen - set(targets)):
             problems.append(f"{corner} {mode}: {clock} has no target in {args.settings}")
+        for clock in sorted(seen):
+            if (clock, corner, mode) not in limits:
+                problems.append(f"{corner} {mode}: no clock path limit read for {clock}")
+            elif limits[clock, corner, mode] is None:
+                problems.append(f"{corner} {mode}: {sdcs[mode]} sets no slew limit on the clock paths of {clock} "
+                                f"(set_max_transition -clock_path)")
+            if (clock, corner, mode) not in slews:
+                problems.append(f"{corner} {mode}: no clock slew read for {clock}")
 
     print(f"clock_report: {args.def_file}, parasitics {args.parasitics}")
     print("  Insertion is the late arrival of the rising edge at a clock's registers and macros after its port, and")
@@ -143,28 +165,45 @@ def report(args):
               + (f"  {missing} more sinks see no clock" if missing else ""))
 
     # CLOCK SLEW
-    slow_edges = 0
-    if limits:
-        for clock, corner, mode, limit, worst, pin in sorted(limits):
-            verdict = "PASS" if worst <= limit else "FAIL"
-            slow_edges += verdict == "FAIL"
-            print(f"{verdict} clock_report: clock slew of {clock} at {corner} {mode}, worst {worst:.1f} at {pin}, "
-                  f"limit {limit:g}")
-    elif rows:
-        print("  The SDC sets no set_max_transition -clock_path, so clock slew is held only to Liberty's limits,"
-              " which sign-off checks.")
+    # A pin that was found but not read fails the tree, as a pin over the limit does
+    print("  Clock slew is the worst late slew, rise or fall, at every pin from the clock port through the tree's")
+    print("  buffers, inverters and gates to the register and macro clock pins, in ps. Pins read are counted against")
+    print("  the pins found, which include every clock pin of the sinks and both sides of every cell of the tree.")
+    print(f"  {'clock':<8} {'corner':<6} {'mode':<6} {'pins':>6} {'of':>6} {'sinks':>6} {'cells':>6} {'worst':>7}"
+          f" {'limit':>6}  at")
+    good_trees = 0
+    for (clock, corner, mode), (read, expected, sinks, tree, other, worst, pin) in sorted(slews.items()):
+        limit = limits.get((clock, corner, mode))
+        over = limit is not None and worst > limit
+        short = read < expected or read < sinks + tree
+        good_trees += limit is not None and not over and not short
+        print(f"  {clock:<8} {corner:<6} {mode:<6} {read:>6} {expected:>6} {sinks:>6} {tree:>6} {worst:>7.1f}"
+              f" {'none' if limit is None else f'{limit:g}':>6}  {pin}" + ("  over" if over else ""))
+        if over:
+            problems.append(f"clock slew of {clock} at {corner} {mode} is {worst:.1f} ps at {pin}, over the limit "
+                            f"of {limit:g} ps")
+        if short:
+            problems.append(f"clock slew of {clock} at {corner} {mode} read at {read} of {expected} pins "
+                            f"({sinks} sinks, {tree} cells of the tree)")
+        if other:
+            print(f"  {clock} at {corner} {mode}: {other} of the tree's cells are neither buffers, inverters nor clock"
+                  f" gates (such as muxes)")
 
     for problem in problems:
         print(f"FAIL clock_report: {problem}")
-    if problems or not rows:
-        return 1
-    print(f"{'FAIL' if failed else 'PASS'} clock_report: {len(rows) - failed} of {len(rows)} clock figures "
-          f"within the targets of {args.settings}")
-    return 1 if failed or slow_edges else 0
+    if rows:
+        print(f"{'FAIL' if failed else 'PASS'} clock_report: {len(rows) - failed} of {len(rows)} clock figures "
+              f"within the targets of {args.settings}")
+    if slews:
+        verdict = "PASS" if good_trees == len(slews) else "FAIL"
+        print(f"{verdict} clock_report: {good_trees} of {len(slews)} clock trees read in full and within the slew "
+              f"limit of their SDC")
+    return 1 if problems or failed or not rows or not slews else 0
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Skew and insertion delay of every clock at every corner and mode.")
+    parser = argparse.ArgumentParser(description="Skew, insertion delay and slew of every clock tree at every corner "
+                                                 "and mode.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "LIBS"),
@@ -173,7 +212,8 @@ def main():
     parser.add_argument("--parasitics", required=True, help="a SPEF file, or 'placement' to estimate them")
     parser.add_argument("--platform", help="the platform folder, for the estimate's wire values")
     parser.add_argument("--settings", required=True, help="the flow's settings, for clock_targets")
-    parser.add_argument("--openroad", default="openroad -no_splash -threads 1 -exit")
+    parser.add_argument("--tool", default="openroad -no_splash -threads 1 -exit",
+                        help="command line of the layout tool, which runs the session's Tcl script")
     parser.add_argument("--sessions", type=int, default=4, help="sessions side by side")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a session")
     parser.add_argument("--work", required=True)

@@ -17,14 +17,30 @@ foreach lib [setting CLOCK_LIBS] {
 read_def [setting CLOCK_DEF]
 
 # CONSTRAINTS
-# The SDC's max transition calls are noted on the way in, to find a limit on the clock paths.
+# The SDC's slew limits on the clock paths are noted on the way in, by clock. A later call for the same clock
+# replaces the earlier one, as in the timer.
 set clock_path_limits {}
 rename set_max_transition sdc_set_max_transition
 proc set_max_transition {args} {
-  if {"-clock_path" in $args} {
-    lappend ::clock_path_limits $args
-  }
   uplevel 1 [list sdc_set_max_transition {*}$args]
+  if {"-clock_path" ni $args} return
+  if {"-rise" in $args || "-fall" in $args} {
+    error "clock_report: a clock path limit of one edge is not read: set_max_transition $args"
+  }
+  set words [lsearch -all -inline -not -regexp $args {^-}]
+  if {[llength $words] != 2} {
+    error "clock_report: unparsed clock path limit: set_max_transition $args"
+  }
+  lassign $words value clocks
+  foreach clock $clocks {
+    if {[catch {get_name $clock} name]} {
+      foreach named [get_clocks $clock] {
+        dict set ::clock_path_limits [get_name $named] $value
+      }
+    } else {
+      dict set ::clock_path_limits $name $value
+    }
+  }
 }
 set ::clock_tree_built 1
 read_sdc [setting CLOCK_SDC]
@@ -93,31 +109,43 @@ foreach clock [all_clocks] {
 }
 
 # CLOCK SLEW
-# Only a limit that the SDC sets on the clock paths is checked here, since sign-off holds every pin to
-# Liberty's limits.
-proc clock_tree_pins {clock} {
-  # A register or macro ends the tree at all its pins, so that a macro's second clock pin leads nowhere
-  set sinks {}
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    dict set sinks [get_full_name [get_cells -of_objects $pin]] 1
+# Every pin from the clock port to the register and macro clock pins is read, buffers, inverters, clock gates
+# and any other cell on the way included. The walk stops at the registers and macros, whose every clock pin
+# must then have been reached.
+proc clock_tree {clock} {
+  set sink_cells {}
+  foreach cell [all_registers -cells -clock $clock] {
+    dict set sink_cells [get_full_name $cell] 1
   }
-  set pins {}
+  set source [get_property $clock sources]
+  set pins [dict create [get_full_name $source] $source]
+  set kinds [dict create buffer 0 inverter 0 gate 0 other 0]
+  set tree_cells {}
   set seen {}
-  set front {}
-  foreach source [get_property $clock sources] {
-    lappend front [get_nets [[[[ord::get_db_block] findBTerm [get_full_name $source]] getNet] getName]]
-  }
+  set front [list [get_nets [[[[ord::get_db_block] findBTerm [get_full_name $source]] getNet] getName]]]
   while {[llength $front]} {
     set next {}
     foreach net $front {
       if {[dict exists $seen [get_full_name $net]]} continue
       dict set seen [get_full_name $net] 1
       foreach pin [get_pins -of_objects $net] {
-        lappend pins $pin
+        dict set pins [get_full_name $pin] $pin
         if {[get_property $pin direction] ne "input"} continue
-        if {[dict exists $sinks [get_full_name [get_cells -of_objects $pin]]]} continue
-        foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
-          lappend pins $output
+        set cell [get_cells -of_objects $pin]
+        if {[dict exists $sink_cells [get_full_name $cell]] || [dict exists $tree_cells [get_full_name $cell]]} continue
+        dict set tree_cells [get_full_name $cell] 1
+        set master [get_lib_cells -of_objects $cell]
+        if {[get_property $master is_buffer]} {
+          dict incr kinds buffer
+        } elseif {[get_property $master is_inverter]} {
+          dict incr kinds inverter
+        } elseif {[get_property $pin is_clock]} {
+          dict incr kinds gate
+        } else {
+          dict incr kinds other
+        }
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          dict set pins [get_full_name $output] $output
           set output_net [get_nets -quiet -of_objects $output]
           if {$output_net ni {"" NULL}} {
             lappend next $output_net
@@ -127,29 +155,56 @@ proc clock_tree_pins {clock} {
     }
     set front $next
   }
-  return $pins
-}
 
-if {![llength $clock_path_limits]} {
-  puts $out "slew_limit none"
-}
-foreach limit $clock_path_limits {
-  set words [lsearch -all -inline -not -regexp $limit {^-}]
-  set value [lindex $words 0]
-  foreach clock [lindex $words end] {
-    if {![llength [get_clocks -quiet [get_name $clock]]]} {
-      set clock [get_clocks $clock]
-    }
-    set worst 0.0
-    set worst_pin ""
-    foreach pin [clock_tree_pins $clock] {
-      set slew [get_property $pin slew_max]
-      if {[string is double -strict $slew] && $slew > $worst} {
-        set worst $slew
-        set worst_pin [get_full_name $pin]
+  # A macro has clock pins without a register arc (wclk), so sinks count every clock pin of the cell
+  set sink_pins 0
+  set unread {}
+  foreach name [dict keys $sink_cells] {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+      if {![get_property $pin is_clock] || [get_nets -quiet -of_objects $pin] in {"" NULL}} continue
+      incr sink_pins
+      if {![dict exists $pins [get_full_name $pin]]} {
+        lappend unread [get_full_name $pin]
       }
     }
-    puts $out [format "slew_limit %s limit %s worst %.2f at %s" [get_name $clock] $value $worst $worst_pin]
+  }
+  return [list $pins $kinds $sink_pins $unread]
+}
+
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {![get_property $clock is_propagated]} {
+    error "clock_report: clock $name is not propagated"
+  }
+  if {[dict exists $clock_path_limits $name]} {
+    puts $out "limit $name [dict get $clock_path_limits $name]"
+  } else {
+    puts $out "limit $name none"
+  }
+
+  lassign [clock_tree $clock] pins kinds sink_pins unread
+  set read 0
+  set worst 0.0
+  set worst_pin ""
+  dict for {pin_name pin} $pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= 0 || $slew > 1e9} {
+      lappend unread $pin_name
+      continue
+    }
+    incr read
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $pin_name
+    }
+  }
+  set tree_count [tcl::mathop::+ {*}[dict values $kinds]]
+  set expected [expr {$read + [llength $unread]}]
+  set line "slew %s read %d of %d sinks %d tree %d buffers %d inverters %d gates %d other %d worst %.2f at %s"
+  puts $out [format $line $name $read $expected $sink_pins $tree_count [dict get $kinds buffer] \
+    [dict get $kinds inverter] [dict get $kinds gate] [dict get $kinds other] $worst $worst_pin]
+  if {[llength $unread]} {
+    puts $out [format "unread %s %d such as %s" $name [llength $unread] [lindex $unread 0]]
   }
 }
 

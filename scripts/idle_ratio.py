@@ -103,7 +103,7 @@ def power_session(args, corner, libs, run_name, dump):
                        POWER_SCOPE=args.scope, POWER_VCD=dump)
     with open(log, "w") as out:
         try:
-            status = subprocess.run(shlex.split(args.openroad) + [SESSION], stdout=out, stderr=subprocess.STDOUT,
+            status = subprocess.run(shlex.split(args.tool) + [SESSION], stdout=out, stderr=subprocess.STDOUT,
                                     env=environment, timeout=args.timeout).returncode
         except subprocess.TimeoutExpired:
             return f"ran out of its {args.timeout} s, see {log}"
@@ -247,7 +247,8 @@ def main():
     parser.add_argument("--simulate", help="simulator command with {files}, {top} and {args}")
     parser.add_argument("--dump", default="", help="simulator options that dump every signal to {vcd}")
     parser.add_argument("--activity", action="append", help="RUN=DUMP: take a windowed dump instead of simulating")
-    parser.add_argument("--openroad", default="openroad -no_splash -threads 1 -exit")
+    parser.add_argument("--tool", default="openroad -no_splash -threads 1 -exit",
+                        help="command line of the layout tool, which runs the session's Tcl script")
     parser.add_argument("--sessions", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--work", required=True)

@@ -19,7 +19,8 @@ OWN_TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS)) $(MACRO_LIB)
 OWN_FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS)) $(MACRO_LIB)
 OWN_CORNERS = --corner SS "$(OWN_SLOW_LIBS)" --corner TT "$(OWN_TYPICAL_LIBS)" --corner FF "$(OWN_FAST_LIBS)"
 OWN_LEFS = $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF),--lef $(lef))
-OWN_SESSION = openroad -no_splash -threads 1 -exit
+# The layout tool's command line for the timing and power sessions, unless the tool layer names one
+OWN_SESSION ?= openroad -no_splash -threads 1 -exit
 OWN_MODELS = --cell-models '$(OWN_CELL_MODELS)' --model rtl/macro_models/fakeregfile_128x64.sv \
   --gate-model tb/cells/ICGx2_ASAP7_75t_L.sv --simulate '$(OWN_SIMULATE)'
 
@@ -31,14 +32,14 @@ endef
 
 OWN_UTILIZATION = python3 scripts/utilization.py $(OWN_LEFS) --settings flow/settings.tcl
 OWN_CLOCK_REPORT = python3 scripts/clock_report.py --def $(OWN_DEF) $(OWN_LEFS) --parasitics $(OWN_PARASITICS) \
-  --platform $(PLATFORM) --openroad '$(OWN_SESSION)' --sessions $(OWN_THREADS)
+  --platform $(PLATFORM) --tool '$(OWN_SESSION)' --sessions $(OWN_THREADS)
 OWN_CENSUS = python3 scripts/census.py --approved $(APPROVED) --macro fakeregfile_128x64
 OWN_IDLE_RATIO = python3 scripts/idle_ratio.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) $(OWN_LEFS) $(OWN_CORNERS) \
-  --sdc $(FUNC_SDC) --parasitics $(OWN_PARASITICS) --platform $(PLATFORM) --openroad '$(OWN_SESSION)' \
+  --sdc $(FUNC_SDC) --parasitics $(OWN_PARASITICS) --platform $(PLATFORM) --tool '$(OWN_SESSION)' \
   --sessions $(OWN_THREADS)
 OWN_SCAN_FLUSH = python3 scripts/scan_flush.py --chains $(OWN_CHAINS) --settings flow/settings.tcl $(OWN_MODELS)
 
-.PHONY: own-checks $(addprefix own-,$(OWN_NAMES)) own-bad-cases $(addprefix own-bad-,$(OWN_NAMES))
+.PHONY: own-checks $(addprefix own-,$(OWN_NAMES)) own-bad-cases $(addprefix own-bad-,$(OWN_NAMES)) own-bad-clock-slew
 
 # Every check runs, and the target fails if any of them did
 own-checks:
@@ -88,10 +89,22 @@ own-bad-census:
 
 # The layout's own clocks against targets of 1 ps, at one corner and mode
 OWN_TIGHT_TARGETS := 1 / 1  over: skew, insertion
-own-bad-clock-report:
+own-bad-clock-report: own-bad-clock-slew
 	python3 tests/cases/clock_report/make_case.py --settings flow/settings.tcl --out $(OWN_CASES)/clock_report
 	$(call own-expect-fail,clock-report,$(OWN_CLOCK_REPORT) --corner TT "$(OWN_TYPICAL_LIBS)" --mode func $(FUNC_SDC) \
 	  --settings $(OWN_CASES)/clock_report/settings.tcl --work $(OWN_CASES)/clock_report/work,$(OWN_TIGHT_TARGETS))
+
+# The same clocks against a slew limit of 1 ps in functional mode, with shift mode's SDC stripped of its limit.
+# Both must fail, the second because a mode without a limit is never taken as a pass.
+OWN_SLEW_CASE := $(OWN_CASES)/clock_slew
+own-bad-clock-slew:
+	python3 tests/cases/clock_report/make_case.py --tight-sdc $(FUNC_SDC) --open-sdc $(SHIFT_SDC) --out $(OWN_SLEW_CASE)
+	$(call own-expect-fail,clock-slew,$(OWN_CLOCK_REPORT) --corner TT "$(OWN_TYPICAL_LIBS)" \
+	  --mode func $(OWN_SLEW_CASE)/tight.$(notdir $(FUNC_SDC)) --mode shift $(OWN_SLEW_CASE)/open.$(notdir $(SHIFT_SDC)) \
+	  --settings flow/settings.tcl --work $(OWN_SLEW_CASE)/work,over the limit of 1 ps)
+	@grep -F 'sets no slew limit on the clock paths' $(OWN_CASES)/clock-slew.log \
+	  || { echo "own-bad-clock-slew: shift mode without a clock slew limit was not failed"; exit 1; }
+	@echo "own-bad-clock-slew: shift mode without a clock slew limit failed, as it must"
 
 # The workload's activity taken for the idle run too gives a ratio of one. It reuses the dumps of own-idle-ratio.
 own-bad-idle-ratio:
