@@ -160,18 +160,61 @@ $(FINAL).png: $(FINAL).gds scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --outline '$(GDS_ALLOW_EMPTY)' --lef $(MACRO_LEF) --out $@
 
 # VIEWS
-# LEF, netlist, parasitics and constraints come from the final stage; Liberty is written one corner a session.
-VIEW_CORNERS := slow typical fast
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
-	cp $(FINAL).lef $(VIEWS)/$(TOP).lef
-	cp $(FINAL).v $(VIEWS)/$(TOP).v
-	cp $(FINAL).spef $(VIEWS)/$(TOP).spef
-	cp $(FINAL).sdc $(VIEWS)/$(TOP).sdc
-$(VIEWS)/$(TOP)_%.lib: $(FINAL).def flow/views.tcl $(FUNC_SDC)
-	@mkdir -p $(VIEWS) $(LAYOUT)/logs
-	FLOW_VIEWS=$(VIEWS) FLOW_VIEW_CORNER=$* $(PNR) flow/views.tcl > $(LAYOUT)/logs/views_$*.log 2>&1 \
-	  || { tail -30 $(LAYOUT)/logs/views_$*.log; exit 1; }
-	@grep -h '^flow:' $(LAYOUT)/logs/views_$*.log || true
+# Every view is written from the final stage, Liberty in a session for each corner, since with several corners
+# loaded the fast view took the slow clock-to-output. The check then reads them back against the final stage.
+VIEW_MODES := func shift
+VIEW_CORNERS := SS TT FF
+VIEW_WORK := $(BUILD)/view_work
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef $(VIEW_MODES:%=.%.sdc) $(VIEW_CORNERS:%=_%.lib))
+
+# $(call view-run,LOG,WORDS) runs views.tcl with the words as its environment
+define view-run
+	@mkdir -p $(VIEWS) $(VIEW_WORK) $(LAYOUT)/logs
+	FLOW_VIEWS=$(VIEWS) FLOW_VIEW_WORK=$(VIEW_WORK) $(2) $(PNR) flow/views.tcl > $(LAYOUT)/logs/views_$(1).log 2>&1 \
+	  || { tail -30 $(LAYOUT)/logs/views_$(1).log; exit 1; }
+	@grep -a -h '^flow:' $(LAYOUT)/logs/views_$(1).log || true
+endef
+
+views: $(VIEW_WORK)/check.txt
+
+$(VIEWS)/$(TOP).gds: $(FINAL).gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef: $(VIEWS)/$(TOP).%: $(FINAL).def
+	@mkdir -p $(VIEWS)
+	cp $(FINAL).$* $@
+
+$(VIEWS)/$(TOP).lef: $(FINAL).def flow/views.tcl flow/settings.tcl
+	$(call view-run,lef,FLOW_VIEW=lef)
+
+$(VIEWS)/$(TOP).%.sdc: $(FINAL).def flow/views.tcl constraints/$(TOP).%.sdc $(SDC_SOURCES)
+	$(call view-run,$*,FLOW_VIEW=sdc FLOW_VIEW_MODE=$* FLOW_VIEW_SDC=constraints/$(TOP).$*.sdc)
+
+$(VIEWS)/$(TOP)_%.lib: $(FINAL).def flow/views.tcl $(VIEWS)/$(TOP).func.sdc
+	$(call view-run,$*,FLOW_VIEW=lib FLOW_VIEW_CORNER=$*)
+
+# Each mode's SDC is read back in a fresh timing session with the views' netlist and parasitics, beside the
+# committed one on the final stage, and the abstract and the slow Liberty are held to the ports.
+VIEW_CHECK = python3 scripts/check_views.py --top $(TOP) --final $(FINAL) --settings flow/settings.tcl \
+  --lefs "$(FLOW_LEFS)" --libs "$(SLOW_LIBS) $(MACRO_LIB)" \
+  $(foreach mode,$(VIEW_MODES),--mode $(mode) constraints/$(TOP).$(mode).sdc) --session '$(PNR)'
+
+$(VIEW_WORK)/check.txt: $(VIEW_FILES) scripts/check_views.py scripts/check_views.tcl flow/settings.tcl $(SDC_SOURCES)
+	@$(VIEW_CHECK) --views $(VIEWS) --work $(VIEW_WORK)/check > $@.next 2>&1; status=$$?; cat $@.next; \
+	  test $$status -eq 0 || exit 1; mv $@.next $@
+
+# The check must fail a copy of the views with a port on the wrong edge, an obstruction over the whole block
+# on M8 and one setup arc 900 ps too long, and name each fault
+VIEW_CASE := $(BUILD)/cases/views
+.PHONY: views-bad-case
+views-bad-case: views
+	python3 tests/cases/views/make_case.py --top $(TOP) --views $(VIEWS) --out $(VIEW_CASE)
+	@if $(VIEW_CHECK) --views $(VIEW_CASE) --work $(VIEW_CASE)/check > $(VIEW_CASE)/check.log 2>&1; then \
+	  cat $(VIEW_CASE)/check.log; echo "views-bad-case: the views check passed broken views"; exit 1; fi
+	@while read -r fault; do grep -F -- "$$fault" $(VIEW_CASE)/check.log || { cat $(VIEW_CASE)/check.log; \
+	  echo "views-bad-case: the check failed, but not on: $$fault"; exit 1; }; done < $(VIEW_CASE)/faults.txt
+	@echo "views-bad-case: the views check failed the broken views on each fault, as it must"
 
 # A script of one's own in a stage's setting: make layout-script SCRIPT=file.tcl
 layout-script:
@@ -241,9 +284,10 @@ equiv: $(FINAL).def
 FORCE:
 
 # CONTINUOUS INTEGRATION
-# Every landing: sign-off's function checks, and beside them the flow through placement with the floorplan
-# check and its bad case, the early sign-off of the placed layout, and equivalence of the placed netlist with
-# the RTL. Both halves always run to the end, and either one failing fails the whole.
+# Every landing: sign-off's function checks, and beside them the flow with the floorplan check and its bad
+# case, the early sign-off of the placed layout, the hand-off views with their check and its bad case, and
+# equivalence of the placed netlist with the RTL. Both halves always run to the end, and either one failing
+# fails the whole.
 CI_OUT := $(BUILD)/signoff/ci
 CI_FUNCTION_LOG := $(BUILD)/ci-function.log
 .PHONY: ci ci-function ci-layout
@@ -258,7 +302,7 @@ ci:
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)
 
-ci-layout: check-layout check-bad-case early
+ci-layout: check-layout check-bad-case early views-bad-case
 	$(call equiv-run,$(LAYOUT)/3_place.v)
 
 # TESTBENCH

@@ -7,26 +7,29 @@ interface note: the views, the pins and their budgets, clocks, resets, supply an
 Views
 -----
 
-``make views`` rebuilds every hand-off view from a clean checkout, after ``make finish``:
+``make views`` writes every hand-off view from the final stage into ``build/views/``, after ``make finish``,
+and checks them against the final stage and the ports:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - view
-     - file under ``build/``
+     - file under ``build/views/``
    * - layout
-     - ``layout/6_final.gds`` (register-file macros as black boxes, to be merged with their own layout)
+     - ``pifo_sched.gds`` (register-file macros as black boxes, to be merged with their own layout)
    * - abstract
-     - ``layout/6_final.lef``
+     - ``pifo_sched.lef``, supply pins on the M9 straps, obstructions on M1 to M7 and on the M8 supply wires
    * - timing
-     - ``views/pifo_sched_SS.lib``, ``_TT.lib``, ``_FF.lib``, each written in a session with one corner
+     - ``pifo_sched_SS.lib``, ``pifo_sched_TT.lib`` and ``pifo_sched_FF.lib``, each written in a session with
+       one corner
    * - netlist
-     - ``layout/6_final.v``, with scan flops and chains
+     - ``pifo_sched.v``, with scan flops and chains
    * - parasitics
-     - ``layout/6_final.spef``
+     - ``pifo_sched.spef``
    * - constraints
-     - ``constraints/pifo_sched.func.sdc`` and ``constraints/pifo_sched.shift.sdc`` (committed)
+     - ``pifo_sched.func.sdc`` and ``pifo_sched.shift.sdc``, plain SDC in ps and fF with propagated clocks, each
+       budget a number counted from the clock pin of its reference register (``-reference_pin``)
 
 Figures that rest on the register-file macros are estimates, since the kit gives them a typical timing view
 only, no power characterization and no layout.
