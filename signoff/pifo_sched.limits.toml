@@ -85,3 +85,10 @@ min = 850
 [[goal]]
 figure = "bench_max_deq_latency_cycles"
 max = 5
+
+# OUTLINE
+# Fixed at RTL freeze: 52% utilization of the frozen netlist's cells, scan flops, taps and macros
+# (about 9,830 um2), 1.6:1, rounded up to whole row pairs
+[[goal]]
+figure = "die_area_um2"
+max = 19650
