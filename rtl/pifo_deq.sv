@@ -101,8 +101,17 @@ module pifo_deq
   assign busy = (request_count != '0) | request_q | ~fifo_empty | deq_valid | pop_data_valid;
 
   // CHECKS
+  // The checks wait for the first reset, because a random start leaves the checked state random until then.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge gclk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!(pop_data_valid && fill == POINTER_BITS'(OUT_FIFO_DEPTH)))
         else $error("pifo_deq: write into a full output FIFO");
     end

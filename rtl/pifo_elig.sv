@@ -121,8 +121,17 @@ module pifo_elig
   assign busy = entry_valid[0] | move_valid;
 
   // CHECKS
+  // The checks wait for the first reset, because a random start leaves the checked state random until then.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!(insert_valid & entry_valid[ELIG_ENTRIES-1] & ~release_first))
         else $error("pifo_elig: insert into a full sorter");
     end

@@ -432,8 +432,17 @@ module pifo_flowq
                 | take_valid | head_done | move_done;
 
   // CHECKS
+  // The checks wait for the first reset, because a random start leaves the checked state random until then.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset && reset_seen) begin
       for (int f = 0; f < N_FLOWS; f++) begin
         if (count[f] == '0) begin
           assert (!(pending[f] || in_head[f] || in_elig[f]))

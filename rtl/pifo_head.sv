@@ -463,8 +463,17 @@ module pifo_head
                 init_active | h0_valid | h1_valid | h2_valid | h3_valid | result_valid;
 
   // CHECKS
+  // The checks wait for the first reset, because a random start leaves the checked state random until then.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge gclk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!(backlog_push & backlog_full))
         else $error("pifo_head: backlog push while full");
       assert (!(result_arrive & result_next_valid & ~result_leave))

@@ -343,8 +343,17 @@ module pifo_rank
   assign busy = s0_valid | s1_valid | tail_busy | s5_live | s6_live | cfg_request | init_active;
 
   // CHECKS
+  // The checks wait for the first reset, because a random start leaves the checked state random until then.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!(cfg_request && init_active))
         else $error("pifo_rank: configuration access during initialization");
     end

@@ -305,8 +305,17 @@ module pifo_sorter
   assign busy = entries[0].valid | insert.valid;
 
   // CHECKS
+  // The checks wait for the first reset, because a random start leaves the checked state random until then.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge gclk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!(insert.valid && !pop_valid && entries[N_FLOWS-1].valid))
         else $error("pifo_sorter: insert into a full sorter");
     end

@@ -19,6 +19,8 @@ module tb_pifo;
   localparam int  CORE_RESET_CYCLES = 8;
   localparam int  FAB_RESET_CYCLES  = 8;
   localparam int  INIT_CYCLES       = 128;
+  localparam int  READY_MARGIN      = 4;    // edges from the end of initialization to enq_ready, at most
+  localparam int  CROSSING_EDGES    = 4;    // fab_clk edges of the shortest access through the crossing
   localparam int  LATENCY_LIMIT     = 5;
   localparam int  SETTLE_CYCLES     = 24;   // enqueue to sorter, with margin
   localparam int  TAKE_TO_SEEN      = 3;    // take edge to the edge that first sees deq_valid
@@ -170,6 +172,9 @@ module tb_pifo;
   bit     junk_mode;
   bit     probe_requests;
   int     discarded_in_reset;
+  longint first_request_edge;   // since the core pin last fell
+  longint first_accept_edge;
+  int     fab_low_edges;        // rising edges of fab_clk since the fabric pin fell
 
   function automatic logic [25:0] now_at(longint edge_number);
     return 26'(edge_number - (core_rise_edge + 2));
@@ -381,6 +386,8 @@ module tb_pifo;
     gap_count = 0;
     offer_taken = 0;
     exact_broken = 0;
+    first_request_edge = -1;
+    first_accept_edge = -1;
   endfunction
 
   // ENQUEUE PORT
@@ -552,6 +559,9 @@ module tb_pifo;
     end
     expected[flow].push_back(id);
     accepted_count++;
+    if (first_accept_edge < 0) begin
+      first_accept_edge = edge_number;
+    end
   endfunction
 
   // PRIORITY CHECK
@@ -822,6 +832,9 @@ module tb_pifo;
       return;
     end
     requests_counted++;
+    if (first_request_edge < 0) begin
+      first_request_edge = edge_number;
+    end
     request.edge_number = edge_number;
     request.measurable = request_queue.size() <= 3 && waiting_unshaped(edge_number) > request_queue.size();
     request_queue.push_back(request);
@@ -996,6 +1009,10 @@ module tb_pifo;
   bit     ahb_unowned;       // inputs driven at random until the next fabric reset
   longint ahb_data_phase_edges;
 
+  always @(posedge fab_clk) begin
+    fab_low_edges = fab_rst_n ? 0 : fab_low_edges + 1;
+  end
+
   always @(negedge fab_clk) begin
     fab_edge_ahead++;
     if (!fab_judged && !fab_rst_n && fab_edge_ahead >= fab_fall_edge + 5) begin
@@ -1019,6 +1036,8 @@ module tb_pifo;
   // One process runs every access and checks its response, so the access sequence exists once however many
   // places ask for one. It drives at falling edges of fab_clk and reads the slave's outputs there, so every
   // value is stable for the rising edge that follows. An access ended by the fabric reset is reported as cut.
+  // The master sees the fabric pin through a synchronizer of its own, so it can still start an access in the
+  // two edges after the pin falls.
   localparam int CHECK_NONE  = 0;
   localparam int CHECK_OKAY  = 1;
   localparam int CHECK_ERROR = 2;
@@ -1037,6 +1056,22 @@ module tb_pifo;
   logic [31:0] ahb_read_data;
   bit          ahb_error;
   bit          ahb_cut;
+  longint      ahb_address_edge;        // fabric edge that took the last address phase
+  longint      ahb_address_core_edge;   // last core edge at that time
+  longint      ahb_end_edge;            // fabric edge at which the last access ended
+  longint      ahb_end_core_edge;       // last core edge at that time
+
+  function automatic longint last_core_edge();
+    return clk === 1'b1 ? edge_ahead : edge_ahead - 1;
+  endfunction
+
+  function automatic longint last_fab_edge();
+    return fab_clk === 1'b1 ? fab_edge_ahead : fab_edge_ahead - 1;
+  endfunction
+
+  function automatic bit fab_master_reset();
+    return !fab_rst_n && fab_low_edges >= 2;
+  endfunction
   event        ahb_go;
   event        ahb_done;
 
@@ -1047,9 +1082,12 @@ module tb_pifo;
     ahb_cut = 0;
     ahb_read_data = '0;
     first_error = 0;
+    ahb_address_edge = -1;
     @(negedge fab_clk);
-    if (!fab_rst_n) begin
+    if (fab_master_reset()) begin
       ahb_cut = 1;
+      ahb_end_edge = last_fab_edge();
+      ahb_end_core_edge = last_core_edge();
       return;
     end
     ahb_hsel = 1'b1;
@@ -1057,18 +1095,23 @@ module tb_pifo;
     ahb_haddr = ahb_job.address;
     ahb_hwrite = ahb_job.write;
     ahb_hsize = ahb_job.size;
-    while (ahb_hready !== 1'b1 && fab_rst_n) begin
+    while (ahb_hready !== 1'b1 && !fab_master_reset()) begin
       @(negedge fab_clk);
     end
-    if (!fab_rst_n) begin
+    if (fab_master_reset()) begin
       ahb_idle();
       ahb_cut = 1;
+      ahb_end_edge = last_fab_edge();
+      ahb_end_core_edge = last_core_edge();
       return;
     end
     ahb_busy = 1;
     if (ahb_job.address[15:12] == 4'h1 && ahb_job.address[11:10] == 2'b00 && ahb_job.address[2:0] == 3'b000) begin
       rank_state_accesses++;
     end
+    @(posedge fab_clk);
+    ahb_address_edge = fab_edge_ahead;
+    ahb_address_core_edge = last_core_edge();
     @(negedge fab_clk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
@@ -1089,6 +1132,8 @@ module tb_pifo;
       end
       ahb_idle();
       ahb_cut = 1;
+      ahb_end_edge = last_fab_edge();
+      ahb_end_core_edge = last_core_edge();
       return;
     end
     ahb_error = ahb_hresp === 1'b1;
@@ -1103,6 +1148,15 @@ module tb_pifo;
     end
     ahb_read_data = ahb_hrdata;
     @(posedge fab_clk);
+    ahb_end_edge = fab_edge_ahead;
+    ahb_end_core_edge = last_core_edge();
+    if (!ahb_error && ahb_end_edge - ahb_address_edge < CROSSING_EDGES) begin
+      fail($sformatf("AHB: access to %h completed %0d fabric edges after its address phase, too soon to have crossed to the core",
+                     ahb_job.address, ahb_end_edge - ahb_address_edge));
+    end
+    if (debug_level > 2) begin
+      note($sformatf("AHB: %h took %0d fabric edges", ahb_job.address, ahb_end_edge - ahb_address_edge));
+    end
     ahb_busy = 0;
   endtask
 
@@ -1347,29 +1401,47 @@ module tb_pifo;
   endtask
 
   // RESETS
+  // A pulse drops its pin at once. The fall and rise are recorded as the last rising edge before them, so the
+  // logic is in reset from edge fall + 3 to edge rise + 2.
+  function automatic void core_pin_fall();
+    rst_n = 1'b0;
+    core_fall_edge = last_core_edge();
+    forget_core_state();
+  endfunction
+
+  function automatic void core_pin_rise();
+    rst_n = 1'b1;
+    core_rise_edge = last_core_edge();
+  endfunction
+
+  task automatic core_reset_pulse(input int low_cycles);
+    core_pin_fall();
+    #(period_ns * low_cycles);
+    core_pin_rise();
+  endtask
+
+  task automatic fab_reset_pulse(input int low_cycles);
+    fab_rst_n = 1'b0;
+    fab_fall_edge = last_fab_edge();
+    junk_mode = 0;
+    if (!ahb_busy) begin
+      ahb_idle();
+    end
+    #(fab_period_ns * low_cycles);
+    fab_rst_n = 1'b1;
+    fab_rise_edge = last_fab_edge();
+  endtask
+
   task automatic core_reset_pin(input int low_cycles);
     @(posedge clk);
     #(period_ns * 0.25);
-    rst_n = 1'b0;
-    core_fall_edge = edge_ahead;
-    forget_core_state();
-    repeat (low_cycles) @(posedge clk);
-    #(period_ns * 0.25);
-    rst_n = 1'b1;
-    core_rise_edge = edge_ahead;
+    core_reset_pulse(low_cycles);
   endtask
 
   task automatic fab_reset_pin(input int low_cycles);
     @(posedge fab_clk);
     #(fab_period_ns * 0.25);
-    fab_rst_n = 1'b0;
-    fab_fall_edge = fab_edge_ahead;
-    junk_mode = 0;
-    ahb_idle();
-    repeat (low_cycles) @(posedge fab_clk);
-    #(fab_period_ns * 0.25);
-    fab_rst_n = 1'b1;
-    fab_rise_edge = fab_edge_ahead;
+    fab_reset_pulse(low_cycles);
   endtask
 
   task automatic wait_core_ready();
@@ -1406,27 +1478,206 @@ module tb_pifo;
     wait_core_ready();
   endtask
 
-  // Both pins are low from time zero, so the first reset is counted from there.
-  task automatic power_on();
-    rst_n = 1'b0;
-    fab_rst_n = 1'b0;
+  // FIRST CYCLE AFTER A RESET
+  // Called while the core pin is low: a descriptor is offered and one request made from the first edge out of
+  // reset on, and the request input is held high in the edges before it, in which nothing may be counted.
+  int probe_flow;
+
+  task automatic core_probe(input int flow);
+    probe_flow = flow;
+    probe_requests = 1;
+    request(1);
+    send(flow, 300);
+  endtask
+
+  task automatic check_core_first_cycle_body(input string what);
+    longint ready_edge;
+    int waited;
+    probe_requests = 0;
+    ready_edge = core_rise_edge + 2 + INIT_CYCLES;
+    if (first_request_edge != core_rise_edge + 3) begin
+      fail($sformatf("%s: first request counted at edge %0d, expected at the first edge out of reset, %0d", what,
+                     first_request_edge, core_rise_edge + 3));
+    end
+    waited = 0;
+    while (transferred_count == 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (first_accept_edge <= ready_edge || first_accept_edge > ready_edge + READY_MARGIN) begin
+      fail($sformatf("%s: the descriptor offered from the first edge out of reset was taken at edge %0d, expected edges %0d to %0d",
+                     what, first_accept_edge, ready_edge + 1, ready_edge + READY_MARGIN));
+    end
+    if (transferred_count != 1) begin
+      fail($sformatf("%s: %0d descriptors answered the request of the first edge out of reset", what, transferred_count));
+    end
+
+    // Requests sampled in reset would take this one too
+    send(probe_flow, 400);
+    wait_sent();
+    cycles(100);
+    if (transferred_count != 1 || present_active) begin
+      fail($sformatf("%s: a request sampled while the logic was in reset was counted", what));
+    end
+  endtask
+
+  // The checks that follow a reset run in processes of their own, which keeps the generated routines small
+  // enough that Verilator never splits one between a fork and its join.
+  string first_cycle_what;
+  event  first_cycle_go;
+  event  first_cycle_done;
+
+  initial begin
+    forever begin
+      @(first_cycle_go);
+      check_core_first_cycle_body(first_cycle_what);
+      -> first_cycle_done;
+    end
+  end
+
+  task automatic check_core_first_cycle(input string what);
+    first_cycle_what = what;
+    -> first_cycle_go;
+    @(first_cycle_done);
+  endtask
+
+  // Returns in the cycle before the first fabric edge out of reset, so that an access started now has its
+  // address phase at that edge.
+  task automatic fab_first_cycle();
+    while (fab_edge_ahead < fab_rise_edge + 2) begin
+      @(posedge fab_clk);
+    end
+  endtask
+
+  function automatic void check_fab_first_cycle(string what);
+    if (ahb_address_edge != fab_rise_edge + 3) begin
+      fail($sformatf("%s: the access after the fabric reset had its address phase at fabric edge %0d, not the first edge out of reset, %0d",
+                     what, ahb_address_edge, fab_rise_edge + 3));
+    end
+  endfunction
+
+  // TIME holds the edges since the core left reset, sampled in some core cycle of the read.
+  task automatic check_time(input string what);
+    logic [31:0] value;
+    longint low;
+    longint high;
+    reg_read(REG_TIME, value);
+    low = ahb_address_core_edge - (core_rise_edge + 2);
+    high = ahb_end_core_edge - (core_rise_edge + 2);
+    if (longint'(value) < low || longint'(value) > high) begin
+      fail($sformatf("%s: TIME reads %0d, expected %0d to %0d edges since the core left reset", what, value, low, high));
+    end
+  endtask
+
+  // What a core reset clears, and what its initialization writes
+  string       cleared_what;
+  int          cleared_first;
+  int          cleared_last;
+  logic [7:0]  cleared_level_edf;
+  event        cleared_go;
+  event        cleared_done;
+
+  initial begin
+    forever begin
+      @(cleared_go);
+      reg_expect(REG_LEVEL_EDF, 32'(cleared_level_edf), $sformatf("%s, LEVEL_EDF", cleared_what));
+      check_time(cleared_what);
+      for (int f = cleared_first; f <= cleared_last; f++) begin
+        reg_expect(cfg_address(f), 32'h0, $sformatf("%s, FLOW_CFG of flow %0d", cleared_what, f));
+        reg_expect(rate_address(f), 32'h0, $sformatf("%s, FLOW_RATE of flow %0d", cleared_what, f));
+      end
+      -> cleared_done;
+    end
+  end
+
+  task automatic check_cleared(input string what, input int first, input int last, input logic [7:0] level_edf);
+    cleared_what = what;
+    cleared_first = first;
+    cleared_last = last;
+    cleared_level_edf = level_edf;
+    -> cleared_go;
+    @(cleared_done);
+  endtask
+
+  // POWER-ON
+  // Both pins are low from time zero for their minimum length and 1 ps, which keeps the rise off a clock edge.
+  // With +start=core or +start=fab only that pin starts low, and the other domain runs on from its start state
+  // until its own pin follows without overlap: the fabric pin during the core's initialization, or the core pin
+  // as the fabric pin rises.
+  // With probe set, the resets are followed by an access in the first cycle of each domain, and what the
+  // resets clear is read back. Each pin has a process of its own, which keeps the generated routines small.
+  bit    power_on_start = 1'b0;
+  bit    power_on_probe = 1'b0;
+  string start_order = "both";
+  bit    core_powered = 1'b0;
+  bit    fab_powered = 1'b0;
+  event  power_on_done;
+
+  initial begin
+    wait (power_on_start);
+    if (start_order == "fab") begin
+      @(posedge fab_rst_n);
+      core_pin_fall();
+      if (power_on_probe) begin
+        core_probe(9);
+      end
+      #(period_ns * CORE_RESET_CYCLES);
+    end else begin
+      if (power_on_probe) begin
+        core_probe(9);
+      end
+      #(period_ns * CORE_RESET_CYCLES + 0.001);
+    end
+    core_pin_rise();
+    core_powered = 1'b1;
+  end
+
+  initial begin
+    wait (power_on_start);
+    if (start_order == "core") begin
+      @(posedge rst_n);
+      fab_cycles(4);
+      fab_reset_pin(FAB_RESET_CYCLES);
+    end else begin
+      #(fab_period_ns * FAB_RESET_CYCLES + 0.001);
+      fab_rst_n = 1'b1;
+      fab_rise_edge = fab_edge_ahead;
+    end
+    if (power_on_probe) begin
+      fab_first_cycle();
+      configure_level_edf(8'h5A);
+      check_fab_first_cycle($sformatf("power-on (%s first)", start_order));
+    end
+    fab_powered = 1'b1;
+  end
+
+  initial begin
+    wait (power_on_start);
+    wait (core_powered && fab_powered);
+    wait_core_ready();
+    if (power_on_probe) begin
+      check_core_first_cycle($sformatf("power-on (%s first)", start_order));
+      check_cleared($sformatf("power-on (%s first)", start_order), 0, FLOWS - 1, 8'h5A);
+      check_counters($sformatf("power-on (%s first)", start_order));
+      configure_level_edf(8'h00);
+      note($sformatf("power-on: %s first, and every register that a reset clears read back", start_order));
+    end
+    -> power_on_done;
+  end
+
+  task automatic power_on(input bit probe);
+    void'($value$plusargs("start=%s", start_order));
+    if (!(start_order inside {"both", "core", "fab"})) begin
+      fail($sformatf("unknown start order %s", start_order));
+      start_order = "both";
+    end
+    rst_n = start_order == "fab";
+    fab_rst_n = start_order == "core";
     core_fall_edge = 0;
     fab_fall_edge = 0;
-    fork
-      begin
-        repeat (CORE_RESET_CYCLES) @(posedge clk);
-        #(period_ns * 0.25);
-        rst_n = 1'b1;
-        core_rise_edge = edge_ahead;
-      end
-      begin
-        repeat (FAB_RESET_CYCLES) @(posedge fab_clk);
-        #(fab_period_ns * 0.25);
-        fab_rst_n = 1'b1;
-        fab_rise_edge = fab_edge_ahead;
-      end
-    join
-    wait_core_ready();
+    power_on_probe = probe;
+    power_on_start = 1'b1;
+    @(power_on_done);
   endtask
 
   // TRAFFIC HELPERS
@@ -3462,19 +3713,30 @@ module tb_pifo;
   endtask
 
   task automatic test_core_reset_alone();
-    logic [31:0] value;
     light_traffic(0, 15);
+    configure_level_edf(8'h0C);
+    configure_rate(15, 22'd300);
     cycles(500);
     fork
       core_reset_pin(CORE_RESET_CYCLES);
       begin
+        @(negedge rst_n);
+        #(0.1);
+        enq_percent = 0;
+        req_mode = REQ_OFF;
+        core_probe(9);
+      end
+      begin
         cycles(2);
         reg_expect(REG_ID, ID_VALUE, "core reset alone, read across the reset");
+        if (ahb_end_core_edge <= core_rise_edge + 2 + INIT_CYCLES) begin
+          fail("core reset alone: a read made during the reset completed before initialization ended");
+        end
       end
     join
     wait_core_ready();
-    enq_percent = 0;
-    req_mode = REQ_OFF;
+    check_core_first_cycle("core reset alone");
+    check_cleared("core reset alone", 0, 15, 8'h00);
     check_counters("core reset alone");
     light_traffic(0, 15);
     cycles(500);
@@ -3498,16 +3760,22 @@ module tb_pifo;
         fab_reset_pin(FAB_RESET_CYCLES);
       end
     join
-    while (fab_edge_ahead < fab_rise_edge + 2) begin
-      @(posedge fab_clk);
-    end
+    fab_first_cycle();
     reg_read(REG_LEVEL_EDF, value);
+    check_fab_first_cycle("fabric reset alone");
     if (value !== 32'h0 && value !== 32'h55) begin
       fail($sformatf("fabric reset alone: LEVEL_EDF reads %h after a cut write of 55", value));
     end
     configure_level_edf(8'h21);
     reg_expect(REG_LEVEL_EDF, 32'h21, "fabric reset alone, access after the reset");
     configure_level_edf(8'h00);
+
+    // The core ran on through it
+    for (int f = 16; f <= 31; f++) begin
+      reg_expect(cfg_address(f), config_word(model_state.formula[f], model_state.level[f], model_state.factor[f]),
+                 $sformatf("fabric reset alone, FLOW_CFG of flow %0d", f));
+    end
+    check_time("fabric reset alone");
     cycles(300);
     drain("fabric reset alone");
     check_counters("fabric reset alone");
@@ -3515,126 +3783,32 @@ module tb_pifo;
 
   task automatic test_both_resets();
     light_traffic(32, 47);
+    configure_level_edf(8'h81);
+    configure_rate(40, 22'd500);
     cycles(400);
     fork
       core_reset_pin(CORE_RESET_CYCLES);
       fab_reset_pin(FAB_RESET_CYCLES);
+      begin
+        @(negedge rst_n);
+        #(0.1);
+        enq_percent = 0;
+        req_mode = REQ_OFF;
+        core_probe(9);
+      end
     join
+    fab_first_cycle();
+    configure_level_edf(8'h33);
+    check_fab_first_cycle("both resets");
     wait_core_ready();
-    enq_percent = 0;
-    req_mode = REQ_OFF;
+    check_core_first_cycle("both resets");
+    check_cleared("both resets", 32, 47, 8'h33);
     check_counters("both resets");
+    configure_level_edf(8'h00);
     light_traffic(32, 47);
     cycles(400);
     drain("both resets");
     check_counters("both resets, after traffic");
-  endtask
-
-  // The core reset hits each clk cycle of a register write crossing to the core. The write completes, and
-  // has either taken effect after the initialization or been cleared by it.
-  task automatic test_core_reset_phases();
-    logic [31:0] word;
-    logic [31:0] value;
-    for (int offset = 0; offset < 32; offset++) begin
-      word = config_word(2'(offset % 3), offset % 8, 100 + offset);
-      fork
-        begin
-          logic [31:0] unused;
-          bit error;
-          bit cut;
-          ahb_access(1'b1, cfg_address(5), word, 3'd2, unused, error, cut);
-          if (error || cut) begin
-            fail($sformatf("core reset at offset %0d: the write was refused or cut", offset));
-          end
-        end
-        begin
-          while (!ahb_busy) begin
-            @(posedge clk);
-          end
-          cycles(offset);
-          core_reset_pin(CORE_RESET_CYCLES);
-        end
-      join
-      wait_core_ready();
-      reg_read(cfg_address(5), value);
-      if (value !== 32'h0 && value !== word) begin
-        fail($sformatf("core reset at offset %0d: FLOW_CFG reads %h, expected 0 or %h", offset, value, word));
-      end
-      model_state.configure(5, value);
-    end
-  endtask
-
-  // The fabric reset hits each fab_clk cycle of a write. Traffic keeps running through all of it.
-  task automatic test_fab_reset_phases();
-    logic [31:0] value;
-    logic [31:0] previous;
-    light_traffic(48, 55);
-    enq_percent = 30;
-    req_percent = 30;
-    previous = 0;
-    for (int offset = 0; offset < 16; offset++) begin
-      fork
-        begin
-          logic [31:0] unused;
-          bit error;
-          bit cut;
-          ahb_access(1'b1, REG_LEVEL_EDF, 32'(offset + 1), 3'd2, unused, error, cut);
-        end
-        begin
-          @(posedge fab_clk);
-          fab_cycles(offset);
-          fab_reset_pin(FAB_RESET_CYCLES);
-        end
-      join
-      while (fab_edge_ahead < fab_rise_edge + 2) begin
-        @(posedge fab_clk);
-      end
-      reg_read(REG_LEVEL_EDF, value);
-      if (value !== previous && value !== 32'(offset + 1)) begin
-        fail($sformatf("fabric reset at offset %0d: LEVEL_EDF reads %h, expected %h or %h", offset, value, previous,
-                       offset + 1));
-      end
-      previous = 32'h80 | 32'(offset);
-      reg_write(REG_LEVEL_EDF, previous);
-      reg_expect(REG_LEVEL_EDF, previous, $sformatf("fabric reset at offset %0d, the next write", offset));
-    end
-    reg_write(REG_LEVEL_EDF, 32'h0);
-    drain("fabric reset phases");
-    check_counters("fabric reset phases");
-  endtask
-
-  // Requests sampled while the logic is still in reset are not counted; the first one after it is.
-  task automatic test_first_cycle_after_reset();
-    longint count_before;
-    int waited;
-    fork
-      core_reset_pin(CORE_RESET_CYCLES);
-      begin
-        @(negedge rst_n);
-        #(0.1);
-        probe_requests = 1;
-        request(1);
-        send(9, 300);
-      end
-    join
-    wait_core_ready();
-    probe_requests = 0;
-    waited = 0;
-    while (transferred_count == 0 && waited < 400) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (transferred_count != 1) begin
-      fail("first cycle after the core reset: the request made in that cycle was not answered");
-    end
-    send(9, 400);
-    wait_sent();
-    cycles(100);
-    if (transferred_count != 1 || present_active) begin
-      fail("first cycle after the core reset: a request sampled while the logic was in reset was counted");
-    end
-    drain("first cycle after the core reset");
-    check_counters("first cycle after the core reset");
   endtask
 
   // Descriptors offered in the two cycles after the pin falls are discarded by the reset.
@@ -3673,6 +3847,297 @@ module tb_pifo;
     drain("enqueue into the reset");
   endtask
 
+  // CROSSING SWEEPS
+  // A reset is made to act at each edge of a FLOW_CFG write's request and acknowledge, from the address phase
+  // until after the acknowledge has returned to zero. The pins fall one clk period further into the write at
+  // each step, so a reset acts at every clk edge and at least once at every fab_clk edge. Every step starts at a
+  // rising edge of fab_clk with the same phase of clk, which makes the write run through the same edges each
+  // time. The edges come from an undisturbed write first. Light traffic runs throughout.
+  localparam int SWEEP_FLOW        = 100;
+  localparam int RETURN_CORE_EDGES = 8;   // completion to the acknowledge seen low, with margin
+  localparam int RETURN_FAB_EDGES  = 3;
+  localparam int ALIGN_LIMIT_PS    = 3_000_000;
+
+  longint align_ps;         // the two clocks repeat their phase after this
+  longint phase_ps;         // a rising edge of fab_clk at the sweeps' phase
+  longint sweep_start;      // fabric edge at which a step starts
+  longint sweep_core;       // first core edge after it
+  longint address_core;     // core edges from there to the address phase, to the end of the write
+  longint end_core;
+  longint span_fab;         // fabric edges from the address phase to the end of the write
+  longint sweep_fab;        // fabric edge of the step's reset, from the address phase
+  longint fab_first;
+  longint fab_last;
+
+  // The time goes through a real variable, because Verilator scales $realtime wrongly inside a product.
+  function automatic longint time_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'($rtoi(now_ns * 1000.0 + 0.5));
+  endfunction
+
+  function automatic longint common_multiple(longint a, longint b);
+    longint x;
+    longint y;
+    longint r;
+    x = a;
+    y = b;
+    while (y != 0) begin
+      r = x % y;
+      x = y;
+      y = r;
+    end
+    return a / x * b;
+  endfunction
+
+  task automatic sweep_align();
+    @(posedge fab_clk);
+    if (align_ps <= ALIGN_LIMIT_PS) begin
+      while ((time_ps() - phase_ps) % align_ps != 0) begin
+        @(posedge fab_clk);
+      end
+    end
+    sweep_start = fab_edge_ahead;
+  endtask
+
+  // The write's address phase is at fabric edge sweep_start + 4.
+  task automatic sweep_write(input logic [31:0] word, output bit error, output bit cut);
+    logic [31:0] unused;
+    fab_cycles(3);
+    ahb_access(1'b1, cfg_address(SWEEP_FLOW), word, 3'd2, unused, error, cut);
+  endtask
+
+  task automatic measure_crossing();
+    bit error;
+    bit cut;
+    align_ps = common_multiple(longint'($rtoi(period_ns * 1000.0 + 0.5)), longint'($rtoi(fab_period_ns * 1000.0 + 0.5)));
+    if (align_ps > ALIGN_LIMIT_PS) begin
+      note($sformatf("crossing sweep: the clocks realign only every %0d ps, so the steps start at any phase", align_ps));
+    end
+    @(posedge fab_clk);
+    phase_ps = time_ps() + longint'($rtoi(fab_period_ns * 1000.0 + 0.5));
+    sweep_align();
+    fork
+      sweep_write(32'h0, error, cut);
+      begin
+        @(posedge clk);
+        sweep_core = edge_ahead;
+      end
+    join
+    if (error || cut) begin
+      fail("crossing sweep: the undisturbed write failed");
+    end
+    model_state.configure(SWEEP_FLOW, 32'h0);
+    address_core = ahb_address_core_edge - sweep_core;
+    end_core = ahb_end_core_edge - sweep_core;
+    span_fab = ahb_end_edge - ahb_address_edge;
+    fab_first = -1;
+    fab_last = -1;
+  endtask
+
+  function automatic logic [31:0] sweep_word(longint step);
+    return config_word(2'(step % 3), int'(step % 8), 100 + int'(step % 1000));
+  endfunction
+
+  // One step: the write, and the chosen pins falling so that a core reset acts at core edge edge_number from
+  // the step's start. A fabric reset acts through the core's own synchronizer at that edge too.
+  task automatic sweep_step_body(input longint edge_number, input bit core, input bit fabric, input logic [31:0] word,
+                                 output bit error, output bit cut, output longint end_edge);
+    longint fall_core;
+    sweep_align();
+    fork
+      begin
+        sweep_write(word, error, cut);
+        end_edge = ahb_end_core_edge;
+      end
+      begin
+        @(posedge clk);
+        sweep_core = edge_ahead;
+        repeat (edge_number - 3) @(posedge clk);
+
+        // Every edge of both clocks lies on an even picosecond, so an odd delay keeps the fall off them all
+        #(period_ns * 0.25 + 0.001);
+        fall_core = last_core_edge();
+        fork
+          if (core) begin
+            core_reset_pulse(CORE_RESET_CYCLES);
+          end
+          if (fabric) begin
+            fab_reset_pulse(FAB_RESET_CYCLES);
+          end
+        join
+      end
+    join
+    if (align_ps <= ALIGN_LIMIT_PS && ahb_address_edge >= 0 && ahb_address_core_edge - sweep_core != address_core) begin
+      fail($sformatf("bench: the write's address phase moved from core edge %0d to %0d", address_core,
+                     ahb_address_core_edge - sweep_core));
+    end
+    if (fall_core + 3 - sweep_core != edge_number) begin
+      fail($sformatf("bench: a reset meant for core edge %0d acted at edge %0d", edge_number, fall_core + 3 - sweep_core));
+    end
+    if (fabric) begin
+      sweep_fab = fab_fall_edge + 3 - (sweep_start + 4);
+      if (fab_last >= 0 && sweep_fab > fab_last + 1) begin
+        fail($sformatf("bench: the fabric reset skipped from edge %0d to %0d of the write", fab_last, sweep_fab));
+      end
+      if (fab_first < 0) begin
+        fab_first = sweep_fab;
+      end
+      fab_last = sweep_fab;
+    end
+    if (debug_level > 0) begin
+      note($sformatf("sweep: %s at core edge %0d%s of a write%s", core ? (fabric ? "both resets" : "core reset") : "fabric reset",
+                     edge_number - address_core, fabric ? $sformatf(", fabric edge %0d", sweep_fab) : "", cut ? ", cut" : ""));
+    end
+  endtask
+
+  longint      step_edge;
+  bit          step_core;
+  bit          step_fabric;
+  logic [31:0] step_word;
+  bit          step_error;
+  bit          step_cut;
+  longint      step_end_edge;
+  event        step_go;
+  event        step_done;
+
+  initial begin
+    forever begin
+      @(step_go);
+      sweep_step_body(step_edge, step_core, step_fabric, step_word, step_error, step_cut, step_end_edge);
+      -> step_done;
+    end
+  end
+
+  task automatic sweep_step(input longint edge_number, input bit core, input bit fabric, input logic [31:0] word,
+                            output bit error, output bit cut, output longint end_edge);
+    step_edge = edge_number;
+    step_core = core;
+    step_fabric = fabric;
+    step_word = word;
+    -> step_go;
+    @(step_done);
+    error = step_error;
+    cut = step_cut;
+    end_edge = step_end_edge;
+  endtask
+
+  function automatic void check_fab_span(string what);
+    if (fab_first > 1 || fab_last < span_fab + RETURN_FAB_EDGES) begin
+      fail($sformatf("bench: %s covered fabric edges %0d to %0d of a write that ends at edge %0d", what, fab_first,
+                     fab_last, span_fab));
+    end
+  endfunction
+
+  // The write completes, and has taken effect if it completed after initialization, or else been cleared by it.
+  task automatic test_core_reset_phases();
+    logic [31:0] word;
+    logic [31:0] value;
+    logic [31:0] expected;
+    longint end_edge;
+    longint last;
+    bit error;
+    bit cut;
+    light_traffic(48, 55);
+    enq_percent = 30;
+    req_percent = 30;
+    measure_crossing();
+    last = end_core + RETURN_CORE_EDGES;
+    for (longint edge_number = address_core - 1; edge_number <= last; edge_number++) begin
+      word = sweep_word(edge_number);
+      sweep_step(edge_number, 1'b1, 1'b0, word, error, cut, end_edge);
+      if (error || cut) begin
+        fail($sformatf("core reset at edge %0d of a write: the write was refused or cut", edge_number - address_core));
+      end
+      wait_core_ready();
+      expected = end_edge > core_rise_edge + 2 + INIT_CYCLES ? word : 32'h0;
+      reg_read(cfg_address(SWEEP_FLOW), value);
+      if (value !== expected) begin
+        fail($sformatf("core reset at edge %0d of a write that ended at edge %0d: FLOW_CFG reads %h, expected %h",
+                       edge_number - address_core, end_edge - sweep_core - address_core, value, expected));
+      end
+      model_state.configure(SWEEP_FLOW, value);
+    end
+    note($sformatf("core reset: acted at each clk edge from -1 to %0d of a write, which ends at edge %0d undisturbed",
+                   last - address_core, end_core - address_core));
+    drain("core reset phases");
+    check_counters("core reset phases");
+  endtask
+
+  // A write that completed must have taken effect, and one that was cut before its request rose must not have.
+  // The core ran on, so a write that it had started completes there.
+  task automatic test_fab_reset_phases();
+    logic [31:0] word;
+    logic [31:0] value;
+    logic [31:0] previous;
+    longint end_edge;
+    longint last;
+    bit cut;
+    bit error;
+    light_traffic(48, 55);
+    enq_percent = 30;
+    req_percent = 30;
+    measure_crossing();
+    previous = 32'h0;
+    last = end_core + RETURN_CORE_EDGES;
+    for (longint edge_number = address_core - 1; edge_number <= last; edge_number++) begin
+      word = sweep_word(edge_number + 7);
+      sweep_step(edge_number, 1'b0, 1'b1, word, error, cut, end_edge);
+      fab_first_cycle();
+      reg_read(cfg_address(SWEEP_FLOW), value);
+      check_fab_first_cycle($sformatf("fabric reset at edge %0d of a write", sweep_fab));
+      if (!cut && (error || value !== word)) begin
+        fail($sformatf("fabric reset at edge %0d of a write that completed: FLOW_CFG reads %h, expected %h",
+                       sweep_fab, value, word));
+      end else if (cut && sweep_fab <= 1 && value !== previous) begin
+        fail($sformatf("fabric reset at edge %0d of a write, before its request rose: FLOW_CFG reads %h, expected %h",
+                       sweep_fab, value, previous));
+      end else if (value !== previous && value !== word) begin
+        fail($sformatf("fabric reset at edge %0d of a write: FLOW_CFG reads %h, expected %h or %h", sweep_fab, value,
+                       previous, word));
+      end
+      model_state.configure(SWEEP_FLOW, value);
+      previous = value;
+    end
+    check_fab_span("the fabric reset sweep");
+    note($sformatf("fabric reset: acted at each fab_clk edge from %0d to %0d and each clk edge from -1 to %0d of a write",
+                   fab_first, fab_last, last - address_core));
+    drain("fabric reset phases");
+    check_counters("fabric reset phases");
+  endtask
+
+  // The write is lost whatever it had reached, because the core's initialization clears the memory and no
+  // request survives on either side.
+  task automatic test_both_reset_phases();
+    longint end_edge;
+    longint last;
+    bit error;
+    bit cut;
+    light_traffic(56, 63);
+    enq_percent = 30;
+    req_percent = 30;
+    measure_crossing();
+    last = end_core + RETURN_CORE_EDGES;
+    for (longint edge_number = address_core - 1; edge_number <= last; edge_number++) begin
+      sweep_step(edge_number, 1'b1, 1'b1, sweep_word(edge_number), error, cut, end_edge);
+      fab_first_cycle();
+      reg_expect(cfg_address(SWEEP_FLOW), 32'h0, $sformatf("both resets at core edge %0d, fabric edge %0d of a write",
+                                                           edge_number - address_core, sweep_fab));
+      check_fab_first_cycle($sformatf("both resets at core edge %0d of a write", edge_number - address_core));
+      if (ahb_end_core_edge <= core_rise_edge + 2 + INIT_CYCLES) begin
+        fail($sformatf("both resets at core edge %0d of a write: the read after them completed before initialization ended",
+                       edge_number - address_core));
+      end
+      wait_core_ready();
+    end
+    check_fab_span("the sweep of both resets");
+    note($sformatf("both resets: acted at each clk edge from -1 to %0d and each fab_clk edge from %0d to %0d of a write",
+                   last - address_core, fab_first, fab_last));
+    reg_expect(REG_LEVEL_EDF, 32'h0, "both resets during writes, LEVEL_EDF");
+    drain("both reset phases");
+    check_counters("both reset phases");
+  endtask
+
   task automatic test_resets();
     light_traffic(0, 15);
     cycles(400);
@@ -3681,10 +4146,10 @@ module tb_pifo;
     test_core_reset_alone();
     test_fab_reset_alone();
     test_both_resets();
-    test_first_cycle_after_reset();
     test_enqueue_into_reset();
     test_core_reset_phases();
     test_fab_reset_phases();
+    test_both_reset_phases();
   endtask
 
   // REGISTERS
@@ -4110,7 +4575,9 @@ module tb_pifo;
     offer_through_reset = 0;
     junk_mode = 0;
     probe_requests = 0;
+    probe_flow = 9;
     discarded_in_reset = 0;
+    fab_low_edges = 0;
     enq_valid = 1'b0;
     enq_desc = '0;
     enq_flow = '0;
@@ -4158,7 +4625,7 @@ module tb_pifo;
       "idle":       watchdog_cycles = 40000;
       "review":     watchdog_cycles = 200000;
       "registers":  watchdog_cycles = 120000;
-      "resets":     watchdog_cycles = 120000;
+      "resets":     watchdog_cycles = 150000;
       default:      watchdog_cycles = 100000;
     endcase
     fork
@@ -4170,7 +4637,7 @@ module tb_pifo;
       end
     join_none
 
-    power_on();
+    power_on(test_name == "resets");
     note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
     if (test_name inside {"workload", "idle", "line_one", "line_multi", "order", "review", "review2", "resets",
                           "registers", "random", "xcheck"}) begin
