@@ -27,12 +27,20 @@ bench-four-state-all:
 	  else echo "four-state: $$run failed, see $(FOUR_STATE_DIR)/$$name.log"; status=1; fi; \
 	done; exit $$status; }
 
-# The reset tests from a random start state of every flop and memory of the design
+# The resets run from a random start state of every flop and memory of the design, once for each seed and each
+# order in which the pins first fall
+FOUR_STATE_SEEDS ?= 1 2 3
+RANDOM_START_ORDERS ?= both core fab
+
 bench-random-start:
 	@mkdir -p $(FOUR_STATE_DIR)
 	@printf '%s\n' $(FOUR_STATE_FILES) > $(FOUR_STATE_DIR)/files.f
-	poppy sim -f $(FOUR_STATE_DIR)/files.f --top tb_pifo --seed $(FOUR_STATE_SEED) --timescale 1ns/1ps \
-	  --two-state=random:$(FOUR_STATE_SEED) --two-state-module pifo_sched \
-	  +test=resets +period_ns=1.176 > $(FOUR_STATE_DIR)/random_start.log 2>&1 || { tail -20 $(FOUR_STATE_DIR)/random_start.log; exit 1; }
-	@grep -qx 'BENCH PASS' $(FOUR_STATE_DIR)/random_start.log || { tail -20 $(FOUR_STATE_DIR)/random_start.log; exit 1; }
-	@echo "bench-random-start: the resets run passed from a random start"
+	@status=0; for seed in $(FOUR_STATE_SEEDS); do for order in $(RANDOM_START_ORDERS); do \
+	  log=$(FOUR_STATE_DIR)/random_start_$${order}_$$seed.log; \
+	  poppy sim -f $(FOUR_STATE_DIR)/files.f --top tb_pifo --seed $$seed --timescale 1ns/1ps --build-threads 4 \
+	    --two-state=random:$$seed --two-state-module pifo_sched \
+	    +test=resets +start=$$order +period_ns=1.176 > $$log 2>&1; run=$$?; \
+	  if [ $$run -eq 0 ] && grep -qx 'BENCH PASS' $$log; then echo "random start: seed $$seed, $$order first, passed"; \
+	  else echo "random start: seed $$seed, $$order first, failed (exit $$run), see $$log"; \
+	    grep -m 5 -E 'BENCH FAIL|ERROR' $$log; status=1; fi; \
+	done; done; exit $$status
