@@ -276,6 +276,17 @@ signoff-run: $(FINAL).gds
 signoff-quick: $(FINAL).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out $(QUICK_OUT)
 
+# The five worst setup paths of functional mode at SS and hold paths at FF, on sign-off's own extraction
+WORST_OUT := $(BUILD)/worst_paths
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(WORST_OUT)
+	@for run in max:slow:SS min:fast:FF; do set -- $$(echo $$run | tr : ' '); \
+	  WORST_SIDE=$$1 WORST_CORNER=$$2 WORST_SPEF=$(SIGNOFF_OUT)/parasitics/$$3.spef WORST_SDC=$(FUNC_SDC) \
+	  WORST_OUT=$(WORST_OUT)/$$1_$$3.txt $(PNR) scripts/worst_paths.tcl > $(WORST_OUT)/$$1_$$3.log 2>&1 \
+	    || { tail -20 $(WORST_OUT)/$$1_$$3.log; exit 1; }; \
+	  echo "worst $$1 paths at $$3 (slack ps, start, end, units)"; cat $(WORST_OUT)/$$1_$$3.txt; done
+
 # Equivalence of the last netlist of the flow with the RTL
 equiv: $(FINAL).def
 	$(call equiv-run,$(FINAL).v)
@@ -285,8 +296,8 @@ FORCE:
 
 # CONTINUOUS INTEGRATION
 # Every landing: sign-off's function checks, and beside them the flow with the floorplan check and its bad
-# case, the early sign-off of the placed layout, the hand-off views with their check and its bad case, and
-# equivalence of the placed netlist with the RTL. Both halves always run to the end, and either one failing
+# case, the early sign-off of the placed layout, the hand-off views with their check and its bad case, the
+# resets from random start states, and equivalence of the placed netlist with the RTL. Both halves always run to the end, and either one failing
 # fails the whole.
 CI_OUT := $(BUILD)/signoff/ci
 CI_FUNCTION_LOG := $(BUILD)/ci-function.log
@@ -302,7 +313,7 @@ ci:
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)
 
-ci-layout: check-layout check-bad-case early views-bad-case
+ci-layout: check-layout check-bad-case early views-bad-case bench-random-start
 	$(call equiv-run,$(LAYOUT)/3_place.v)
 
 # TESTBENCH

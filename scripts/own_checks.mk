@@ -11,7 +11,7 @@ OWN_PARASITICS ?= $(LAYOUT)/$(OWN_STAGE).spef
 OWN_CHAINS ?= $(LAYOUT)/reports/scan_chains.txt
 OWN_OUT := $(BUILD)/checks
 OWN_CASES := $(OWN_OUT)/cases
-OWN_NAMES := utilization clock-report census idle-ratio scan-flush
+OWN_NAMES := utilization clock-report census idle-ratio scan-flush random-start
 
 # Corners in one word each: the cells of the slow corner's libraries, with the typical-only macro view
 OWN_SLOW_LIBS = $(SLOW_LIBS) $(MACRO_LIB)
@@ -60,6 +60,10 @@ own-idle-ratio:
 
 own-scan-flush:
 	$(call own-run,scan_flush,$(OWN_SCAN_FLUSH) --netlist $(OWN_NETLIST) --work $(OWN_OUT)/scan_flush)
+
+# Every reset case of the testbench from random start states, with three seeds and three orders of the pins
+own-random-start:
+	$(call own-run,random_start,$(MAKE) --no-print-directory bench-random-start)
 
 # BAD CASES
 # Each check must fail on its bad case, and on the fault that the case holds.
@@ -117,3 +121,15 @@ own-bad-scan-flush:
 	  --out $(OWN_CASES)/scan_flush
 	$(call own-expect-fail,scan-flush,$(OWN_SCAN_FLUSH) --netlist $(OWN_CASES)/scan_flush/broken.v \
 	  --work $(OWN_CASES)/scan_flush/work,FAIL scan_flush: 1 of 16 chains broken: 5)
+
+# A copy of the RTL whose flow queue no longer clears its pending flags in reset must fail the first check
+# after the reset
+OWN_RESET_CASE := $(OWN_CASES)/random_start
+own-bad-random-start:
+	@rm -rf $(OWN_RESET_CASE) && mkdir -p $(OWN_RESET_CASE)
+	cp -r rtl $(OWN_RESET_CASE)/rtl
+	sed -i "/^      pending <= '0;$$/d" $(OWN_RESET_CASE)/rtl/pifo_flowq.sv
+	@! cmp -s rtl/pifo_flowq.sv $(OWN_RESET_CASE)/rtl/pifo_flowq.sv || { echo "own-bad-random-start: no line removed"; exit 1; }
+	$(call own-expect-fail,random-start,$(MAKE) --no-print-directory bench-random-start FOUR_STATE_SEEDS=1 \
+	  RANDOM_START_ORDERS=both FOUR_STATE_DIR=$(OWN_RESET_CASE)/run \
+	  RTL_FILES="$(subst rtl/,$(OWN_RESET_CASE)/rtl/,$(RTL_FILES))",pifo_flowq: empty flow)

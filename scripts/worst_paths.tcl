@@ -1,0 +1,40 @@
+source flow/setup.tcl
+set corner $::env(WORST_CORNER)
+set side $::env(WORST_SIDE)
+load_corners $corner
+read_db $layout/6_final.odb
+read_spef $::env(WORST_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(WORST_SDC)
+
+# The unit of a pin is the first level of its instance name; port buffers and tree cells belong to none
+proc unit {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {^(u_[a-z]+)\.} $name -> unit]} {
+    return $unit
+  }
+  return ""
+}
+
+# Five from each path group, of which the five worst are kept
+set paths {}
+foreach path_end [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+  set units {}
+  foreach point [get_property $path_end points] {
+    set unit [unit [get_property $point pin]]
+    if {$unit ne "" && [lindex $units end] ne $unit} {
+      lappend units $unit
+    }
+  }
+  lappend paths [list [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \
+    [get_full_name [get_property $path_end endpoint]] [join $units ,]]
+}
+if {![llength $paths]} {
+  error "worst_paths: no path found"
+}
+set record [open $::env(WORST_OUT) w]
+foreach path [lrange [lsort -real -index 0 $paths] 0 4] {
+  puts $record [format "%.1f %s %s %s" {*}$path]
+}
+close $record
+puts "worst_paths: [llength $paths] paths read, the five worst of $side at $corner in $::env(WORST_OUT)"
