@@ -169,3 +169,48 @@ Later findings
      - serious
      - A newly backlogged unshaped flow goes from E4 straight into the insert register when it is free.
      - ``line_one``: 680 Mpps
+
+Closure review
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C-1
+     - The die is 176.1 x 111.2 um (1.58:1), while 1.6:1 was held on the core only, and the floorplan sized
+       the outline again from every netlist it read, so a later netlist would move the reserved outline.
+     - serious
+     - Die and core fixed in the settings from the freeze netlist (177.120 x 110.700 um, 1.600); the floorplan
+       stops when a netlist does not fit; the layout check holds the placed die to them.
+     - ``make check-layout`` and ``check-bad-case`` (``resized.def``); runs 015 and 016
+   * - C-2
+     - No SDC sets a clock slew limit, so the tree is held only to Liberty's 320 ps, and sign-off judges clock
+       slew at TT only.
+     - serious
+     - ``set_max_transition -clock_path 60`` in both modes, derived in the specification (Clock tree); macros
+       fed through a buffer pair; the clock report reads every pin of the tree at every corner and mode.
+     - clock report in ``make signoff`` and ``own-bad-clock-slew``; runs 015 and 016
+   * - C-3
+     - From a random start, the flow queue's assertions fire on the random state before the synchronized reset
+       has acted (``four_state_random_start`` in the pending list).
+     - moderate
+     - Checks qualified to start after the first internal reset; the resets run extended to every case of the
+       specification.
+     - ``make bench-random-start`` (seeds 1 to 3, three power-on orders) and ``own-bad-random-start``
+   * - C-4
+     - The own checks' timing sessions ran on the open layout tool, not on the team's layout tool.
+     - minor
+     - Sessions moved to the team's layout tool through the make include in tools/.
+     - clock report and idle ratio in ``make signoff``, run 016; tools/README.rst compares both tools
+   * - C-5
+     - Every run of the records names a work tree, so no commit is known that rebuilds the signed-off layout.
+     - serious
+     - Closure runs start on committed files and name their commit; the closing run is ``make signoff
+       RECORD=1`` from a clean checkout with an empty build folder.
+     - runs 015 and 016 and the closing run, each naming its commit

@@ -1,8 +1,9 @@
 Integration notes
 =================
 
-``pifo_sched`` is delivered as one hardened block. These notes cover what chip integration needs beyond the
-interface note: the views, the pins and their budgets, clocks, resets, supply and test.
+``pifo_sched`` is delivered as one hardened block. These notes give what chip integration needs: the views,
+the pins and their budgets, clocks, resets, supply and test. Registers and the transfer rules of each port
+are in the interface note.
 
 Views
 -----
@@ -31,53 +32,134 @@ and checks them against the final stage and the ports:
      - ``pifo_sched.func.sdc`` and ``pifo_sched.shift.sdc``, plain SDC in ps and fF with propagated clocks, each
        budget a number counted from the clock pin of its reference register (``-reference_pin``)
 
-Figures that rest on the register-file macros are estimates, since the kit gives them a typical timing view
-only, no power characterization and no layout.
+In the shift view, the budgets of the ``clk`` ports count from a register behind a clock gate whose test
+enable the mode holds at 1. The team's timing tool and sign-off time through such a gate, but plain OpenSTA
+passes no clock edge through it and leaves those ports untimed, so a shift-mode check of the ports in
+OpenSTA should move their reference to an ungated register. The functional view has no such case. The
+figures that rest on the register-file macros are listed under Estimates.
 
 Pins and budgets
 ----------------
 
 Enqueue pins are on the west edge, dequeue pins on the east, AHB, ``fab_clk`` and ``fab_rst_n`` on the north,
-and ``clk``, ``rst_n`` and scan on the south. Budgets count from the mean clock arrival at the block's
-registers:
+and ``clk``, ``rst_n`` and scan on the south. Every budget counts from the clock pin of a reference register
+inside the block whose arrival is the mean of its clock's registers (``-reference_pin`` in the view SDCs), so
+the chip sees them against the block's mean insertion delay given under Clocks. The budgets assume that each
+input is driven by ``BUFx4_ASAP7_75t_R`` and that each output drives 5 fF. A neighbour on the same cell list
+keeps to them on its side: an input budget is the time its flop and wire may take after the clock edge, and an
+output budget the time left to it before its own clock edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 15 40
+   :widths: 34 12 14 14 26
 
    * - pins
-     - input delay
-     - output delay
+     - clock
+     - input delay (max / min)
+     - output delay (max / min)
      - notes
-   * - ``enq_*``
-     - 470 ps
-     - 590 ps
+   * - ``enq_valid``, ``enq_desc``, ``enq_flow``; ``enq_ready``
      - ``clk``
-   * - ``deq_*``
-     - 470 ps
-     - 590 ps
-     - ``clk``; ``deq_ready`` reaches the output register's load in the same cycle
+     - 470 / 0 ps
+     - 590 / 0 ps
+     - functional mode
+   * - ``deq_req``, ``deq_ready``; ``deq_valid``, ``deq_desc``, ``deq_flow``
+     - ``clk``
+     - 470 / 0 ps
+     - 590 / 0 ps
+     - ``deq_ready`` reaches the output register's load in the same cycle
    * - ``ahb_*``
-     - 1,000 ps
-     - 1,000 ps
      - ``fab_clk``
-   * - ``scan_*``
-     - 4 ns
-     - 4 ns
-     - shift mode, both clocks at 100 MHz
+     - 1,000 / 0 ps
+     - 1,000 / 0 ps
+     - functional mode
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 470 / 0 ps
+     - 590 / 0 ps
+     - carry nothing in functional mode
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``fab_clk``
+     - 1,000 / 0 ps
+     - 1,000 / 0 ps
+     - carry nothing in functional mode
+   * - every data pin in shift mode
+     - its clock at 100 MHz
+     - 4,000 / 0 ps
+     - 4,000 / 0 ps
+     - both clocks at 10 ns
+   * - ``rst_n``, ``fab_rst_n``
+     - none
+     - at most 1,176 ps of wire to the synchronizers
+     -
+     - asynchronous, no hold check
 
-Every input is modelled as driven by ``BUFx4_ASAP7_75t_R`` and every output as loading 5 fF. The neighbours
-on the same cell list must keep to these budgets on their side.
+Clocks
+------
 
-Clocks and resets
------------------
+``clk`` runs at 850 MHz (1,176 ps) and ``fab_clk`` at 400 MHz (2,500 ps), asynchronous to each other. The
+block holds its own crossing, so the chip needs no relation between them. Both views constrain every pin of
+the clock trees to a slew of 60 ps, which the block meets at SS (worst 52.8 ps on ``clk``, 26.1 ps on
+``fab_clk``). The chip's tree must deliver each clock to the block's pin within the same 60 ps.
 
-``clk`` is 850 MHz and ``fab_clk`` 400 MHz, asynchronous to each other; the block holds its own crossing.
-``rst_n`` and ``fab_rst_n`` are asynchronous, active low, and need at least 8 cycles of their own clock. The
-upstream queue manager's credit counters and the transmit pipeline's request state must reset with ``rst_n``,
-since a core reset discards every queued descriptor and counted request. After ``rst_n`` rises the block
-initializes its state memories for about 130 cycles with ``enq_ready`` low; software should poll
-``STATUS[0]`` before configuring flows, although an access during initialization only waits.
+The block's insertion delay, from its clock pin to its registers and macros, with derates and the extracted
+wires of the final layout (own clock report and a timing session on the same files):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - corner
+     - ``clk`` earliest
+     - ``clk`` mean
+     - ``clk`` latest
+     - ``fab_clk`` earliest
+     - ``fab_clk`` latest
+     - ``clk`` skew
+   * - SS
+     - 238.8 ps
+     - 251.6 ps
+     - 262.3 ps
+     - 64.0 ps
+     - 65.5 ps
+     - 23.5 ps
+   * - TT
+     - 176.4 ps
+     - 185.9 ps
+     - 195.6 ps
+     - 46.7 ps
+     - 48.3 ps
+     - 19.2 ps
+   * - FF
+     - 139.9 ps
+     - 149.9 ps
+     - 159.7 ps
+     - 37.2 ps
+     - 39.0 ps
+     - 19.8 ps
+
+The chip's tree should reach the registers that talk to the block at the block's mean insertion delay after
+it reaches the block's ``clk`` pin, at every corner, so that the port budgets hold as written. Where the
+chip's registers come earlier or later, the difference moves into the budgets: a chip register clocked
+``d`` ps later than that gains ``d`` ps on paths into the block and loses it on paths out. The Liberty views
+carry these delays in their port arcs, and a chip timed flat with them sees the same figures.
+
+Resets
+------
+
+``rst_n`` and ``fab_rst_n`` are asynchronous, active low, and each must stay low for at least 8 cycles of its
+own clock. Each goes through a two-flop synchronizer, so the logic behind it enters reset two edges after the
+pin falls and leaves it two edges after the pin rises.
+
+- ``rst_n`` alone discards every queued descriptor and counted request, so the upstream queue manager's
+  credit counters and the transmit pipeline's request state must reset with the same pin. ``enq_ready`` is
+  low from the first ``clk`` edge in reset until the state memories are initialized, about 130 cycles after
+  the pin rises, ``deq_valid`` is low, and a request sampled in reset is not counted. AHB accesses during the
+  reset and the initialization get wait states and complete once it ends. Software should poll
+  ``STATUS[0]`` before configuring flows.
+- ``fab_rst_n`` alone resets the AHB slave and both ends of the crossing while traffic keeps running.
+  ``ahb_hreadyout`` is high with no access taken during it, and an access cut by the reset may or may not have
+  taken effect in the core.
 
 The upstream must keep at most eight descriptors of a flow outstanding and at most 63 requests, as the
 interface note says.
@@ -85,15 +167,55 @@ interface note says.
 Supply
 ------
 
-The block's supply pins are its M9 straps (``VDD`` and ``VSS``). The chip's grid should land on every strap.
-Signals use M1 to M7 only, so the chip may route over the block on M8 and above where its own straps allow.
-Static drop inside the block was 1.5% of the supply at the workload's power with feeds along the straps
-(runs/011), so the chip's own drop above the M9 pins must stay within the rest of the 3% per rail.
+The supply pins are the block's M9 straps, VDD and VSS, 5.4 um apart and 0.8 um wide, running the full height
+of the block. Signals use M1 to M7, and M8 carries only the block's supply wires, which the LEF shows as
+obstructions, so the chip may route on M8 between them and over the block on M9 between the straps.
+
+The static drop figure of sign-off assumes that the chip's grid feeds every strap at five points, one at
+each fifth of the core's height (21.7 um apart, 325 points in all), as ``[power]`` of the sign-off
+configuration lists them. The chip's grid must give at least that: a strap fed at fewer points drops more
+along its own length. With those feeds the block's own drop is 1.46% on VSS and 1.31% on VDD at the workload's power (69.4 mW at
+TT, of which 62.3 mW is the macros' estimate), which leaves 1.54% of the 3% per rail to the chip's grid and
+bumps above the M9 pins.
 
 Test
 ----
 
-Scan uses 16 chains, 15 on ``clk`` and one on ``fab_clk``, stitched by placement; ``build/layout/reports``
-holds their order. ``scan_en`` makes every clock gate transparent. Scan flops have only an inverted output, so
-a pattern comes out inverted after a chain of odd length. No chain starts or ends on a synchronizer's first
-stage.
+Scan uses 16 chains with an inverting scan flop (SDFH, output QN):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chains
+     - clock
+     - length
+   * - even, 0 to 14
+     - ``clk``
+     - 679 flops each
+   * - odd, 1 to 13
+     - ``clk``
+     - 680 flops each
+   * - 15
+     - ``fab_clk``
+     - 86 flops
+
+The chains are stitched by placement. ``build/layout/reports/scan_chains.txt`` lists each chain's flops in
+shift order from ``scan_in[k]`` to ``scan_out[k]``, and the final netlist holds the same order. Every scan
+flop inverts, so the even-numbered chains 0 to 14, which have 679 flops, give their pattern out inverted,
+and the others, of 680 and 86 flops, give it true. No chain starts or ends on a synchronizer's first stage,
+and the scan flush of ``make signoff`` shifts a pattern through every chain of the final netlist.
+
+``scan_en`` is static in both modes: functional mode holds it low and shift mode high, and it also makes every
+clock gate transparent. At SS it reaches the last of its 11,262 pins 1.25 ns after the block's pin, so the
+tester must change it at least one shift period (10 ns) before the next clock edge of either clock. Capture
+with ``scan_en`` switching within one core cycle is not timed.
+
+Estimates
+---------
+
+The register file ``fakeregfile_128x64`` has a typical timing view only, no power characterization and no
+layout. These figures rest on it and are estimates: the slack of every path that starts or ends at a macro
+(timed at SS and FF with its typical view and a 10% derate), the macros' clock arrival and insertion delay,
+the power on the workload and the share of it in the macros, the static drop, and the inside of the
+register-file cells in the GDS, which stay empty.

@@ -17,3 +17,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 012,2026-12-25,f4cebeb (work tree),route,47.9,0.0,9.4,0,0,10482
 013,2026-12-25,f4cebeb (work tree),signoff,61.7,,9.5,0,0,10482
 014,2026-12-25,f4cebeb (work tree),own-checks,,,,,,
+015,2026-12-25,42c5a37,route,56.0,0.0,9.7,0,0,10507
+016,2026-12-25,5df76b8,signoff,68.9,,9.7,0,0,10507
