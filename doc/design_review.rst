@@ -214,3 +214,14 @@ Closure review
      - Closure runs start on committed files and name their commit; the closing run is ``make signoff
        RECORD=1`` from a clean checkout with an empty build folder.
      - runs 015 and 016 and the closing run, each naming its commit
+   * - C-6
+     - At full load a pending flow's head-slot read is refused while the take path reads the same macro, and
+       after three refusals in a row the take was held for one cycle, which is a missed dequeue. In the
+       simulator's four-state runs the workload reached 849.5 to 850.1 Mpps on eight seeds (one to three
+       holds in the window), under the 850 Mpps goal, while sign-off's run, with another random stream, had
+       none.
+     - serious
+     - The take is held after seven refusals in a row. The head-read hold test still sees the hold and its
+       bound.
+     - ``workload`` in the simulator on seeds 1 to 40: 850.3 Mpps and latency 4 on every seed, no hold in the
+       window; ``review2`` and the head-read hold test still reach the hold

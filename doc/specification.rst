@@ -153,7 +153,7 @@ Head stage
 The head stage takes one flow per cycle, from the backlog queue (4 entries) or, round-robin, from the pending
 flows, alternating between the two when both have work. A backlog entry carries its rank and length. A
 pending flow needs its head slot read from its macro, which the take path may be using: the read is then
-retried, and after three refusals in a row the head stage asks the take path to hold for one cycle.
+retried, and after seven refusals in a row the head stage asks the take path to hold for one cycle.
 
 .. list-table::
    :header-rows: 1

@@ -281,9 +281,10 @@ module pifo_head
   end
 
   // HEAD-SLOT READ RETRY
-  // The take path wins the descriptor macro, so after three refusals in a row the take is held for one cycle.
+  // The take path wins the descriptor macro, so after seven refusals in a row the take is held for one cycle.
+  // Three were too few at full load, where a held take is a missed dequeue.
   logic       head_refused;
-  logic [1:0] head_refusals;
+  logic [2:0] head_refusals;
 
   assign head_refused = head_read_request & ~head_read_grant;
 
@@ -292,9 +293,9 @@ module pifo_head
       head_refusals <= '0;
       head_hold     <= 1'b0;
     end else begin
-      head_hold <= head_refused & (head_refusals == 2'd2);
+      head_hold <= head_refused & (head_refusals == 3'd6);
       if (head_refused) begin
-        head_refusals <= (head_refusals == 2'd2) ? 2'd0 : head_refusals + 1'b1;
+        head_refusals <= (head_refusals == 3'd6) ? 3'd0 : head_refusals + 1'b1;
       end else if (head_read_request) begin
         head_refusals <= '0;
       end

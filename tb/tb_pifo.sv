@@ -3424,7 +3424,7 @@ module tb_pifo;
 
   // A pending flow's head-slot read gives way to the take path, which can read the same memory in every cycle.
   // Thirty-two level 1 flows whose head descriptors all sit in slot 1 are taken one per cycle, while a shaped
-  // level 0 flow that has just been taken waits for the read of its own slot 1. After three refusals in a row
+  // level 0 flow that has just been taken waits for the read of its own slot 1. After seven refusals in a row
   // the take path holds for one cycle, so the shaped flow's second descriptor must leave a few cycles after its
   // first and not after the level 1 flows.
   localparam int HOLD_LIMIT = 20;
