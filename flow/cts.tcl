@@ -92,20 +92,51 @@ proc mean_arrival {flops} {
 
 # Of the tree's nets, the one whose arrival, with the delay through the macro's buffer, comes nearest to the
 # domain's flops. Distance counts too, since a long feed wire adds delay that the guess leaves out.
-proc best_feed {nets at target delay {taken {}}} {
+proc feed_distance {net at} {
+  set driver [[ord::get_db_block] findInst [lindex [split [driver_pin $net] /] 0]]
+  lassign [$driver getLocation] x y
+  return [expr {(abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])) / 1000.0}]
+}
+
+# The delay from a feed to the macro is modelled as a fixed part and a part for each um between the feed's
+# driver and the macro's clock pins, since the feed buffer drives that wire.
+proc best_feed {nets at target model {taken {}}} {
+  lassign $model fixed per_um
   set best ""
   foreach net $nets {
     if {[llength [lsearch -all -exact $taken $net]] >= $::macro_feed_share} continue
-    set driver [[ord::get_db_block] findInst [lindex [split [driver_pin $net] /] 0]]
-    lassign [$driver getLocation] x y
-    set far [expr {(abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])) / 1000.0}]
-    set cost [expr {abs([late_arrival [driver_pin $net]] + $delay - $target) + $::macro_feed_weight * $far}]
+    set far [feed_distance $net $at]
+    set cost [expr {abs([late_arrival [driver_pin $net]] + $fixed + $per_um * $far - $target)
+      + $::macro_feed_weight * $far}]
     if {$best eq "" || $cost < $best_cost} {
       set best $net
       set best_cost $cost
     }
   }
   return $best
+}
+
+# A least-squares line through the measured delays of all macros against their feed distance
+proc fit_model {entries} {
+  set points {}
+  foreach entry $entries {
+    lassign $entry buffer feed_buffer inst nets at target
+    set feed [[$feed_buffer findITerm A] getNet]
+    lappend points [list [feed_distance $feed $at] \
+      [expr {[late_arrival [$inst getName]/rclk] - [late_arrival [driver_pin $feed]]}]]
+  }
+  set count [llength $points]
+  set mean_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}]
+  set mean_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]
+  set spread 0.0
+  set joint 0.0
+  foreach point $points {
+    lassign $point x y
+    set spread [expr {$spread + ($x - $mean_x) ** 2}]
+    set joint [expr {$joint + ($x - $mean_x) * ($y - $mean_y)}]
+  }
+  set per_um [expr {$spread > 0 ? max(0.0, $joint / $spread) : 0.0}]
+  return [list [expr {$mean_y - $per_um * $mean_x}] $per_um]
 }
 
 # MACRO CLOCK BUFFERS
@@ -136,7 +167,7 @@ dict for {net_name iterms} $macro_clocks {
   foreach inst [lsort -unique [lmap iterm $iterms {$iterm getInst}]] {
     set pins [lmap iterm $iterms {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
     set at [lrange [[lindex $pins 0] getAvgXY] 1 2]
-    set feed [best_feed $nets $at $target $macro_buffer_delay [feed_nets $macro_buffers]]
+    set feed [best_feed $nets $at $target [list $macro_buffer_delay 0.0] [feed_nets $macro_buffers]]
 
     set buffer_name "clkbuf_macro_[expr {[llength $macro_buffers] + 1}]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $buffer_name]
@@ -163,22 +194,29 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Each pass measures the delays, fits the model again and moves the feeds that it would choose otherwise
 set moved 0
-foreach entry $macro_buffers {
-  lassign $entry buffer feed_buffer inst nets at target
-  set feed [[$feed_buffer findITerm A] getNet]
-  set delay [expr {[late_arrival [$inst getName]/rclk] - [late_arrival [driver_pin $feed]]}]
-  set better [best_feed $nets $at $target $delay [feed_nets $macro_buffers $buffer]]
-  if {$better ne $feed} {
-    [$feed_buffer findITerm A] disconnect
-    [$feed_buffer findITerm A] connect $better
-    place_feed_buffer $feed_buffer $better
-    incr moved
+for {set pass 0} {$pass < $macro_feed_passes} {incr pass} {
+  set model [fit_model $macro_buffers]
+  puts [format "flow: macro feed delay %.1f ps and %.2f ps a um" {*}$model]
+  set changed 0
+  foreach entry $macro_buffers {
+    lassign $entry buffer feed_buffer inst nets at target
+    set feed [[$feed_buffer findITerm A] getNet]
+    set better [best_feed $nets $at $target $model [feed_nets $macro_buffers $buffer]]
+    if {$better ne $feed} {
+      [$feed_buffer findITerm A] disconnect
+      [$feed_buffer findITerm A] connect $better
+      place_feed_buffer $feed_buffer $better
+      incr changed
+    }
   }
+  detailed_placement
+  estimate_parasitics -placement
+  incr moved $changed
+  if {!$changed} break
 }
-detailed_placement
-puts "flow: [llength $macro_buffers] macros hung on the register tree, $moved fed again after measuring"
-estimate_parasitics -placement
+puts "flow: [llength $macro_buffers] macros hung on the register tree, $moved feeds moved after measuring"
 
 # REPAIR
 # Port budgets follow the tree from here on, so the constraints are read again.

@@ -53,8 +53,9 @@ set macro_clock_pins {rclk wclk}
 set macro_clock_buffer BUFx24_ASAP7_75t_L
 set macro_feed_buffer BUFx12f_ASAP7_75t_L
 set macro_buffer_delay 75        ;# ps, first guess of the delay through both at SS
-set macro_feed_weight 0.5        ;# ps a um between the clock pins and the driver of the feed
-set macro_feed_share 2           ;# macro buffers on one net of the tree, to hold its slew
+set macro_feed_weight 0.1        ;# ps a um between the clock pins and the driver of the feed
+set macro_feed_share 3           ;# feed buffers on one net of the tree
+set macro_feed_passes 3          ;# measure and choose again
 set root_gates {u_clkctl.u_gate_*}
 # Skew and latest insertion delay at the registers and macros, in ps, at every corner with derates
 set clock_targets {
