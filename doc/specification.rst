@@ -417,7 +417,8 @@ core of 18,911 um2. A 1.6:1 die with the 1.08 um core margin on every side then 
      - 51.8%
 
 The floorplan stage stops when a netlist's cells and taps need more of the rows beside the macros than the
-placement density of 62%. The freeze netlist needs 47.7% of them.
+placement density of 62%. The freeze netlist needs 47.7% of them, and so does the netlist after the
+head-stage change of the closure review (6,969.6 um2 of cells, 51.8% of the core).
 
 The macros stand in a row along the south
 edge, R0 or MY, with their pins facing a channel: the rank-state and shaper macros at the west end, below
