@@ -1,4 +1,6 @@
 # TESTBENCH
+# The two-state build takes Verilator's options, as sign-off builds the bench; the tool layer names the compiler
+BENCH_COMPILE ?= verilator
 BENCH_DIR := $(BUILD)/tb
 BENCH_BIN := $(BENCH_DIR)/obj/Vtb_pifo
 BENCH_PERIOD := 1.176
@@ -21,5 +23,6 @@ bench: $(BENCH_BIN)
 
 $(BENCH_BIN): $(BENCH_FILES) design.json
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --top $(BENCH_TOP) --timescale 1ns/1ps \
-	  -j 4 -Mdir $(BENCH_DIR)/obj $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+	$(BENCH_COMPILE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --top $(BENCH_TOP) \
+	  --timescale 1ns/1ps -j 4 -Mdir $(BENCH_DIR)/obj $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
