@@ -1,3 +1,7 @@
+# TWO-STATE BENCH
+# The simulator's Verilator interface builds the bench with the same options that sign-off gives Verilator
+BENCH_COMPILE = poppy verilate
+
 # FOUR-STATE SIMULATION
 FOUR_STATE_DIR := $(BUILD)/tb/four_state
 FOUR_STATE_FILES := $(RTL_FILES) rtl/macro_models/fakeregfile_128x64.sv tb/cells/ICGx2_ASAP7_75t_L.sv \
