@@ -188,14 +188,14 @@ Closure review
      - serious
      - Die and core fixed in the settings from the freeze netlist (177.120 x 110.700 um, 1.600); the floorplan
        stops when a netlist does not fit; the layout check holds the placed die to them.
-     - ``make check-layout`` and ``check-bad-case`` (``resized.def``); runs 015 and 016
+     - ``make check-layout`` and ``check-bad-case`` (``resized.def``); runs 015, 016 and 018
    * - C-2
      - No SDC sets a clock slew limit, so the tree is held only to Liberty's 320 ps, and sign-off judges clock
        slew at TT only.
      - serious
      - ``set_max_transition -clock_path 60`` in both modes, derived in the specification (Clock tree); macros
        fed through a buffer pair; the clock report reads every pin of the tree at every corner and mode.
-     - clock report in ``make signoff`` and ``own-bad-clock-slew``; runs 015 and 016
+     - clock report in ``make signoff`` and ``own-bad-clock-slew``; runs 015, 016 and 018
    * - C-3
      - From a random start, the flow queue's assertions fire on the random state before the synchronized reset
        has acted (``four_state_random_start`` in the pending list).
@@ -207,13 +207,13 @@ Closure review
      - The own checks' timing sessions ran on the open layout tool, not on the team's layout tool.
      - minor
      - Sessions moved to the team's layout tool through the make include in tools/.
-     - clock report and idle ratio in ``make signoff``, run 016; tools/README.rst compares both tools
+     - clock report and idle ratio in ``make signoff``, runs 016 and 018; tools/README.rst compares both tools
    * - C-5
      - Every run of the records names a work tree, so no commit is known that rebuilds the signed-off layout.
      - serious
      - Closure runs start on committed files and name their commit; the closing run is ``make signoff
        RECORD=1`` from a clean checkout with an empty build folder.
-     - runs 015 and 016 and the closing run, each naming its commit
+     - runs 015 to 018, each naming its commit; run 018 is the closing run from a clean clone
    * - C-6
      - At full load a pending flow's head-slot read is refused while the take path reads the same macro, and
        after three refusals in a row the take was held for one cycle, which is a missed dequeue. In the

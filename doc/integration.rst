@@ -99,11 +99,12 @@ Clocks
 
 ``clk`` runs at 850 MHz (1,176 ps) and ``fab_clk`` at 400 MHz (2,500 ps), asynchronous to each other. The
 block holds its own crossing, so the chip needs no relation between them. Both views constrain every pin of
-the clock trees to a slew of 60 ps, which the block meets at SS (worst 52.8 ps on ``clk``, 26.1 ps on
+the clock trees to a slew of 60 ps, which the block meets at SS (worst 50.4 ps on ``clk``, 25.4 ps on
 ``fab_clk``). The chip's tree must deliver each clock to the block's pin within the same 60 ps.
 
 The block's insertion delay, from its clock pin to its registers and macros, with derates and the extracted
-wires of the final layout (own clock report and a timing session on the same files):
+wires of the final layout (own clock report of the release run; the mean is over the registers, from a
+timing session on the same files):
 
 .. list-table::
    :header-rows: 1
@@ -117,26 +118,26 @@ wires of the final layout (own clock report and a timing session on the same fil
      - ``fab_clk`` latest
      - ``clk`` skew
    * - SS
-     - 238.8 ps
-     - 251.6 ps
-     - 262.3 ps
-     - 64.0 ps
-     - 65.5 ps
-     - 23.5 ps
+     - 228.2 ps
+     - 242.2 ps
+     - 266.0 ps
+     - 62.0 ps
+     - 63.7 ps
+     - 37.8 ps
    * - TT
-     - 176.4 ps
-     - 185.9 ps
-     - 195.6 ps
-     - 46.7 ps
-     - 48.3 ps
-     - 19.2 ps
+     - 166.2 ps
+     - 179.1 ps
+     - 197.5 ps
+     - 45.3 ps
+     - 47.3 ps
+     - 31.3 ps
    * - FF
-     - 139.9 ps
-     - 149.9 ps
-     - 159.7 ps
-     - 37.2 ps
-     - 39.0 ps
-     - 19.8 ps
+     - 132.4 ps
+     - 144.5 ps
+     - 160.0 ps
+     - 36.3 ps
+     - 38.4 ps
+     - 27.7 ps
 
 The chip's tree should reach the registers that talk to the block at the block's mean insertion delay after
 it reaches the block's ``clk`` pin, at every corner, so that the port budgets hold as written. Where the
@@ -174,8 +175,8 @@ obstructions, so the chip may route on M8 between them and over the block on M9 
 The static drop figure of sign-off assumes that the chip's grid feeds every strap at five points, one at
 each fifth of the core's height (21.7 um apart, 325 points in all), as ``[power]`` of the sign-off
 configuration lists them. The chip's grid must give at least that: a strap fed at fewer points drops more
-along its own length. With those feeds the block's own drop is 1.46% on VSS and 1.31% on VDD at the workload's power (69.4 mW at
-TT, of which 62.3 mW is the macros' estimate), which leaves 1.54% of the 3% per rail to the chip's grid and
+along its own length. With those feeds the block's own drop is 1.45% on VSS and 1.30% on VDD at the workload's power (69.0 mW at
+TT, of which 61.9 mW is the macros' estimate), which leaves 1.55% of the 3% per rail to the chip's grid and
 bumps above the M9 pins.
 
 Test
@@ -192,24 +193,117 @@ Scan uses 16 chains with an inverting scan flop (SDFH, output QN):
      - length
    * - even, 0 to 14
      - ``clk``
-     - 679 flops each
+     - 680 flops each
    * - odd, 1 to 13
      - ``clk``
-     - 680 flops each
+     - 679 flops each
    * - 15
      - ``fab_clk``
      - 86 flops
 
 The chains are stitched by placement. ``build/layout/reports/scan_chains.txt`` lists each chain's flops in
 shift order from ``scan_in[k]`` to ``scan_out[k]``, and the final netlist holds the same order. Every scan
-flop inverts, so the even-numbered chains 0 to 14, which have 679 flops, give their pattern out inverted,
+flop inverts, so the odd-numbered chains 1 to 13, which have 679 flops, give their pattern out inverted,
 and the others, of 680 and 86 flops, give it true. No chain starts or ends on a synchronizer's first stage,
 and the scan flush of ``make signoff`` shifts a pattern through every chain of the final netlist.
 
 ``scan_en`` is static in both modes: functional mode holds it low and shift mode high, and it also makes every
-clock gate transparent. At SS it reaches the last of its 11,262 pins 1.25 ns after the block's pin, so the
+clock gate transparent. At SS it reaches the last of its 11,267 pins 1.16 ns after the block's pin, so the
 tester must change it at least one shift period (10 ns) before the next clock edge of either clock. Capture
 with ``scan_en`` switching within one core cycle is not timed.
+
+Cell census and idle power
+-------------------------
+
+The census counts every instance of the final netlist by function and threshold voltage (own census of the
+release run). Every master is on the approved list or is the register file, and SLVT logic is 5.1% of the
+55,195 logic instances, against a limit of 25%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 15 15 15 15 16
+
+   * - function
+     - LVT
+     - RVT
+     - SLVT
+     - macro
+     - total
+   * - register
+     - 10,279
+     - 0
+     - 0
+     - 0
+     - 10,279
+   * - clock gate
+     - 988
+     - 0
+     - 0
+     - 0
+     - 988
+   * - logic
+     - 3,417
+     - 26,537
+     - 2,170
+     - 0
+     - 32,124
+   * - buffer
+     - 1,224
+     - 9,406
+     - 658
+     - 0
+     - 11,288
+   * - tie
+     - 516
+     - 0
+     - 0
+     - 0
+     - 516
+   * - tap
+     - 1,887
+     - 0
+     - 0
+     - 0
+     - 1,887
+   * - macro
+     - 0
+     - 0
+     - 0
+     - 10
+     - 10
+   * - filler
+     - 110,965
+     - 128,659
+     - 8,743
+     - 0
+     - 248,367
+
+The idle ratio is the standard cells' power with no traffic over their power at full load, macros left out.
+Full load is the ``workload`` run's measuring window (3,001 cycles, one enqueue and one dequeue every cycle
+over 100 flows of every formula, four of them shaped), and idle is the ``idle`` run's window of 3,000
+cycles after its traffic has drained, with the clocks running, nothing queued and no request. Both runs go
+through the final netlist in the simulator, and the power comes from their activity in those windows with
+the final layout's parasitics (own idle ratio of the release run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - corner
+     - idle
+     - full load
+     - ratio
+     - limit
+   * - TT
+     - 0.828 mW
+     - 11.443 mW
+     - 7.2%
+     - 15%
+   * - SS
+     - 1.197 mW
+     - 9.749 mW
+     - 12.3%
+     - reported
 
 Estimates
 ---------

@@ -39,3 +39,27 @@ before), which the frozen outline holds; the flow's routed slack was +54.3 ps se
 
 The bench passes the workload at 99% of one transfer a cycle, and leaves the goal itself to sign-off, so
 the shortfall was a pass in both modes. It was found only by reading the four-state figures.
+
+Clock tree on the new netlist
+-----------------------------
+
+The new netlist changed the tree, and the one-pass choice of macro feeds of run 015 left two descriptor
+macros 6 and 11 ps after the latest flop: routed SS skew 39.4 ps against the 40 ps target. Two other
+choices were tried and dropped. Aiming the macros 10 ps before the flops' mean put the rank-state macro
+13 ps before the earliest flop, and a slower feed buffer (BUFx6f or BUFx4f) spread the macros over 35 to
+43 ps at the clock tree stage. The flow now fits the measured feed-to-macro delay to a fixed part and a
+part for each um of the feed wire, and chooses every feed again on that fit (commit dab11e8):
+
+=================================  ====================  ====================
+Figure (routed, SS)                one-pass choice       fitted choice
+=================================  ====================  ====================
+``clk`` arrival                    228.1 to 267.5 ps     228.2 to 266.0 ps
+Skew                               39.4 ps               37.8 ps
+Setup / hold, flow's extraction    +54.3 / +9.4 ps       +82.3 / +2.8 ps
+Setup / hold, sign-off quick run   not run               +99.1 / +1.6 ps
+=================================  ====================  ====================
+
+The feeds of the flow queue's tree come from two levels about 37 ps apart, so a macro can still land
+outside the flops' range (8 ps after the latest here), and the skew target holds with 2.2 ps to spare. The
+worst hold path at FF, +1.6 ps, ends on a register file's write data, whose hold time rests on the
+typical-only view.

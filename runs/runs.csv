@@ -19,3 +19,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 014,2026-12-25,f4cebeb (work tree),own-checks,,,,,,
 015,2026-12-25,42c5a37,route,56.0,0.0,9.7,0,0,10507
 016,2026-12-25,5df76b8,signoff,68.9,,9.7,0,0,10507
+017,2026-12-25,dab11e8,signoff-quick,99.1,,1.6,0,,10541
+018,2026-12-25,bf6a5f6,signoff,99.1,,1.6,0,0,10541
