@@ -1,5 +1,22 @@
 TOP := pifo_sched
-BUILD := build
+
+# SPEED GRADES
+# Every grade builds from the same files into a folder of its own, the 850 MHz grade by default:
+# make signoff GRADE=1000. The constraints take the grade from the environment and hold the periods in ps.
+GRADES := 850 1000
+GRADE ?= 850
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is no speed grade; the grades are $(GRADES))
+endif
+PERIOD_NS_850 := 1.176
+PERIOD_NS_1000 := 1.000
+PERIOD_NS := $(PERIOD_NS_$(GRADE))
+export PIFO_GRADE := $(GRADE)
+BUILD := build/$(GRADE)
+# Sign-off runs each grade as a variant of one configuration. The 850 MHz grade reads design.json; another
+# grade reads a copy with its own core period, written by scripts/grade_design.py.
+SIGNOFF_CONFIG := signoff/$(TOP).toml -D grade=$(GRADE)
+GRADE_DESIGN := $(if $(filter 850,$(GRADE)),design.json,$(BUILD)/design.json)
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -8,7 +25,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FUNC_SDC := constraints/pifo_sched.func.sdc
 SHIFT_SDC := constraints/pifo_sched.shift.sdc
-SDC_SOURCES := $(FUNC_SDC) $(SHIFT_SDC) constraints/pifo_sched.crossings.sdc
+SDC_SOURCES := $(FUNC_SDC) $(SHIFT_SDC) constraints/pifo_sched.crossings.sdc constraints/pifo_sched.grades.sdc
 
 # KIT
 LIB_DIR := $(PLATFORM)/lib/NLDM
@@ -251,9 +268,13 @@ check-bad-case:
 	done
 
 # SIGN-OFF
+$(BUILD)/design.json: design.json scripts/grade_design.py
+	@mkdir -p $(BUILD)
+	python3 scripts/grade_design.py --design $< --clock clk --period-ns $(PERIOD_NS) --out $@
+
 EARLY_OUT := $(BUILD)/signoff/early
-early: $(PLACE_DB)
-	signoff run signoff/$(TOP).toml --early $(LAYOUT)/3_place.def --out $(EARLY_OUT)
+early: $(PLACE_DB) $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/3_place.def --out $(EARLY_OUT)
 
 # A whole run takes about 30 minutes and up to 36 GB, so only one runs at a time. The quick run judges slack and
 # limits between layouts.
@@ -268,24 +289,27 @@ QUICK_OUT := $(BUILD)/signoff/quick
 signoff: signoff-run $(if $(OWN_CHECKS),own-checks)
 	@status=$$(cat $(SIGNOFF_STATUS)); test "$$status" = 0 || { echo "signoff: exit $$status"; exit 1; }
 
-signoff-run: $(FINAL).gds
+signoff-run: $(FINAL).gds $(GRADE_DESIGN)
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(if $(RECORD),--record); \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(if $(RECORD),--record); \
 	  echo $$? > $(SIGNOFF_STATUS)
 
-signoff-quick: $(FINAL).gds
-	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out $(QUICK_OUT)
+signoff-quick: $(FINAL).gds $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(QUICK_OUT)
 
-# The five worst setup paths of functional mode at SS and hold paths at FF, on sign-off's own extraction
+# The five worst setup paths of functional mode at SS and hold paths at FF, on sign-off's own extraction, and
+# the worst of each side into every macro
 WORST_OUT := $(BUILD)/worst_paths
 .PHONY: worst-paths
 worst-paths:
 	@mkdir -p $(WORST_OUT)
 	@for run in max:slow:SS min:fast:FF; do set -- $$(echo $$run | tr : ' '); \
 	  WORST_SIDE=$$1 WORST_CORNER=$$2 WORST_SPEF=$(SIGNOFF_OUT)/parasitics/$$3.spef WORST_SDC=$(FUNC_SDC) \
-	  WORST_OUT=$(WORST_OUT)/$$1_$$3.txt $(PNR) scripts/worst_paths.tcl > $(WORST_OUT)/$$1_$$3.log 2>&1 \
-	    || { tail -20 $(WORST_OUT)/$$1_$$3.log; exit 1; }; \
+	  WORST_OUT=$(WORST_OUT)/$$1_$$3.txt WORST_MACROS=$(WORST_OUT)/$$1_$$3.macros.txt \
+	  $(PNR) scripts/worst_paths.tcl > $(WORST_OUT)/$$1_$$3.log 2>&1 || { tail -20 $(WORST_OUT)/$$1_$$3.log; exit 1; }; \
 	  echo "worst $$1 paths at $$3 (slack ps, start, end, units)"; cat $(WORST_OUT)/$$1_$$3.txt; done
+	@for run in max:SS min:FF; do set -- $$(echo $$run | tr : ' '); \
+	  echo "worst $$1 path into each macro at $$2 (slack ps, end, start)"; cat $(WORST_OUT)/$$1_$$2.macros.txt; done
 
 # Equivalence of the last netlist of the flow with the RTL
 equiv: $(FINAL).def
@@ -310,8 +334,8 @@ ci:
 	echo "ci: layout checks exit $$layout, function checks exit $$status"; \
 	test $$layout -eq 0 -a $$status -eq 0
 
-ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)
+ci-function: $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)
 
 ci-layout: check-layout check-bad-case early views-bad-case bench-random-start
 	$(call equiv-run,$(LAYOUT)/3_place.v)

@@ -1,12 +1,13 @@
 set_cmd_units -time ps -capacitance fF
+source constraints/pifo_sched.grades.sdc
 
 # CLOCKS
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name fab_clk -period 2500 [get_ports fab_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
-# Above 60 ps a launching flop loses more than 1% of the period in clock-to-output at SS
-set_max_transition -clock_path 60 [all_clocks]
+# Above this slew a launching flop loses more than 1% of the core period in clock-to-output at SS
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -71,7 +72,7 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 # Both resets are asynchronous pins that only two-flop synchronizers read: bound the wire to one core period and
 # skip hold, which has no meaning against an unrelated edge.
 set reset_ports [get_ports {rst_n fab_rst_n}]
-set_max_delay 1176 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # CLOCK CROSSINGS

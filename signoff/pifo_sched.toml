@@ -1,10 +1,16 @@
-include = "signoff/pifo_sched.limits.toml"
-design = "design.json"
+# SPEED GRADES
+# One configuration for both grades: -D grade=1000 runs the 1 GHz grade. Each grade's file names its design
+# description, its build and what it tightens; both include the same locked limits.
+include = ["signoff/pifo_sched.limits.toml", "signoff/grade-$grade.toml"]
+name = "pifo_sched-$grade"
+
+[vars]
+grade = "850"
 
 [files]
-synth = "build/synth/pifo_sched.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+synth = "build/$grade/synth/pifo_sched.v"
+def = "build/$grade/layout/6_final.def"
+gds = "build/$grade/layout/6_final.gds"
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # They carry nothing there, and the SDC gives them the budgets of their clock's other ports.
@@ -17,13 +23,16 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 # MODES
+# The constraints take the grade's period and clock slew limit from PIFO_GRADE
 [[mode]]
 name = "func"
 sdc = ["constraints/pifo_sched.func.sdc"]
+vars = { PIFO_GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pifo_sched.shift.sdc"]
+vars = { PIFO_GRADE = "$grade" }
 
 # MACROS
 [[macro]]

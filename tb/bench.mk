@@ -3,7 +3,8 @@
 BENCH_COMPILE ?= verilator
 BENCH_DIR := $(BUILD)/tb
 BENCH_BIN := $(BENCH_DIR)/obj/Vtb_pifo
-BENCH_PERIOD := 1.176
+# The core clock's period of the grade that is built
+BENCH_PERIOD := $(PERIOD_NS)
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_MODELS := rtl/macro_models/fakeregfile_128x64.sv tb/cells/ICGx2_ASAP7_75t_L.sv
 BENCH_FILES := $(RTL_FILES) $(BENCH_MODELS) \

@@ -1,0 +1,3 @@
+# THE 850 MHZ GRADE
+# Released as 1.0; the core clock at 1,176 ps, as design.json gives it. It tightens no limit.
+design = "design.json"
