@@ -14,7 +14,7 @@ bench-four-state:
 	@mkdir -p $(FOUR_STATE_DIR)
 	@printf '%s\n' $(FOUR_STATE_FILES) > $(FOUR_STATE_DIR)/files.f
 	poppy sim -f $(FOUR_STATE_DIR)/files.f --top tb_pifo --seed $(FOUR_STATE_SEED) --timescale 1ns/1ps \
-	  +test=xcheck +period_ns=1.176 > $(FOUR_STATE_DIR)/xcheck.log 2>&1 || { tail -20 $(FOUR_STATE_DIR)/xcheck.log; exit 1; }
+	  +test=xcheck +period_ns=$(BENCH_PERIOD) > $(FOUR_STATE_DIR)/xcheck.log 2>&1 || { tail -20 $(FOUR_STATE_DIR)/xcheck.log; exit 1; }
 	@grep -qx 'BENCH PASS' $(FOUR_STATE_DIR)/xcheck.log || { tail -20 $(FOUR_STATE_DIR)/xcheck.log; exit 1; }
 	@echo "bench-four-state: no unknown control output after any reset"
 
@@ -26,7 +26,7 @@ bench-four-state-all:
 	{ status=0; while read -r run; do \
 	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
 	  poppy sim -f $(FOUR_STATE_DIR)/files.f --top tb_pifo --seed $(FOUR_STATE_SEED) --timescale 1ns/1ps \
-	    $$run +period_ns=1.176 > $(FOUR_STATE_DIR)/$$name.log 2>&1; \
+	    $$run +period_ns=$(BENCH_PERIOD) > $(FOUR_STATE_DIR)/$$name.log 2>&1; \
 	  if grep -qx 'BENCH PASS' $(FOUR_STATE_DIR)/$$name.log; then echo "four-state: $$run passed"; \
 	  else echo "four-state: $$run failed, see $(FOUR_STATE_DIR)/$$name.log"; status=1; fi; \
 	done; exit $$status; }
@@ -43,7 +43,7 @@ bench-random-start:
 	  log=$(FOUR_STATE_DIR)/random_start_$${order}_$$seed.log; \
 	  poppy sim -f $(FOUR_STATE_DIR)/files.f --top tb_pifo --seed $$seed --timescale 1ns/1ps --build-threads 4 \
 	    --two-state=random:$$seed --two-state-module pifo_sched \
-	    +test=resets +start=$$order +period_ns=1.176 > $$log 2>&1; run=$$?; \
+	    +test=resets +start=$$order +period_ns=$(BENCH_PERIOD) > $$log 2>&1; run=$$?; \
 	  if [ $$run -eq 0 ] && grep -qx 'BENCH PASS' $$log; then echo "random start: seed $$seed, $$order first, passed"; \
 	  else echo "random start: seed $$seed, $$order first, failed (exit $$run), see $$log"; \
 	    grep -m 5 -E 'BENCH FAIL|ERROR' $$log; status=1; fi; \
