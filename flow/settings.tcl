@@ -65,6 +65,7 @@ set clock_targets {
 set clock_tree_skew 40           ;# ps the tree builder may spend on data paths
 set setup_margin 20              ;# ps, at SS, for what the routed wires take
 set hold_margin 10               ;# ps, at both corners
+set macro_hold_uncertainty 18    ;# ps, the constraints' 8 and 10 more at the register files' inputs
 
 # ROUTING
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL

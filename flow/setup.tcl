@@ -40,6 +40,13 @@ proc constrain {} {
   # Layout leaves scan enable free, so that repair builds its tree and sees the shift paths; the modes of
   # sign-off hold it by case analysis.
   unset_case_analysis [get_ports scan_en]
+  # The register files have only a typical view, so their inputs get more hold margin than the flow's own
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin $::macro_clock_pins {
+      set_clock_uncertainty -hold $::macro_hold_uncertainty [get_pins [$inst getName]/$pin]
+    }
+  }
   source $::env(FLOW_PLATFORM)/setRC.tcl
   # The platform prices clock wires at a mean of all layers; the tree is routed on the upper ones
   set_wire_rc -clock -layer $::clock_wire_layer
