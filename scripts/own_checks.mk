@@ -9,9 +9,11 @@ OWN_DEF ?= $(LAYOUT)/$(OWN_STAGE).def
 OWN_NETLIST ?= $(LAYOUT)/$(OWN_STAGE).v
 OWN_PARASITICS ?= $(LAYOUT)/$(OWN_STAGE).spef
 OWN_CHAINS ?= $(LAYOUT)/reports/scan_chains.txt
+# Sign-off's own extraction at the fast corner, for the hold check
+OWN_FAST_PARASITICS ?= $(SIGNOFF_OUT)/parasitics/FF.spef
 OWN_OUT := $(BUILD)/checks
 OWN_CASES := $(OWN_OUT)/cases
-OWN_NAMES := utilization clock-report census idle-ratio scan-flush random-start
+OWN_NAMES := utilization clock-report census idle-ratio macro-hold scan-flush random-start
 
 # Corners in one word each: the cells of the slow corner's libraries, with the typical-only macro view
 OWN_SLOW_LIBS = $(SLOW_LIBS) $(MACRO_LIB)
@@ -37,6 +39,9 @@ OWN_CENSUS = python3 scripts/census.py --approved $(APPROVED) --macro fakeregfil
 OWN_IDLE_RATIO = python3 scripts/idle_ratio.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) $(OWN_LEFS) $(OWN_CORNERS) \
   --sdc $(FUNC_SDC) --parasitics $(OWN_PARASITICS) --platform $(PLATFORM) --tool '$(OWN_SESSION)' \
   --sessions $(OWN_THREADS)
+OWN_MACRO_HOLD = python3 scripts/macro_hold.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) $(OWN_LEFS) \
+  --corner FF "$(OWN_FAST_LIBS)" --parasitics $(OWN_FAST_PARASITICS) --settings flow/settings.tcl \
+  --tool '$(OWN_SESSION)' --sessions $(OWN_THREADS)
 OWN_SCAN_FLUSH = python3 scripts/scan_flush.py --chains $(OWN_CHAINS) --settings flow/settings.tcl $(OWN_MODELS)
 
 .PHONY: own-checks $(addprefix own-,$(OWN_NAMES)) own-bad-cases $(addprefix own-bad-,$(OWN_NAMES)) own-bad-clock-slew
@@ -57,6 +62,11 @@ own-census:
 
 own-idle-ratio:
 	$(call own-run,idle_ratio,$(OWN_IDLE_RATIO) $(OWN_MODELS) --dump '$(OWN_SIM_DUMP)' --work $(OWN_OUT)/idle_ratio)
+
+# Every input pin of the macros but their clocks against the flow's hold margin, at FF in both modes
+own-macro-hold:
+	$(call own-run,macro_hold,$(OWN_MACRO_HOLD) --mode func $(FUNC_SDC) --mode shift $(SHIFT_SDC) \
+	  --work $(OWN_OUT)/macro_hold)
 
 own-scan-flush:
 	$(call own-run,scan_flush,$(OWN_SCAN_FLUSH) --netlist $(OWN_NETLIST) --work $(OWN_OUT)/scan_flush)
@@ -114,6 +124,20 @@ own-bad-clock-slew:
 own-bad-idle-ratio:
 	$(call own-expect-fail,idle-ratio,$(OWN_IDLE_RATIO) --activity idle=$(OWN_OUT)/idle_ratio/workload.window.vcd \
 	  --activity workload=$(OWN_OUT)/idle_ratio/workload.window.vcd --work $(OWN_CASES)/idle_ratio,FAIL idle_ratio: standard cells draw 100.0%)
+
+# Functional mode gives the macros' clock pins an ideal latency of 300 ps, the clock's insertion target, as a
+# budget set before the tree would. It replaces the propagated arrival there and makes every macro capture late.
+# Shift mode gets a false path for hold into every macro, which must fail too, since a pin without a hold check
+# is never taken as a pass.
+OWN_HOLD_CASE := $(OWN_CASES)/macro_hold
+own-bad-macro-hold:
+	python3 tests/cases/macro_hold/make_case.py --settings flow/settings.tcl --late-sdc $(FUNC_SDC) \
+	  --open-sdc $(SHIFT_SDC) --out $(OWN_HOLD_CASE)
+	$(call own-expect-fail,macro-hold,$(OWN_MACRO_HOLD) --mode func $(OWN_HOLD_CASE)/late.$(notdir $(FUNC_SDC)) \
+	  --mode shift $(OWN_HOLD_CASE)/open.$(notdir $(SHIFT_SDC)) --work $(OWN_HOLD_CASE)/work,FAIL macro_hold: 10 of 10 macros hold less than)
+	@grep -F 'FF shift: ' $(OWN_CASES)/macro-hold.log | grep -F 'have no hold check' \
+	  || { echo "own-bad-macro-hold: shift mode without hold checks at the macros was not failed"; exit 1; }
+	@echo "own-bad-macro-hold: shift mode without hold checks at the macros failed, as it must"
 
 # A flop of chain 5 is passed by in a copy of the netlist, so the chain is one flop short
 own-bad-scan-flush:

@@ -38,3 +38,24 @@ foreach path [lrange [lsort -real -index 0 $paths] 0 4] {
 }
 close $record
 puts "worst_paths: [llength $paths] paths read, the five worst of $side at $corner in $::env(WORST_OUT)"
+
+# The worst path into each macro's inputs but its clocks
+if {[info exists ::env(WORST_MACROS)]} {
+  set record [open $::env(WORST_MACROS) w]
+  foreach macro [get_cells -hierarchical -filter "ref_name == $macro_master"] {
+    set pins {}
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ni $macro_clock_pins} {
+        lappend pins $pin
+      }
+    }
+    set ends [find_timing_paths -path_delay $side -to $pins -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      error "worst_paths: no path into [get_full_name $macro]"
+    }
+    lassign [lindex [lsort -real -index 0 [lmap end $ends {list [get_property $end slack] $end}]] 0] slack path_end
+    puts $record [format "%.1f %s %s" $slack [get_full_name [get_property $path_end endpoint]] \
+      [get_full_name [get_property $path_end startpoint]]]
+  }
+  close $record
+}
