@@ -3,7 +3,7 @@
 # grade in the environment (PIFO_GRADE); the specification derives each figure (Speed grades, Clock tree).
 set grades {
   850  {core_period 1176 clock_slew 60}
-  1000 {core_period 1000 clock_slew 54}
+  1000 {core_period 1000 clock_slew 53}
 }
 if {![info exists ::env(PIFO_GRADE)]} {
   error "constraints: PIFO_GRADE names no speed grade (one of [dict keys $grades])"

@@ -3,7 +3,8 @@ Specification of pifo_sched
 
 ``pifo_sched`` is the egress packet scheduler of the 400G SmartNIC. It sits between the transmit queue
 manager (west) and the MAC-side transmit pipeline (east), takes one descriptor and answers one request per
-cycle at 850 MHz, and is configured over AHB-Lite from the north. It is one flat block on ASAP7 with the
+cycle, and is configured over AHB-Lite from the north. One RTL is built in two speed grades, 850 MHz and
+1 GHz (see Speed grades). It is one flat block on ASAP7 with the
 approved cell list, about 50,000 instances and ten 1R1W 128x64 register-file macros. What is seen at the
 ports and registers is in the interface note (Interface of pifo_sched); this note is the design behind it.
 
@@ -232,12 +233,12 @@ one in flight.
 Clocks, resets and gating
 -------------------------
 
-``clk`` (1,176 ps) runs the core and ``fab_clk`` (2,500 ps) the AHB slave; they are asynchronous. The crossing
-is a four-phase handshake: the fabric end holds address, direction and data, raises ``req``, and waits for
-``ack``; the core end performs the access, holds read data and error, and raises ``ack``. Each level crosses
-through a ``sync_2ff``, and the held words are sampled only after the level is seen. The core end also
-presents a synchronized ``core_ready``, low in reset and initialization, and the fabric end starts no access
-while it is low.
+``clk`` (1,176 ps or 1,000 ps by grade) runs the core and ``fab_clk`` (2,500 ps) the AHB slave; they are
+asynchronous. The crossing is a four-phase handshake: the fabric end holds address, direction and data, raises
+``req``, and waits for ``ack``; the core end performs the access, holds read data and error, and raises
+``ack``. Each level crosses through a ``sync_2ff``, and the held words are sampled only after the level is
+seen. The core end also presents a synchronized ``core_ready``, low in reset and initialization, and the fabric
+end starts no access while it is low.
 
 ``rst_n`` and ``fab_rst_n`` each go through a ``reset_sync`` in their domain, and ``fab_rst_n`` through a
 second one on ``clk`` for the core end of the crossing. All flops reset synchronously, so every flop maps to
@@ -322,27 +323,77 @@ two thirds that the plan expected, because the per-flow next-rank lookahead in `
 cells. ``N_FLOWS`` stays at 128, the top of the accepted range, which is the setting nearest 50,000; any
 smaller setting moves away from it.
 
+Speed grades
+------------
+
+The same RTL and outline are built and signed off at two core clock periods. Everything that counts in core
+cycles is the same in both, and what is given in time scales with the period (see the interface note's
+speed-grade table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 850 MHz grade
+     - 1 GHz grade
+   * - ``clk`` period, functional mode
+     - 1,176 ps
+     - 1,000 ps
+   * - Enqueue and dequeue throughput
+     - 850 Mpps
+     - 1,000 Mpps
+   * - Clock slew limit at every tree pin
+     - 60 ps
+     - 53 ps
+   * - ``clk`` skew and insertion targets
+     - 40 ps and 300 ps
+     - 40 ps and 300 ps
+   * - Static drop bar
+     - 3%
+     - 2.55%
+   * - Sign-off configuration
+     - ``pifo_sched-850``
+     - ``pifo_sched-1000``
+
+``fab_clk`` stays at 2,500 ps and both clocks at 10,000 ps in shift mode. Port budgets, uncertainty and
+derates are the same absolute figures in both grades. The constraints hold the period and the slew limit of
+each grade in one table, and the build and sign-off name the grade.
+
+The locked macro power of 3.0 mW is the 850 MHz figure. At 1 GHz the macros draw 3.53 mW, and since static
+drop is linear in current, a drop of at most 3% x 3.0 / 3.53 = 2.55% computed with 3.0 mW bounds the real
+drop by 3%. The 1 GHz grade's configuration holds that bar.
+
+The 1 GHz grade needed no RTL change. The present RTL synthesized and placed at 1,000 ps had +46.8 ps of
+setup slack at SS with scan flops, clock gates, OCV and uncertainty, which meets the +45 ps that the clock
+tree and the register files' hold margin were expected to take. The two loops that limit the 850 MHz grade
+(the sorter's insert register and the rank unit's finish tag) stayed positive, and the worst class was the
+shaped-flow count in ``u_flowq`` (+46.8 ps, run record 019). The pipeline, the latency of 4 cycles and the
+one-flow loop are therefore the same in both grades.
+
 Timing budget
 -------------
 
-Period 1,176 ps with 35 ps of setup uncertainty and 5% derate. The sorter insert path: ``ins`` flop 60, rank
-fan-out 90, 16-bit wrap compare 170, place logic 80, take decision joining late, select fan-out 90, 4:1 mux
-50, setup 30, about 570 ps before derate. The take decision itself is a 16-bit compare of two flops plus the
-request and room flops. The next paths are E3, the macro read address and enables from the take decision
-(compare, head slot lookup, decode), and the head stage's pick over 128 pending bits.
+Period 1,000 ps in the 1 GHz grade, with 35 ps of setup uncertainty and 5% derate. The sorter insert path:
+``ins`` flop 60, rank fan-out 90, 16-bit wrap compare 170, place logic 80, take decision joining late, select
+fan-out 90, 4:1 mux 50, setup 30, about 570 ps before derate. The take decision itself is a 16-bit compare of
+two flops plus the request and room flops. The next paths are E3, the macro read address and enables from the
+take decision (compare, head slot lookup, decode), and the head stage's pick over 128 pending bits.
 
 Clock tree
 ----------
 
-The clock slew limit is 60 ps at every pin of the tree, set in both modes' constraints and met at SS. It is
-taken from what a slower clock edge costs the registers at SS. The setup times of the scan flops fall as the
-clock edge slows, so the cost is the launching flop's clock-to-output, and the capturing flop may sit on a
-sharper branch. We allow 1% of the period (12 ps) against a 10 ps edge. The scan flops' clock-to-QN at a
-1.44 fF load, rising output, from their Liberty tables at SS:
+The clock slew limit holds at every pin of the tree, set in both modes' constraints and met at SS: 60 ps in
+the 850 MHz grade and 53 ps in the 1 GHz grade. It is taken from what a slower clock edge costs the registers
+at SS. The setup times of the scan flops fall as the clock edge slows, so the cost is the launching flop's
+clock-to-output, and the capturing flop may sit on a sharper branch. We allow 1% of the period (11.8 ps at
+1,176 ps, 10 ps at 1,000 ps) against a 10 ps edge. The scan flops' clock-to-QN at a 1.44 fF load, rising
+output, from their LVT Liberty tables at SS, and in parentheses the larger loss of the two output edges
+against a 10 ps clock edge:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 20 20 20 20 20
 
    * - Clock slew
      - SDFHx1
@@ -353,26 +404,28 @@ sharper branch. We allow 1% of the period (12 ps) against a 10 ps edge. The scan
      - 60.3 ps
      - 61.3 ps
      - 67.6 ps
-     - 52.4 ps
+     - 49.4 ps
    * - 40 ps
-     - 67.7 ps
-     - 68.8 ps
-     - 75.0 ps
-     - 60.2 ps
+     - 67.7 (7.4)
+     - 68.8 (7.5)
+     - 75.0 (7.4)
+     - 57.2 (7.8)
+   * - 53 ps
+     - 69.7 (9.4)
+     - 70.7 (9.5)
+     - 77.0 (9.4)
+     - 59.3 (9.9)
    * - 60 ps
-     - 70.7 ps
-     - 71.8 ps
-     - 78.1 ps
-     - 63.3 ps
-   * - 80 ps
-     - 73.7 ps
-     - 74.8 ps
-     - 81.1 ps
-     - 66.5 ps
+     - 70.7 (10.5)
+     - 71.8 (10.5)
+     - 78.1 (10.5)
+     - 60.4 (11.1)
 
-At 60 ps every flop loses 10.4 to 10.9 ps, and at 70 ps about 12 ps. The register file's view gives a
-clock-to-output of 218 ps and setup times that do not depend on the clock slew anywhere in its table
-(9 to 227 ps), so it sets no tighter limit.
+At 60 ps every flop loses 10.5 to 11.1 ps, within 11.8 ps, and at 53 ps at most 9.9 ps; at 54 ps SDFHx4 would
+lose 10.1 ps. The SDFHx4 tables start at 2.88 fF, so its figures at 1.44 fF are extrapolated, and its losses
+at 2.88 fF are the same. The register file's view gives a clock-to-output of 218 ps and setup and hold times
+that do not depend on the clock slew anywhere in its table (9 to 227 ps), and the setup time of the clock
+gates' enable grows by less than 10 ps up to 53 ps, so neither sets a tighter limit.
 
 The macros' clock pins take 25 fF each. Every macro has a BUFx24 beside its pins and a BUFx12f beside the
 driver of its feed, so the tree's own nets carry no long branch to the macro row. The feed is the net of the
@@ -380,9 +433,11 @@ gated clock's tree that brings the macro nearest to the mean arrival of its doma
 
 The clock report measures, at every corner and in both modes, the latest arrival of the rising edge at every
 register and macro, derates included. Its targets are 40 ps of skew and 300 ps of insertion delay for
-``clk``, and 20 ps and 100 ps for ``fab_clk``. Skew of 40 ps with the 35 ps setup uncertainty leaves 94% of
-the period to the logic. Insertion within a quarter of the period keeps what the 5% derates take from the
-unshared parts of two clock paths under 30 ps.
+``clk`` in both grades, and 20 ps and 100 ps for ``fab_clk``. Skew of 40 ps, the 35 ps setup uncertainty and
+up to 30 ps that the derates take on the clock paths leave 1,071 ps (91.1%) of the period to the logic at
+1,176 ps and 895 ps (89.5%) at 1,000 ps. The 5% derates take at most 10% of the unshared part of two clock paths, so insertion of at
+most 300 ps bounds what they take to 30 ps in either grade. The skew target is what the tree reaches at the
+macros and flops together (37.8 ps at SS in release 1.0), not a share of the period.
 
 Floorplan
 ---------
