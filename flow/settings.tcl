@@ -65,7 +65,10 @@ set clock_targets {
 set clock_tree_skew 40           ;# ps the tree builder may spend on data paths
 set setup_margin 20              ;# ps, at SS, for what the routed wires take
 set hold_margin 10               ;# ps, at both corners
-set macro_hold_uncertainty 18    ;# ps, the constraints' 8 and 10 more at the register files' inputs
+# The register files' typical-only view has flat setup and hold times of 50 ps that the 10% derate does not
+# reach, so the flow keeps 5 ps of setup and 10 ps of hold more at their inputs than the constraints ask
+set macro_setup_uncertainty 40   ;# ps, the constraints' 35 and 5 more
+set macro_hold_uncertainty 18    ;# ps, the constraints' 8 and 10 more
 
 # ROUTING
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL

@@ -40,10 +40,11 @@ proc constrain {} {
   # Layout leaves scan enable free, so that repair builds its tree and sees the shift paths; the modes of
   # sign-off hold it by case analysis.
   unset_case_analysis [get_ports scan_en]
-  # The register files have only a typical view, so their inputs get more hold margin than the flow's own
+  # The register files have only a typical view, so their inputs get more margin than the flow's own
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin $::macro_clock_pins {
+      set_clock_uncertainty -setup $::macro_setup_uncertainty [get_pins [$inst getName]/$pin]
       set_clock_uncertainty -hold $::macro_hold_uncertainty [get_pins [$inst getName]/$pin]
     }
   }
