@@ -7,6 +7,46 @@ order on request, holding rate-limited flows back until they are eligible. This 
 at the ports and registers, cycle by cycle where a bench needs it. Cycle numbers count rising edges of
 ``clk`` unless ``fab_clk`` is named. ``N_FLOWS`` is the number of flows built (128).
 
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL. Every figure that this note gives in cycles holds
+in both, and the figures in time below follow from the core period ``T``. Software converts a rate or a
+deadline with the grade's period, which it takes from the chip's clock configuration, since no register
+tells the grades apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - 850 MHz grade
+     - 1 GHz grade
+   * - ``clk`` period ``T``
+     - 1,176 ps
+     - 1,000 ps
+   * - Enqueue and dequeue rate, one a cycle
+     - 850 Mpps
+     - 1,000 Mpps
+   * - Free insert cycles at the 595 Mpps line rate
+     - about 3 in 10
+     - about 4 in 10
+   * - Deadline unit (16 cycles), longest deadline (2,047 units)
+     - 18.8 ns, 38.5 us
+     - 16.0 ns, 32.8 us
+   * - ``FLOW_RATE`` for 10 Mb/s, for 400 Gb/s
+     - 680.3, 0.017 cycles per byte
+     - 800.0, 0.020 cycles per byte
+   * - Slowest shaped rate (1,024 cycles per byte)
+     - 6.6 Mb/s
+     - 7.8 Mb/s
+   * - ``now`` wrap (2^26 cycles)
+     - 78.9 ms
+     - 67.1 ms
+
+``FLOW_RATE`` = 4,096 x f\ :sub:`clk` / (bytes per second), rounded, and a deadline in units is the time in
+ns divided by 16 ``T``.
+
 Ports
 -----
 
@@ -23,7 +63,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 850 MHz
+     - core clock, 850 MHz or 1 GHz by speed grade
    * - ``rst_n``
      - in
      - 1
@@ -165,9 +205,9 @@ as margin (see below). The 15 fraction bits let a 64-byte packet at factor 1 sti
 descriptor taken at that level, 32 integer bits wide, so a flow that idles for a long time comes back at
 ``V`` and never with a wrapped tag.
 
-The deadline scale of 16 cycles gives 2,047 units of 18.8 ns, 38.5 us. A level whose bit in ``LEVEL_EDF``
-is set has its service tag follow ``now / 16`` while it holds no descriptor in the scheduling sorter, so
-earliest-deadline tags are never compared with a stale service tag.
+The deadline scale of 16 cycles gives 2,047 units of 16 cycles (38.5 us at 850 MHz, 32.8 us at 1 GHz). A level
+whose bit in ``LEVEL_EDF`` is set has its service tag follow ``now / 16`` while it holds no descriptor in the
+scheduling sorter, so earliest-deadline tags are never compared with a stale service tag.
 
 When formulas share a level, their tags are compared as they are: strict priority then ranks a descriptor
 with the tags already waiting at the service tag, and earliest-deadline tags are compared with fair-queuing
@@ -205,9 +245,9 @@ This gives the order that the bench checks:
   register since the edge before; equal ranks leave in the order in which they entered the sorter.
 * The next descriptor of a taken unshaped flow competes from the next edge, so one flow, or several flows
   with interleaved ranks, can take every cycle.
-* A flow that becomes backlogged or eligible enters when the insert register is not needed by a taken flow.
-  At line rate (595 of 850 Mpps) about three cycles in ten are free. Order between a newly entering flow and
-  flows already in the sorter is defined only from the edge at which it entered.
+* A flow that becomes backlogged or eligible enters when the insert register is not needed by a taken flow. At
+  line rate (595 Mpps) about three cycles in ten are free at 850 MHz and four in ten at 1 GHz. Order between a
+  newly entering flow and flows already in the sorter is defined only from the edge at which it entered.
 
 Order is free between descriptors of different flows that enter the sorter at the same edge with equal rank
 (one can only come from the insert register, so this does not arise), and between a descriptor and a flow
@@ -263,7 +303,8 @@ A flow with rate zero is eligible whatever time is stored for it. A shaped flow 
 descriptor, so it does not take back to back from the insert register.
 
 ``FLOW_RATE`` is in core cycles per byte, unsigned fixed point with 12 fraction bits, 22 bits wide, so
-1/4096 to 1,024 cycles per byte. 10 Mb/s is 680.3 cycles per byte and 400 Gb/s is 0.017. ``now`` is a
+1/4096 to 1,024 cycles per byte, and its value for a given bit rate depends on the speed grade (see Speed
+grades). ``now`` is a
 26-bit counter of core cycles. The longest charge, 16,383 bytes at 1,024 cycles per byte, is 2^24 cycles,
 within half the counter's range. A scrubber visits one flow every 1,024 cycles and rewrites a stored
 ``next_eligible`` that ``now`` has passed to ``now``. It visits every flow within 131,072 cycles, far inside
