@@ -321,8 +321,8 @@ FORCE:
 # CONTINUOUS INTEGRATION
 # Every landing: sign-off's function checks, and beside them the flow with the floorplan check and its bad
 # case, the early sign-off of the placed layout, the hand-off views with their check and its bad case, the
-# resets from random start states, and equivalence of the placed netlist with the RTL. Both halves always run to the end, and either one failing
-# fails the whole.
+# resets from random start states, the bench at both grades' periods, and equivalence of the placed netlist
+# with the RTL. Both halves always run to the end, and either one failing fails the whole.
 CI_OUT := $(BUILD)/signoff/ci
 CI_FUNCTION_LOG := $(BUILD)/ci-function.log
 .PHONY: ci ci-function ci-layout
@@ -337,8 +337,15 @@ ci:
 ci-function: $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)
 
-ci-layout: check-layout check-bad-case early views-bad-case bench-random-start
+ci-layout: check-layout check-bad-case early views-bad-case bench-random-start ci-bench
 	$(call equiv-run,$(LAYOUT)/3_place.v)
+
+# Every RTL change lands only when the locked bench passes at the period of each grade, and at a period that
+# lets the two clocks drift
+.PHONY: ci-bench
+ci-bench:
+	$(MAKE) --no-print-directory bench-drift
+	$(MAKE) --no-print-directory GRADE=1000 bench bench-drift
 
 # TESTBENCH
 include tb/bench.mk

@@ -22,6 +22,13 @@ output_ns = [0.0, 0.59]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# LINE RATE OF ONE FLOW
+# One flow with eight credits must reach the 595 Mpps line rate; the lowest dequeue rate of the runs is that
+# one's (line_one)
+[[goal]]
+figure = "bench_min_deq_mpps"
+min = 595
+
 # MODES
 # The constraints take the grade's period and clock slew limit from PIFO_GRADE
 [[mode]]
