@@ -305,11 +305,12 @@ worst-paths:
 	@mkdir -p $(WORST_OUT)
 	@for run in max:slow:SS min:fast:FF; do set -- $$(echo $$run | tr : ' '); \
 	  WORST_SIDE=$$1 WORST_CORNER=$$2 WORST_SPEF=$(SIGNOFF_OUT)/parasitics/$$3.spef WORST_SDC=$(FUNC_SDC) \
-	  WORST_OUT=$(WORST_OUT)/$$1_$$3.txt WORST_MACROS=$(WORST_OUT)/$$1_$$3.macros.txt \
+	  WORST_OUT=$(WORST_OUT)/$$1_$$3.txt WORST_MACROS=$(WORST_OUT)/$$1_$$3.macros.txt WORST_SYNC=$(WORST_OUT)/$$1_$$3.sync.txt \
 	  $(PNR) scripts/worst_paths.tcl > $(WORST_OUT)/$$1_$$3.log 2>&1 || { tail -20 $(WORST_OUT)/$$1_$$3.log; exit 1; }; \
 	  echo "worst $$1 paths at $$3 (slack ps, start, end, units)"; cat $(WORST_OUT)/$$1_$$3.txt; done
 	@for run in max:SS min:FF; do set -- $$(echo $$run | tr : ' '); \
 	  echo "worst $$1 path into each macro at $$2 (slack ps, end, start)"; cat $(WORST_OUT)/$$1_$$2.macros.txt; done
+	@echo "settling slack of each synchronizer at SS (slack ps, synchronizer, clock)"; cat $(WORST_OUT)/max_SS.sync.txt
 
 # Equivalence of the last netlist of the flow with the RTL
 equiv: $(FINAL).def

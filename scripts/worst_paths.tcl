@@ -59,3 +59,22 @@ if {[info exists ::env(WORST_MACROS)]} {
   }
   close $record
 }
+
+# The settling time of each two-flop synchronizer: the setup slack from its first stage to its second
+if {$side eq "max" && [info exists ::env(WORST_SYNC)]} {
+  set record [open $::env(WORST_SYNC) w]
+  set firsts [get_cells -quiet *sync.stage1*]
+  if {![llength $firsts]} {
+    error "worst_paths: no synchronizer found"
+  }
+  foreach first $firsts {
+    regsub {\.stage1.*$} [get_full_name $first] {} sync
+    set ends [find_timing_paths -path_delay max -from $first -to [get_cells $sync.stage2*]]
+    if {![llength $ends]} {
+      error "worst_paths: no path from the first stage of $sync to its second"
+    }
+    set path_end [lindex $ends 0]
+    puts $record [format "%.1f %s %s" [get_property $path_end slack] $sync [get_name [get_property $path_end endpoint_clock]]]
+  }
+  close $record
+}
