@@ -12,6 +12,7 @@ from scan_flush import Failed, expand, prepare_models, run
 
 SESSION = os.path.join(os.path.dirname(os.path.abspath(__file__)), "idle_ratio.tcl")
 LIMIT = 0.15
+PERIOD_TOLERANCE = 0.01      # dump against SDC
 PARASITIC_GAPS = 0.001       # share of the nets whose drivers may lack parasitics
 # The testbench's figures that bound its measuring window, in ns
 WINDOWS = {"idle": ("idle_start_ns", "idle_end_ns"), "workload": ("window_start_ns", "window_end_ns")}
@@ -23,7 +24,7 @@ def simulate(args, files, top, run_name, work):
     """Runs the testbench on the netlist with a dump, and returns the dump and the window in ns."""
     dump = os.path.join(work, f"{run_name}.vcd")
     log = os.path.join(work, f"{run_name}.log")
-    plusargs = f"+test={run_name} " + " ".join(expand(args.dump, vcd=dump))
+    plusargs = f"+test={run_name} +period_ns={args.period_ns:g} " + " ".join(expand(args.dump, vcd=dump))
     run(expand(args.simulate, files=files, top=top, args=plusargs), log, args.timeout, cwd=work)
     with open(log) as handle:
         lines = [line.strip() for line in handle if line.strip()]
@@ -94,13 +95,62 @@ def cut_window(source, target, start_ns, end_ns):
         out.write(f"#{end - start}\n")
 
 
+def dump_period(path, scope, clock):
+    """Mean spacing of the clock's rising edges in a dump, in ps, from the var of that name in the design's scope."""
+    target = scope.split("/")
+    stack = []
+    code = None
+    scale = None
+    ended = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$enddefinitions":
+                ended = True
+                break
+            if words[0] == "$timescale":
+                while "$end" not in words:
+                    words += next(handle, "$end").split()
+                match = re.fullmatch(r"(\d+)\s*(s|ms|us|ns|ps|fs)", " ".join(words[1:words.index("$end")]))
+                if not match:
+                    raise Failed(f"{path}: unparsed timescale")
+                scale = int(match.group(1)) * UNITS[match.group(2)]
+            elif words[0] == "$scope" and len(words) >= 3:
+                stack.append(words[2])
+            elif words[0] == "$upscope" and stack:
+                stack.pop()
+            elif words[0] == "$var" and len(words) >= 6 and words[2] == "1" and words[4] == clock and stack == target:
+                code = words[3]
+        if not ended or scale is None:
+            raise Failed(f"{path}: no timescale or no end of definitions")
+        if code is None:
+            raise Failed(f"{path}: no one-bit var {clock} in the scope {scope}")
+
+        # RISING EDGES
+        time = 0
+        value = None
+        edges = []
+        for line in handle:
+            if line[0] == "#":
+                time = int(line[1:])
+            elif line[0] in "01xXzZ" and line[1:].strip() == code:
+                if value == "0" and line[0] == "1":
+                    edges.append(time)
+                value = line[0]
+    if len(edges) < 3:
+        raise Failed(f"{path}: {len(edges)} rising edges of {clock} in {scope}, too few for a period")
+    return (edges[-1] - edges[0]) / (len(edges) - 1) * scale, len(edges)
+
+
 def power_session(args, corner, libs, run_name, dump):
     work = os.path.join(args.work, f"{corner}_{run_name}")
     os.makedirs(work, exist_ok=True)
     log = os.path.join(work, "session.log")
     environment = dict(os.environ, POWER_LEFS=" ".join(args.lef), POWER_LIBS=libs, POWER_DEF=args.def_file,
                        POWER_SDC=args.sdc, POWER_PARASITICS=args.parasitics, POWER_PLATFORM=args.platform or "",
-                       POWER_SCOPE=args.scope, POWER_VCD=dump)
+                       POWER_SCOPE=args.scope, POWER_VCD=dump, POWER_CLOCK=args.clock)
     with open(log, "w") as out:
         try:
             status = subprocess.run(shlex.split(args.tool) + [SESSION], stdout=out, stderr=subprocess.STDOUT,
@@ -157,7 +207,15 @@ def read_session(text, log):
             power[words[0]] = float(words[4])
     if set(power) != set(GROUPS):
         raise Failed(f"the power report in {log} lacks {', '.join(sorted(set(GROUPS) - set(power)))}")
-    return {"cells": power["Total"] - power["Macro"], "macros": power["Macro"]}
+
+    # CLOCK
+    words = between(text, "CLOCK", log).split()
+    if len(words) != 4 or words[0] != "period" or words[2] != "scale":
+        raise Failed(f"no clock period from the SDC in {log}")
+    period = float(words[1]) * float(words[3]) * 1e12
+    if period <= 0:
+        raise Failed(f"the SDC's clock period in {log} is {words[1]}")
+    return {"cells": power["Total"] - power["Macro"], "macros": power["Macro"], "period": period}
 
 
 def ratio(args):
@@ -198,6 +256,7 @@ def ratio(args):
             spans.append(f"  {run_name} window {start:.1f} to {end:.1f} ns ({(end - start) * 1e-3:.2f} us)")
     if set(windows) != set(WINDOWS):
         raise Failed(f"activity of {', '.join(sorted(set(WINDOWS) - set(windows)))} is missing")
+    periods = {run_name: dump_period(path, args.scope, args.clock) for run_name, path in windows.items()}
 
     # POWER
     jobs = [(corner, corners[corner], run_name, windows[run_name]) for corner in (args.typical, args.slow)
@@ -212,6 +271,11 @@ def ratio(args):
     # RATIO
     print(f"idle_ratio: {args.def_file}, parasitics {args.parasitics}")
     print("\n".join(spans or [f"  activity {', '.join(args.activity)}"]))
+    sdc_periods = ", ".join(f"{period:.1f}" for period in sorted({result["period"] for result in results.values()}))
+    simulated = "" if args.activity else f", the testbench run with +period_ns={args.period_ns:g}"
+    print(f"  {args.clock} period {sdc_periods} ps in the SDC{simulated}")
+    for run_name, (period, edges) in periods.items():
+        print(f"  {args.clock} period {period:.1f} ps in the {run_name} dump, over {edges} rising edges")
     print(f"  {'corner':<7} {'idle mW':>9} {'load mW':>9} {'ratio':>7} {'macros idle':>12} {'macros load':>12}")
     figures = {}
     for corner in (args.typical, args.slow):
@@ -222,6 +286,17 @@ def ratio(args):
         figures[corner] = idle["cells"] / load["cells"]
         print(f"  {corner:<7} {1e3 * idle['cells']:>9.3f} {1e3 * load['cells']:>9.3f} {100 * figures[corner]:>6.1f}%"
               f" {1e3 * idle['macros']:>12.3f} {1e3 * load['macros']:>12.3f}")
+
+    # PERIODS
+    # A dump made at another period than the SDC's is another grade's activity
+    mismatched = sorted({run_name for (corner, run_name), result in results.items()
+                         if abs(periods[run_name][0] - result["period"]) > PERIOD_TOLERANCE * result["period"]})
+    if mismatched:
+        print(f"FAIL idle_ratio: the {args.clock} period in the dumps is more than {100 * PERIOD_TOLERANCE:.0f}% off "
+              f"the SDC ({', '.join(f'{run_name} {periods[run_name][0]:.1f} ps' for run_name in mismatched)}, "
+              f"SDC {sdc_periods} ps), so the ratio of "
+              f"{100 * figures[args.typical]:.1f}% at {args.typical} is not judged")
+        return 1
     verdict = "PASS" if figures[args.typical] <= LIMIT else "FAIL"
     print(f"{verdict} idle_ratio: standard cells draw {100 * figures[args.typical]:.1f}% of their full-load power "
           f"when idle at {args.typical} (at most {100 * LIMIT:.0f}%), {100 * figures[args.slow]:.1f}% at {args.slow}")
@@ -241,6 +316,9 @@ def main():
     parser.add_argument("--platform", help="the platform folder, for the estimate's wire values")
     parser.add_argument("--design", default="design.json", help="for the testbench's top and files")
     parser.add_argument("--scope", help="the design's instance in the dump, by default the testbench's dut")
+    parser.add_argument("--clock", default="clk", help="the core clock, by its name in the SDC and in the scope")
+    parser.add_argument("--period-ns", type=float, required=True,
+                        help="the core clock's period that the testbench runs at")
     parser.add_argument("--cell-models", help="command that writes the cell models to {out}")
     parser.add_argument("--model", action="append", default=[])
     parser.add_argument("--gate-model")

@@ -16,6 +16,14 @@ read_def [setting POWER_DEF]
 set ::clock_tree_built 1
 read_sdc [setting POWER_SDC]
 
+# CLOCK
+set clock [get_clocks -quiet [setting POWER_CLOCK]]
+if {[llength $clock] == 1} {
+  puts "CLOCK BEGIN"
+  puts "period [get_property $clock period] scale [sta::unit_scale time]"
+  puts "CLOCK END"
+}
+
 # PARASITICS
 set parasitics [setting POWER_PARASITICS]
 if {$parasitics eq "placement"} {

@@ -38,13 +38,14 @@ OWN_CLOCK_REPORT = python3 scripts/clock_report.py --def $(OWN_DEF) $(OWN_LEFS) 
 OWN_CENSUS = python3 scripts/census.py --approved $(APPROVED) --macro fakeregfile_128x64
 OWN_IDLE_RATIO = python3 scripts/idle_ratio.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) $(OWN_LEFS) $(OWN_CORNERS) \
   --sdc $(FUNC_SDC) --parasitics $(OWN_PARASITICS) --platform $(PLATFORM) --tool '$(OWN_SESSION)' \
-  --sessions $(OWN_THREADS)
+  --sessions $(OWN_THREADS) --period-ns $(BENCH_PERIOD)
 OWN_MACRO_HOLD = python3 scripts/macro_hold.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) $(OWN_LEFS) \
   --corner FF "$(OWN_FAST_LIBS)" --parasitics $(OWN_FAST_PARASITICS) --settings flow/settings.tcl \
   --tool '$(OWN_SESSION)' --sessions $(OWN_THREADS)
 OWN_SCAN_FLUSH = python3 scripts/scan_flush.py --chains $(OWN_CHAINS) --settings flow/settings.tcl $(OWN_MODELS)
 
-.PHONY: own-checks $(addprefix own-,$(OWN_NAMES)) own-bad-cases $(addprefix own-bad-,$(OWN_NAMES)) own-bad-clock-slew
+.PHONY: own-checks $(addprefix own-,$(OWN_NAMES)) own-bad-cases $(addprefix own-bad-,$(OWN_NAMES)) own-bad-clock-slew \
+  own-bad-idle-ratio-period
 
 # Every check runs, and the target fails if any of them did
 own-checks:
@@ -121,9 +122,16 @@ own-bad-clock-slew:
 	@echo "own-bad-clock-slew: shift mode without a clock slew limit failed, as it must"
 
 # The workload's activity taken for the idle run too gives a ratio of one. It reuses the dumps of own-idle-ratio.
-own-bad-idle-ratio:
+own-bad-idle-ratio: own-bad-idle-ratio-period
 	$(call own-expect-fail,idle-ratio,$(OWN_IDLE_RATIO) --activity idle=$(OWN_OUT)/idle_ratio/workload.window.vcd \
 	  --activity workload=$(OWN_OUT)/idle_ratio/workload.window.vcd --work $(OWN_CASES)/idle_ratio,FAIL idle_ratio: standard cells draw 100.0%)
+
+# The dumps of own-idle-ratio read against the other grade's constraints, so at another clk period
+OWN_OTHER_GRADE = $(firstword $(filter-out $(GRADE),$(GRADES)))
+own-bad-idle-ratio-period:
+	$(call own-expect-fail,idle-ratio-period,env PIFO_GRADE=$(OWN_OTHER_GRADE) $(OWN_IDLE_RATIO) \
+	  --activity idle=$(OWN_OUT)/idle_ratio/idle.window.vcd --activity workload=$(OWN_OUT)/idle_ratio/workload.window.vcd \
+	  --work $(OWN_CASES)/idle_ratio_period,FAIL idle_ratio: the clk period in the dumps is more than 1% off the SDC)
 
 # Functional mode gives the macros' clock pins an ideal latency of 300 ps, the clock's insertion target, as a
 # budget set before the tree would. It replaces the propagated arrival there and makes every macro capture late.
