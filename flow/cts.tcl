@@ -218,6 +218,33 @@ for {set pass 0} {$pass < $macro_feed_passes} {incr pass} {
 }
 puts "flow: [llength $macro_buffers] macros hung on the register tree, $moved feeds moved after measuring"
 
+# FEED SIZES
+# The tree's levels lie about 40 ps apart, so the nearest feed can still leave a macro 20 ps early. A smaller
+# feed buffer drives the long feed wire more slowly: each macro keeps its feed and takes the size of clock
+# buffer that brings it nearest its domain's flops, as measured. A size other than the first choice must keep
+# the estimated slew at the macro's own buffer 10 ps under the constraints' limit.
+source constraints/pifo_sched.grades.sdc
+set slew_bound [expr {$clock_slew_limit - $macro_feed_slew_margin}]
+set sized {}
+foreach entry $macro_buffers {
+  lassign $entry buffer feed_buffer inst nets at target
+  set best ""
+  foreach master $clock_buffers {
+    $feed_buffer swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set miss [expr {abs([late_arrival [$inst getName]/rclk] - $target)}]
+    if {$master ne $macro_feed_buffer && [get_property [get_pins [$buffer getName]/A] slew_max] > $slew_bound} continue
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $master]
+    }
+  }
+  $feed_buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  dict incr sized [lindex $best 1]
+}
+detailed_placement
+estimate_parasitics -placement
+puts "flow: feed buffers by size: $sized"
+
 # REPAIR
 # Port budgets follow the tree from here on, so the constraints are read again.
 set ::clock_tree_built 1

@@ -56,6 +56,7 @@ set macro_buffer_delay 75        ;# ps, first guess of the delay through both at
 set macro_feed_weight 0.1        ;# ps a um between the clock pins and the driver of the feed
 set macro_feed_share 3           ;# feed buffers on one net of the tree
 set macro_feed_passes 3          ;# measure and choose again
+set macro_feed_slew_margin 10     ;# ps under the clock slew limit, at placement's estimate
 set root_gates {u_clkctl.u_gate_*}
 # Skew and latest insertion delay at the registers and macros, in ps, at every corner with derates
 set clock_targets {
