@@ -427,9 +427,12 @@ at 2.88 fF are the same. The register file's view gives a clock-to-output of 218
 that do not depend on the clock slew anywhere in its table (9 to 227 ps), and the setup time of the clock
 gates' enable grows by less than 10 ps up to 53 ps, so neither sets a tighter limit.
 
-The macros' clock pins take 25 fF each. Every macro has a BUFx24 beside its pins and a BUFx12f beside the
+The macros' clock pins take 25 fF each. Every macro has a BUFx24 beside its pins and a feed buffer beside the
 driver of its feed, so the tree's own nets carry no long branch to the macro row. The feed is the net of the
-gated clock's tree that brings the macro nearest to the mean arrival of its domain's flops.
+gated clock's tree that brings the macro nearest to the mean arrival of its domain's flops. The tree's levels
+lie about 40 ps apart, so the feed buffer then takes the size of clock buffer (BUFx4 to BUFx12f) that brings
+its macro nearest, as measured, where a size smaller than BUFx12f must keep the estimated slew at the
+macro's BUFx24 10 ps under the limit.
 
 The clock report measures, at every corner and in both modes, the latest arrival of the rising edge at every
 register and macro, derates included. Its targets are 40 ps of skew and 300 ps of insertion delay for
