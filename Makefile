@@ -212,17 +212,20 @@ $(VIEWS)/$(TOP)_%.lib: $(FINAL).def flow/views.tcl $(VIEWS)/$(TOP).func.sdc
 	$(call view-run,$*,FLOW_VIEW=lib FLOW_VIEW_CORNER=$*)
 
 # Each mode's SDC is read back in a fresh timing session with the views' netlist and parasitics, beside the
-# committed one on the final stage, and the abstract and the slow Liberty are held to the ports.
+# committed one on the final stage, and again in plain OpenSTA, where every port with a budget must be timed.
+# The abstract and the slow Liberty are held to the ports.
 VIEW_CHECK = python3 scripts/check_views.py --top $(TOP) --final $(FINAL) --settings flow/settings.tcl \
   --lefs "$(FLOW_LEFS)" --libs "$(SLOW_LIBS) $(MACRO_LIB)" \
-  $(foreach mode,$(VIEW_MODES),--mode $(mode) constraints/$(TOP).$(mode).sdc) --session '$(PNR)'
+  $(foreach mode,$(VIEW_MODES),--mode $(mode) constraints/$(TOP).$(mode).sdc) --session '$(PNR)' \
+  --open-session 'sta -no_splash -exit'
 
 $(VIEW_WORK)/check.txt: $(VIEW_FILES) scripts/check_views.py scripts/check_views.tcl flow/settings.tcl $(SDC_SOURCES)
 	@$(VIEW_CHECK) --views $(VIEWS) --work $(VIEW_WORK)/check > $@.next 2>&1; status=$$?; cat $@.next; \
 	  test $$status -eq 0 || exit 1; mv $@.next $@
 
 # The check must fail a copy of the views with a port on the wrong edge, an obstruction over the whole block
-# on M8 and one setup arc 900 ps too long, and name each fault
+# on M8, one setup arc 900 ps too long and a shift SDC that holds the clock gates' test enables, as release 1.0
+# wrote it, and name each fault
 VIEW_CASE := $(BUILD)/cases/views
 .PHONY: views-bad-case
 views-bad-case: views

@@ -32,11 +32,18 @@ and checks them against the final stage and the ports:
      - ``pifo_sched.func.sdc`` and ``pifo_sched.shift.sdc``, plain SDC in ps and fF with propagated clocks, each
        budget a number counted from the clock pin of its reference register (``-reference_pin``)
 
-In the shift view, the budgets of the ``clk`` ports count from a register behind a clock gate whose test
-enable the mode holds at 1. The team's timing tool and sign-off time through such a gate, but plain OpenSTA
-passes no clock edge through it and leaves those ports untimed, so a shift-mode check of the ports in
-OpenSTA should move their reference to an ungated register. The functional view has no such case. The
-figures that rest on the register-file macros are listed under Estimates.
+Shift mode holds the test enable of every clock gate at 1. OpenSTA passes no rising edge through an ASAP7
+clock gate in that state, because the gate's rising arc has no condition and the condition of its falling arcs
+is then true, so it would leave untimed every register behind a gate and most ``clk`` ports with them. The
+shift view therefore leaves the 988 held test enables free (``set_logic_dc``). OpenSTA then passes the clock
+through the gates as sign-off does, and it also times their enable checks, which the mode does not need. The
+``clk`` budgets keep the reference register that the committed constraints chose, behind a gate. We found no
+ungated register that keeps their meaning, since the output budgets take credit for the clock path that the
+reference shares with each launching register, and every ungated choice moved some output's slack by 13 ps or
+more. ``make views`` reads both SDCs in plain OpenSTA and fails on any port with a budget but no path. Five
+inputs (``ahb_htrans[0]`` and ``ahb_hwdata[31:28]``) connect to no cell and have none. The functional view
+holds no gate enable at 1 and is unchanged. The figures that rest on the register-file macros are listed
+under Estimates.
 
 Pins and budgets
 ----------------

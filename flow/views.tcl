@@ -110,10 +110,56 @@ switch $::env(FLOW_VIEW) {
     set handle [open $work/$top.$mode.written.sdc]
     set text [read $handle]
     close $handle
+
+    # HELD CLOCK GATES
+    # OpenSTA passes no rising edge through an ASAP7 clock gate whose enable or test enable is held at 1, since
+    # the gate's rising arc has no condition and the condition of its falling arcs is then true. Shift mode holds
+    # every test enable at 1, so the registers behind the gates, and any budget that counts from one of them,
+    # would go untimed there. The view leaves those enables free (set_logic_dc). The gates then pass both edges,
+    # as they do in the mode, and only their enable checks, which the mode does not need, are added. Budgets
+    # keep the reference that the committed constraints chose, because an ungated one would change the credit
+    # that each output budget takes for the clock path it shares with the launching register.
+    set held {}
+    set seen {}
+    foreach clock [all_clocks] {
+      set front [get_nets -of_objects [get_property $clock sources]]
+      while {[llength $front]} {
+        set next {}
+        foreach net $front {
+          foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[dict exists $seen [get_full_name $cell]]} continue
+            dict set seen [get_full_name $cell] 1
+            set master [get_lib_cells -of_objects $cell]
+            set outputs [get_pins -of_objects $cell -filter "direction == output"]
+            if {![get_property $master is_buffer] && ![get_property $master is_inverter]} {
+              # Registers and macros end the walk. Any other cell that passes the clock on is a gate.
+              set outputs [lmap output $outputs {expr {[llength [get_property $output clocks]] ? $output : [continue]}}]
+              foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+                if {[llength $outputs] && ![get_property $input is_clock] && [sta::pin_sim_logic_value $input] eq "1"} {
+                  lappend held [get_full_name $input]
+                }
+              }
+            }
+            foreach output $outputs {
+              lappend next {*}[get_nets -quiet -of_objects $output]
+            }
+          }
+        }
+        set front $next
+      }
+    }
+    foreach pin [lsort $held] {
+      append text "set_logic_dc \[get_pins {$pin}\]\n"
+    }
+
     set handle [open $views/$top.$mode.sdc w]
     puts $handle "set_cmd_units -time ps -capacitance fF"
     puts -nonewline $handle $text
     close $handle
+    if {[llength $held]} {
+      puts "flow: $mode view leaves [llength $held] clock gate enables free that the mode holds at 1"
+    }
     puts "flow: $mode constraints of $top in $views/$top.$mode.sdc"
   }
 

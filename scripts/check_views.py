@@ -20,7 +20,7 @@ SDC_COMMANDS = {
     "set_clock_groups", "set_clock_sense", "set_sense", "set_input_delay", "set_output_delay", "set_load",
     "set_driving_cell", "set_input_transition", "set_case_analysis", "set_timing_derate", "set_max_delay",
     "set_min_delay", "set_false_path", "set_multicycle_path", "set_disable_timing", "set_max_transition",
-    "set_max_capacitance", "set_max_fanout", "set_min_pulse_width", "set_clock_gating_check",
+    "set_max_capacitance", "set_max_fanout", "set_min_pulse_width", "set_clock_gating_check", "set_logic_dc",
 }
 SDC_QUERIES = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells", "get_lib_pins",
                "list", "all_inputs", "all_outputs", "all_clocks", "all_registers"}
@@ -676,7 +676,7 @@ def read_sdc(path):
 
 
 # SESSIONS
-def session(args, name, netlist, parasitics, sdc, references):
+def session(args, name, command, netlist, parasitics, sdc, references):
     work = os.path.join(args.work, name)
     os.makedirs(work, exist_ok=True)
     result = os.path.join(work, "result.txt")
@@ -690,14 +690,16 @@ def session(args, name, netlist, parasitics, sdc, references):
         environment["VIEWS_REFERENCES"] = " ".join("{" + reference + "}" for reference in references)
     with open(log, "w") as out:
         try:
-            status = subprocess.run(shlex.split(args.session) + [SESSION], stdout=out, stderr=subprocess.STDOUT,
+            status = subprocess.run(shlex.split(command) + [SESSION], stdout=out, stderr=subprocess.STDOUT,
                                     env=environment, timeout=args.timeout).returncode
         except subprocess.TimeoutExpired:
             return name, f"ran out of its {args.timeout} s, see {log}"
+        except OSError as error:
+            return name, f"could not start '{command}': {error.strerror}"
     lines = open(result).read().splitlines() if os.path.exists(result) else []
     if status != 0 or lines[-1:] != ["done"]:
         return name, f"the session ended with {status} before its last line, see {log}"
-    outcome = {"ports": {}, "clock_ports": {}, "references": {}}
+    outcome = {"ports": {}, "pins": {}, "clock_ports": {}, "references": {}}
     for line in lines[:-1]:
         words = line.split()
         try:
@@ -705,8 +707,9 @@ def session(args, name, netlist, parasitics, sdc, references):
                 outcome[words[0]] = float(words[1])
             elif words[0] == "helper":
                 outcome["helper"] = words[1]
-            elif words[0] == "port" and words[2::2] == ["setup", "hold", "slew"]:
-                outcome["ports"][words[1]] = tuple(None if word == "none" else float(word) for word in words[3::2])
+            elif words[0] == "port" and words[2::2] == ["setup", "hold", "slew", "pins"]:
+                outcome["ports"][words[1]] = tuple(None if word == "none" else float(word) for word in words[3:9:2])
+                outcome["pins"][words[1]] = int(words[9])
             elif words[0] == "clock_port":
                 outcome["clock_ports"][words[1]] = float(words[3])
             elif words[0] == "reference":
@@ -747,6 +750,35 @@ def compare(report, mode, committed, view):
     report.item(f"views sdc {mode} standalone", view.get("helper") == "absent",
                 "the timing session had no sign-off helper after reading it" if view.get("helper") == "absent"
                 else "the sign-off helper was loaded by the written SDC")
+
+
+def check_open(report, mode, sdc, view):
+    """In plain OpenSTA, every port with a budget has a path at each side of it."""
+    untimed = []
+    unconnected = set()
+    budgets = [(port, clock, budget, "input") for (port, clock), budget in sorted(sdc["inputs"].items())]
+    budgets += [(port, clock, budget, "output") for (port, clock), budget in sorted(sdc["outputs"].items())]
+    for port, clock, budget, direction in budgets:
+        slacks = view["ports"].get(port, (None, None))
+        sides = [check for side, check, slack in (("max", "setup", slacks[0]), ("min", "hold", slacks[1]))
+                 if side in budget and slack is None]
+        if not sides:
+            continue
+        if view["pins"].get(port) == 0:
+            unconnected.add(port)
+            continue
+        reference = budget["reference"]
+        arrival = view["references"].get(reference) if reference else None
+        unclocked = reference and (arrival is None or max(abs(value) for value in arrival) > 1e6)
+        untimed.append(f"{port} has an {direction} budget on {clock} but no {' or '.join(sides)} path"
+                       + (f", and its reference {reference} gets no rising clock edge" if unclocked else ""))
+    for line in untimed:
+        print(f"FAIL views open {mode}: {line}")
+    ports = {port for port, _, _, _ in budgets} - unconnected
+    missed = {line.split()[0] for line in untimed}
+    report.item(f"views open {mode} ports", not untimed,
+                f"{len(ports - missed)} of {len(ports)} ports with a budget timed at each side of it in plain OpenSTA"
+                + (f"; {len(unconnected)} ports connect to no cell, such as {min(unconnected)}" if unconnected else ""))
 
 
 def check_budgets(report, mode, sdc, library, view):
@@ -894,13 +926,16 @@ def check(args):
         sdcs[mode] = sdc
 
     # SESSIONS
-    # The committed SDC on the final stage and the written one on the views, each in a fresh session at SS
+    # The committed SDC on the final stage and the written one on the views, each in a fresh session at SS, and
+    # the written one again in plain OpenSTA
     jobs = []
     for mode, committed in args.mode:
         references = sorted({budget["reference"] for table in ("inputs", "outputs")
                              for budget in sdcs[mode][table].values() if budget["reference"]})
-        jobs.append((f"{mode}_committed", final[".v"], final[".spef"], committed, []))
-        jobs.append((f"{mode}_view", views[".v"], views[".spef"], views[f".{mode}.sdc"], references))
+        jobs.append((f"{mode}_committed", args.session, final[".v"], final[".spef"], committed, []))
+        jobs.append((f"{mode}_view", args.session, views[".v"], views[".spef"], views[f".{mode}.sdc"], references))
+        jobs.append((f"{mode}_open", args.open_session, views[".v"], views[".spef"], views[f".{mode}.sdc"],
+                     references))
     with ThreadPoolExecutor(max_workers=args.sessions) as pool:
         outcomes = dict(pool.map(lambda job: session(args, *job), jobs))
     failures = {name: outcome for name, outcome in outcomes.items() if isinstance(outcome, str)}
@@ -913,6 +948,12 @@ def check(args):
             continue
         compare(report, mode, committed, view)
         timed[mode] = view
+
+    # PLAIN OPENSTA
+    # An integrator may time the view in OpenSTA, which passes clock edges otherwise than the sign-off timer
+    for mode, _ in args.mode:
+        if not isinstance(outcomes[f"{mode}_open"], str):
+            check_open(report, mode, sdcs[mode], outcomes[f"{mode}_open"])
 
     # ABSTRACT
     ports = read_ports(views[".v"])
@@ -940,6 +981,8 @@ def main():
     parser.add_argument("--mode", nargs=2, action="append", required=True, metavar=("NAME", "SDC"),
                         help="a mode and its committed SDC")
     parser.add_argument("--session", required=True, help="command line of a timing session, without its script")
+    parser.add_argument("--open-session", required=True,
+                        help="command line of a plain OpenSTA session (sta or openroad), without its script")
     parser.add_argument("--sessions", type=int, default=1, help="sessions side by side")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a session")
     parser.add_argument("--work", required=True)

@@ -8,8 +8,11 @@ proc setting {name} {
 set out [open [setting VIEWS_RESULT] w]
 
 # DESIGN
-foreach lef [setting VIEWS_LEFS] {
-  read_lef $lef
+# OpenSTA's own shell links the netlist against the Liberty alone and has no LEF reader
+if {[llength [info commands read_lef]]} {
+  foreach lef [setting VIEWS_LEFS] {
+    read_lef $lef
+  }
 }
 foreach lib [setting VIEWS_LIBS] {
   read_liberty $lib
@@ -31,7 +34,8 @@ puts $out "setup [sta::time_sta_ui [sta::worst_slack_cmd max]]"
 puts $out "hold [sta::time_sta_ui [sta::worst_slack_cmd min]]"
 
 # PORTS
-# The worst path from each input and to each output, at both sides; a clock's own port starts no data path
+# The worst path from each input and to each output, at both sides, and the cell pins on the port's net; a
+# clock's own port starts no data path
 proc worst {side direction port} {
   set paths [find_timing_paths -$direction $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
   set slacks [lmap path $paths {get_property $path slack}]
@@ -50,7 +54,9 @@ foreach {direction ports} [list from [all_inputs] to [all_outputs]] {
     if {$name in $clock_ports} continue
     set setup [worst max $direction $port]
     set hold [worst min $direction $port]
-    puts $out "port $name setup $setup hold $hold slew [get_property $port slew_max]"
+    # OpenSTA takes no port in get_nets -of_objects, and the net of a port bears its name
+    set pins [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]
+    puts $out "port $name setup $setup hold $hold slew [get_property $port slew_max] pins $pins"
   }
 }
 foreach name $clock_ports {

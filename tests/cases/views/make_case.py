@@ -4,7 +4,7 @@ import os
 import re
 
 SETUP_GROWTH = 900.0         # ps added to one input's setup arc at SS
-KEPT = [".gds", ".v", ".spef", ".func.sdc", ".shift.sdc", "_TT.lib", "_FF.lib"]
+KEPT = [".gds", ".v", ".spef", ".func.sdc", "_TT.lib", "_FF.lib"]
 
 
 def block_end(text, start):
@@ -67,13 +67,27 @@ def lengthen_setup(lib, port):
     return lib[:start] + "".join(pieces) + pin[position:] + lib[end:], [f"FAIL views liberty func: {port} setup"]
 
 
+def hold_gates(sdc, port):
+    """Drops the lines that leave the clock gates' held enables free, as release 1.0 wrote the shift SDC."""
+    lines = sdc.splitlines(keepends=True)
+    kept = [line for line in lines if not line.startswith("set_logic_dc ")]
+    if len(kept) == len(lines):
+        raise SystemExit("make_case: the shift SDC leaves no clock gate enable free")
+    if f"[get_ports {{{port}}}]" not in sdc:
+        raise SystemExit(f"make_case: the shift SDC has no budget on {port}")
+    return "".join(kept), [f"FAIL views open shift: {port} has an"]
+
+
 def main():
     parser = argparse.ArgumentParser(description="A copy of the views with a port on the wrong edge, an "
-                                                 "obstruction on M8 and a setup arc too long.")
+                                                 "obstruction on M8, a setup arc too long and the shift mode's "
+                                                 "clock gates held.")
     parser.add_argument("--top", required=True)
     parser.add_argument("--views", required=True)
     parser.add_argument("--port", default="deq_valid", help="the port moved in the abstract")
     parser.add_argument("--input", default="enq_valid", help="the input whose setup arc grows")
+    parser.add_argument("--untimed", default="deq_valid",
+                        help="a port that plain OpenSTA leaves untimed in shift mode with the gates held")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -88,10 +102,17 @@ def main():
     open(os.path.join(args.out, f"{args.top}.lef"), "w").write(lef)
     lib, lib_faults = lengthen_setup(open(os.path.join(args.views, f"{args.top}_SS.lib")).read(), args.input)
     open(os.path.join(args.out, f"{args.top}_SS.lib"), "w").write(lib)
+    sdc, sdc_faults = hold_gates(open(os.path.join(args.views, f"{args.top}.shift.sdc")).read(), args.untimed)
+    # An older case kept this file as a link into the views, which the write would go through
+    path = os.path.join(args.out, f"{args.top}.shift.sdc")
+    if os.path.lexists(path):
+        os.remove(path)
+    open(path, "w").write(sdc)
     with open(os.path.join(args.out, "faults.txt"), "w") as handle:
-        for fault in lef_faults + lib_faults:
+        for fault in lef_faults + lib_faults + sdc_faults:
             handle.write(fault + "\n")
-    print(f"make_case: {args.out}: {args.port} moved, M8 closed, setup of {args.input} {SETUP_GROWTH:g} ps longer")
+    print(f"make_case: {args.out}: {args.port} moved, M8 closed, setup of {args.input} {SETUP_GROWTH:g} ps longer, "
+          "shift clock gates held")
 
 
 if __name__ == "__main__":
