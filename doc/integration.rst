@@ -8,15 +8,17 @@ are in the interface note.
 Views
 -----
 
-``make views`` writes every hand-off view from the final stage into ``build/views/``, after ``make finish``,
-and checks them against the final stage and the ports:
+The block comes in two speed grades, 850 MHz and 1 GHz, built from the same RTL and outline into layouts of
+their own. ``make views`` writes every hand-off view of a grade from its final stage into
+``build/GRADE/views/`` (``make views GRADE=1000`` for the 1 GHz grade), after ``make finish``, and checks them
+against the final stage and the ports. Each grade's views belong to its own layout and are not mixed:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - view
-     - file under ``build/views/``
+     - file under ``build/GRADE/views/``
    * - layout
      - ``pifo_sched.gds`` (register-file macros as black boxes, to be merged with their own layout)
    * - abstract
@@ -97,54 +99,97 @@ output budget the time left to it before its own clock edge.
      - both clocks at 10 ns
    * - ``rst_n``, ``fab_rst_n``
      - none
-     - at most 1,176 ps of wire to the synchronizers
+     - at most one core period of wire to the synchronizers (1,176 or 1,000 ps)
      -
      - asynchronous, no hold check
 
 Clocks
 ------
 
-``clk`` runs at 850 MHz (1,176 ps) and ``fab_clk`` at 400 MHz (2,500 ps), asynchronous to each other. The
-block holds its own crossing, so the chip needs no relation between them. Both views constrain every pin of
-the clock trees to a slew of 60 ps, which the block meets at SS (worst 50.4 ps on ``clk``, 25.4 ps on
-``fab_clk``). The chip's tree must deliver each clock to the block's pin within the same 60 ps.
-
-The block's insertion delay, from its clock pin to its registers and macros, with derates and the extracted
-wires of the final layout (own clock report of the release run; the mean is over the registers, from a
-timing session on the same files):
+``clk`` runs at 850 MHz (1,176 ps) in the 850 MHz grade and at 1 GHz (1,000 ps) in the 1 GHz grade, and
+``fab_clk`` at 400 MHz (2,500 ps) in both, asynchronous to ``clk``. The block holds its own crossing, so the
+chip needs no relation between them. Both views of a grade constrain every pin of the clock trees to the
+grade's slew limit, which the block meets at SS, and the chip's tree must deliver each clock to the block's
+pin within the same limit:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 40 30 30
 
-   * - corner
+   * - Figure
+     - 850 MHz grade
+     - 1 GHz grade
+   * - Clock slew limit
+     - 60 ps
+     - 53 ps
+   * - Worst clock slew at SS, ``clk``
+     - 47.8 ps
+     - 48.6 ps
+   * - Worst clock slew at SS, ``fab_clk``
+     - 25.2 ps
+     - 23.9 ps
+
+The block's insertion delay, from its clock pin to its registers and macros, as the late arrival with
+derates on the extracted wires of the final layout (own clock report of each grade's closing run; the mean
+is over the registers, from a timing session on the same files):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 14 14 15 15
+
+   * - grade, corner
      - ``clk`` earliest
      - ``clk`` mean
      - ``clk`` latest
+     - ``clk`` skew
      - ``fab_clk`` earliest
      - ``fab_clk`` latest
-     - ``clk`` skew
-   * - SS
-     - 228.2 ps
-     - 242.2 ps
-     - 266.0 ps
-     - 62.0 ps
-     - 63.7 ps
-     - 37.8 ps
-   * - TT
-     - 166.2 ps
-     - 179.1 ps
-     - 197.5 ps
-     - 45.3 ps
-     - 47.3 ps
-     - 31.3 ps
-   * - FF
-     - 132.4 ps
-     - 144.5 ps
-     - 160.0 ps
-     - 36.3 ps
-     - 38.4 ps
-     - 27.7 ps
+   * - 850, SS
+     - 227.7 ps
+     - 241.8 ps
+     - 258.8 ps
+     - 31.1 ps
+     - 60.7 ps
+     - 62.3 ps
+   * - 850, TT
+     - 167.8 ps
+     - 178.8 ps
+     - 192.7 ps
+     - 24.9 ps
+     - 43.7 ps
+     - 45.1 ps
+   * - 850, FF
+     - 132.7 ps
+     - 144.2 ps
+     - 156.6 ps
+     - 24.0 ps
+     - 34.6 ps
+     - 36.0 ps
+   * - 1000, SS
+     - 237.2 ps
+     - 252.8 ps
+     - 271.9 ps
+     - 34.6 ps
+     - 60.7 ps
+     - 63.1 ps
+   * - 1000, TT
+     - 173.9 ps
+     - 187.2 ps
+     - 201.9 ps
+     - 28.0 ps
+     - 44.0 ps
+     - 46.9 ps
+   * - 1000, FF
+     - 138.4 ps
+     - 151.0 ps
+     - 164.1 ps
+     - 25.7 ps
+     - 34.9 ps
+     - 38.2 ps
+
+The port budgets count from a reference register at the mean of the registers' arrivals taken midway between
+early and late, which lies below the late mean of the table: at SS 221.0 ps in the 850 MHz grade and
+231.5 ps in the 1 GHz grade.
 
 The chip's tree should reach the registers that talk to the block at the block's mean insertion delay after
 it reaches the block's ``clk`` pin, at every corner, so that the port budgets hold as written. Where the
@@ -182,9 +227,30 @@ obstructions, so the chip may route on M8 between them and over the block on M9 
 The static drop figure of sign-off assumes that the chip's grid feeds every strap at five points, one at
 each fifth of the core's height (21.7 um apart, 325 points in all), as ``[power]`` of the sign-off
 configuration lists them. The chip's grid must give at least that: a strap fed at fewer points drops more
-along its own length. With those feeds the block's own drop is 1.45% on VSS and 1.30% on VDD at the workload's power (69.0 mW at
-TT, of which 61.9 mW is the macros' estimate), which leaves 1.55% of the 3% per rail to the chip's grid and
-bumps above the M9 pins.
+along its own length. With those feeds, at the workload's power at TT, the block's own drop and what it
+leaves of the 3% per rail to the chip's grid and the bumps above the M9 pins are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (closing runs)
+     - 850 MHz grade
+     - 1 GHz grade
+   * - Power, of it the macros' estimate
+     - 69.0 mW, 61.9 mW
+     - 76.4 mW, 67.9 mW
+   * - Drop on VSS, on VDD
+     - 1.45%, 1.30%
+     - 1.60%, 1.44%
+   * - Left to the chip
+     - 1.55%
+     - 1.12%
+
+The macros' figure is the kit's estimate of 3.0 mW a macro, made for 850 MHz, added to their Liberty power.
+At 1 GHz a macro draws 3.53 mW, and the drop scales with the current, so the 1 GHz grade's drop is bounded by
+1.60% x 3.53 / 3.0 = 1.88%, which leaves 1.12% to the chip. Sign-off holds the 1 GHz grade to 2.55% with the
+3.0 mW figure, which bounds the real drop by 3%.
 
 Test
 ----
@@ -208,108 +274,110 @@ Scan uses 16 chains with an inverting scan flop (SDFH, output QN):
      - ``fab_clk``
      - 86 flops
 
-The chains are stitched by placement. ``build/layout/reports/scan_chains.txt`` lists each chain's flops in
+The chains are stitched by placement. ``build/GRADE/layout/reports/scan_chains.txt`` lists each chain's flops in
 shift order from ``scan_in[k]`` to ``scan_out[k]``, and the final netlist holds the same order. Every scan
 flop inverts, so the odd-numbered chains 1 to 13, which have 679 flops, give their pattern out inverted,
 and the others, of 680 and 86 flops, give it true. No chain starts or ends on a synchronizer's first stage,
 and the scan flush of ``make signoff`` shifts a pattern through every chain of the final netlist.
 
 ``scan_en`` is static in both modes: functional mode holds it low and shift mode high, and it also makes every
-clock gate transparent. At SS it reaches the last of its 11,267 pins 1.16 ns after the block's pin, so the
-tester must change it at least one shift period (10 ns) before the next clock edge of either clock. Capture
-with ``scan_en`` switching within one core cycle is not timed.
+clock gate transparent. At SS it reaches the last of its 11,267 pins 1.18 ns (850 MHz grade) or 1.45 ns (1 GHz
+grade) after the block's pin, so the tester must change it at least one shift period (10 ns) before the next
+clock edge of either clock. Capture with ``scan_en`` switching within one core cycle is not timed.
 
 Cell census and idle power
--------------------------
+--------------------------
 
-The census counts every instance of the final netlist by function and threshold voltage (own census of the
-release run). Every master is on the approved list or is the register file, and SLVT logic is 5.1% of the
-55,195 logic instances, against a limit of 25%.
+The census counts every instance of the final netlist by function and threshold voltage (own census of each
+grade's closing run). Every master is on the approved list or is the register file. SLVT logic is 4.6% of
+the 54,147 logic instances in the 850 MHz grade and 19.1% of the 57,680 in the 1 GHz grade, against a limit
+of 25%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 15 15 15 15 16
+   :widths: 24 19 19 19 19
 
    * - function
-     - LVT
-     - RVT
-     - SLVT
-     - macro
-     - total
+     - 850 MHz LVT / RVT / SLVT
+     - 850 MHz total
+     - 1 GHz LVT / RVT / SLVT
+     - 1 GHz total
    * - register
+     - 10,279 / 0 / 0
      - 10,279
-     - 0
-     - 0
-     - 0
+     - 10,279 / 0 / 0
      - 10,279
    * - clock gate
+     - 988 / 0 / 0
      - 988
-     - 0
-     - 0
-     - 0
+     - 988 / 0 / 0
      - 988
    * - logic
-     - 3,417
-     - 26,537
-     - 2,170
-     - 0
-     - 32,124
+     - 3,483 / 26,217 / 1,949
+     - 31,649
+     - 7,597 / 16,689 / 8,481
+     - 32,767
    * - buffer
-     - 1,224
-     - 9,406
-     - 658
-     - 0
-     - 11,288
+     - 1,136 / 9,038 / 541
+     - 10,715
+     - 1,119 / 9,465 / 2,546
+     - 13,130
    * - tie
+     - 516 / 0 / 0
      - 516
-     - 0
-     - 0
-     - 0
+     - 516 / 0 / 0
      - 516
    * - tap
+     - 1,887 / 0 / 0
      - 1,887
-     - 0
-     - 0
-     - 0
+     - 1,887 / 0 / 0
      - 1,887
    * - macro
-     - 0
-     - 0
-     - 0
+     -
      - 10
+     -
      - 10
    * - filler
-     - 110,965
-     - 128,659
-     - 8,743
-     - 0
-     - 248,367
+     - 110,780 / 132,691 / 7,265
+     - 250,736
+     - 114,740 / 98,636 / 26,852
+     - 240,228
 
 The idle ratio is the standard cells' power with no traffic over their power at full load, macros left out.
 Full load is the ``workload`` run's measuring window (3,001 cycles, one enqueue and one dequeue every cycle
 over 100 flows of every formula, four of them shaped), and idle is the ``idle`` run's window of 3,000
 cycles after its traffic has drained, with the clocks running, nothing queued and no request. Both runs go
-through the final netlist in the simulator, and the power comes from their activity in those windows with
-the final layout's parasitics (own idle ratio of the release run):
+through the final netlist in the simulator at the grade's period, and the power comes from their activity in
+those windows with the final layout's parasitics (own idle ratio of each closing run):
 
 .. list-table::
    :header-rows: 1
    :widths: 20 20 20 20 20
 
-   * - corner
+   * - grade, corner
      - idle
      - full load
      - ratio
      - limit
-   * - TT
-     - 0.828 mW
-     - 11.443 mW
+   * - 850, TT
+     - 0.820 mW
+     - 11.400 mW
      - 7.2%
      - 15%
-   * - SS
-     - 1.197 mW
-     - 9.749 mW
-     - 12.3%
+   * - 850, SS
+     - 1.149 mW
+     - 9.672 mW
+     - 11.9%
+     - reported
+   * - 1000, TT
+     - 0.989 mW
+     - 13.876 mW
+     - 7.1%
+     - 15%
+   * - 1000, SS
+     - 1.714 mW
+     - 12.208 mW
+     - 14.0%
      - reported
 
 Estimates
@@ -317,6 +385,8 @@ Estimates
 
 The register file ``fakeregfile_128x64`` has a typical timing view only, no power characterization and no
 layout. These figures rest on it and are estimates: the slack of every path that starts or ends at a macro
-(timed at SS and FF with its typical view and a 10% derate), the macros' clock arrival and insertion delay,
+(timed at SS and FF with its typical view and a 10% derate on its delays; its setup and hold times are flat
+50 ps, which the derate does not reach, so the flow keeps 5 ps of setup and 10 ps of hold more at its
+inputs), the macros' clock arrival and insertion delay,
 the power on the workload and the share of it in the macros, the static drop, and the inside of the
 register-file cells in the GDS, which stay empty.
