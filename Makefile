@@ -319,6 +319,12 @@ worst-paths:
 equiv: $(FINAL).def
 	$(call equiv-run,$(FINAL).v)
 
+# Each tied pin of tests/equiv/mutants.txt, one for each group of points that sign-off's rtl check leaves to
+# random cycles, must fail the equivalence check; about 2.5 hours on 4 threads, so it runs at a release
+.PHONY: equiv-mutants
+equiv-mutants: equiv
+	$(call equiv-mutants-run)
+
 
 FORCE:
 
