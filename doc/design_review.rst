@@ -225,3 +225,144 @@ Closure review
        bound.
      - ``workload`` in the simulator on seeds 1 to 40: 850.3 Mpps and latency 4 on every seed, no hold in the
        window; ``review2`` and the head-read hold test still reach the hold
+
+Review of the 1 GHz grade
+-------------------------
+
+The plan of the 1 GHz grade (one RTL in two grades, constraints by grade, the trial's decision to keep the
+RTL, the re-derived clock targets, the drop bar and the macro margins) was reviewed before routing, against
+the requirements and the architecture, by working cases for function and for timing with figures from the
+Liberty files and the trial's reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G-1
+     - Figures in time hold for one grade only. ``FLOW_RATE`` counts core cycles per byte, so the 850 MHz
+       code for 10 Mb/s (680.3) shapes a flow on a 1 GHz part to 11.8 Mb/s; the longest deadline falls from
+       38.5 to 32.8 us; the chip's clock slew, the reset wire bound and the share of the drop left to the chip
+       differ by grade. No register tells the grades apart.
+     - serious
+     - The interface note gives a speed-grade table with the conversions, and software takes the grade from
+       the chip's clock configuration. The integration notes give clocks, resets and supply per grade.
+     - Documents only; the bench checks rates in cycles at both periods (``make ci-bench``)
+   * - G-2
+     - The three two-flop synchronizers on ``clk`` lose 176 ps of settling time at 1 GHz, which shortens the
+       MTBF by a factor of 1.18 e^(176/tau); no document gives a resolution time or an MTBF for either grade,
+       and the kit gives no tau.
+     - minor
+     - The specification gives the settling time of each grade from the routed slack between the two stages.
+       An MTBF needs the flops' tau, which the kit lacks, and stays open.
+     - ``make worst-paths`` prints the synchronizers' settling slack
+   * - G-3
+     - The 1,000 Mpps goal leaves no held take in the 3,001-cycle window, and nothing checked one flow's
+       595 Mpps line rate (``line_one`` prints 680.4 and 800.1 Mpps but fails at no bound). At 1.000 ns the
+       core and fabric clocks keep a 5:2 ratio, so the crossing meets two alignments only.
+     - minor
+     - A sign-off goal holds the lowest dequeue rate of the runs to 595 Mpps in both grades. The bench also
+       runs at 1.174 and 0.998 ns, where the clocks drift through 1,250 alignments.
+     - sign-off goals; ``make ci-bench`` (``bench-drift``)
+   * - G-4
+     - The idle-ratio check simulates the netlist at the bench's default 1.176 ns, so the 1 GHz grade's
+       idle ratio would be measured at 850 MHz against a 1,000 ps constraint.
+     - serious
+     - The check runs the bench at the grade's period and fails where the clock period in the dump differs
+       from the constraints' by more than 1%.
+     - ``own-idle-ratio`` and its period bad case
+   * - G-5
+     - At 54 ps an SDFHx4 loses 10.1 ps on a falling output, over the 10 ps that the rule allows at
+       1,000 ps. The insertion rule "a quarter of the period" gives 250 ps at 1 GHz, under the tree's 270 ps.
+       The macros' 10% derate reaches their clock-to-output but not their flat 50 ps setup and hold times.
+     - minor
+     - Slew limit 53 ps; insertion bounded by the 30 ps that the derates can take, counted in the budget; the
+       flow keeps 5 ps of setup and 10 ps of hold more at the macros' inputs. Hold repair still runs without
+       a setup margin, since the routed slack of the write-data paths that carry its cells stays positive.
+     - clock report at 53 ps; ``own-macro-hold``; run 019
+
+Release 1.1 review
+------------------
+
+The trial of run 019 timed the release 1.0 RTL placed at 1,000 ps, at SS with scan flops, clock gates,
+derates and uncertainty, and sorted the endpoints within 100 ps of failing by class. No class failed and
+none called for an RTL change, so the RTL of release 1.1 is that of release 1.0. The findings of the release
+review of 1.0 follow the classes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P-1
+     - Sorter insert loop at 1,000 ps: ``u_sched.insert[18]`` to ``u_head.h0_flow[6]``, +51.4 ps placed, 50
+       endpoints within 100 ps.
+     - none
+     - None; the loop keeps one stage.
+     - run 019; routed slack in the closing runs
+   * - P-2
+     - Rank unit's finish tag (``s3_select`` to ``s4_finish``), which limited release 1.0 beside the insert
+       loop: no endpoint within 100 ps at 1,000 ps. The worst ``u_rank`` path is ``s2_desc`` to
+       ``s3_increment``, +74.2 ps.
+     - none
+     - None.
+     - run 019
+   * - P-3
+     - Macro writes: ``u_csr.now[11]`` to the shaper macro's write data, +53.0 ps placed, 10 endpoints within
+       100 ps. These paths also carry the hold cells of the macros' margin.
+     - none
+     - None; the flow's extra macro margins are on both sides of the check.
+     - run 019; ``make worst-paths`` lists each macro's worst setup and hold path
+   * - P-4
+     - ``u_flowq``'s shaped-flow count, ``shaped[45]`` to ``shaped_count[5]``, +46.8 ps placed: the worst
+       class.
+     - none
+     - None.
+     - run 019
+   * - P-5
+     - Head stage (``h2_length`` to ``h3_charge``, +83.1 ps), ports and crossings (none within 100 ps).
+     - none
+     - None.
+     - run 019
+   * - R-1
+     - Shift view: the ``clk`` port budgets count from a register behind a clock gate, and plain OpenSTA
+       passes no rising edge through an ASAP7 gate whose test enable is held at 1, so 145 of the ``clk``
+       ports were untimed there and an integrator timing the ports in shift mode got no check on them.
+     - serious
+     - No ungated reference keeps the budgets' meaning (every one of the 216 candidates moved an output
+       budget by 13 ps or more), so the shift view leaves the held test enables free (``set_logic_dc``). The
+       views check reads both view SDCs in plain OpenSTA and fails on a port with a budget but no path.
+     - ``make views`` and ``views-bad-case`` (release 1.0's shift SDC fails on the ``clk`` ports)
+   * - R-2
+     - Hold into the macros: +1.6 ps at FF on a register file's write data, whose timing rests on a
+       typical-only view; the flow kept no more margin there than elsewhere.
+     - serious
+     - The flow gives the macros' clock pins 10 ps more hold uncertainty and 5 ps more setup uncertainty;
+       an own check holds every macro input to 10 ps of hold at FF in both modes on sign-off's extraction.
+     - ``own-macro-hold`` and its bad case, in ``make signoff`` of both grades; it fails the release 1.0
+       layout (+1.5 ps)
+   * - R-3
+     - Records: the README named bf6a5f6 for its figures while main held later commits.
+     - minor
+     - Each grade's closing run names the commit it ran on, and the README names the commit of release 1.1.
+     - runs 020; README
+   * - R-4
+     - Sign-off's rtl check left 56 to 287 of 32,391 compare points to 20,000 random cycles (196 and 287 in
+       the closing runs), a different set each run: the descriptor macros' read and write controls and
+       addresses, and registers of arithmetic and of the 128-flow tables (``u_flowq.shaped_count``,
+       ``u_head.h3_charge``, ``u_rank.s3_increment``, ``u_sched.level_count``). Neither the README nor the
+       record said so.
+     - minor
+     - The project's equivalence check passes only on a full proof: every output and all 1,460 macro pins
+       from any start state, which closes the macro points. Registers are not paired one to one, so their
+       next states are covered only through what they drive; a tied pin in each group must fail the check.
+     - ``make equiv`` (1,569 of 1,569 points); ``make equiv-mutants``: 26 of 28 found, ``level_count`` and
+       ``entry_data`` ended with no answer (listed misses)

@@ -21,3 +21,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 016,2026-12-25,5df76b8,signoff,68.9,,9.7,0,0,10507
 017,2026-12-25,dab11e8,signoff-quick,99.1,,1.6,0,,10541
 018,2026-12-25,bf6a5f6,signoff,99.1,,1.6,0,0,10541
+019,2026-12-25,a65eb94,place 1000,46.8,0.0,21.1,,,
+019,2026-12-25,a65eb94,route 1000,39.0,0.0,6.6,0,,
+020,2026-12-25,bce3492,signoff 850,75.9,,9.0,0,0,10416
+020,2026-12-25,bce3492,signoff 1000,50.1,,9.4,0,0,10729
