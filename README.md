@@ -16,10 +16,9 @@ that decided something.
 
 ## Status: release 1.1, two speed grades
 
-Release 1.1 is the commit that brings this paragraph. It builds one RTL in two speed grades, the 850 MHz
-grade of release 1.0 (`make signoff`, the default) and a 1 GHz grade (`make signoff GRADE=1000`), each into a
-build folder of its own (`build/850`, `build/1000`) with its own synthesis, layout, own checks, views and
-records.
+Release 1.1 is commit fd53c12. It builds one RTL in two speed grades, the 850 MHz grade of release 1.0 (`make
+signoff`, the default) and a 1 GHz grade (`make signoff GRADE=1000`), each into a build folder of its own
+(`build/850`, `build/1000`) with its own synthesis, layout, own checks, views and records.
 
 **Signed off**: from a clean clone of commit bce3492 with an empty build folder, `make signoff RECORD=1` gave
 `SIGNOFF PASS pifo_sched-850: 28 passed` and `make signoff GRADE=1000 RECORD=1` gave `SIGNOFF PASS
