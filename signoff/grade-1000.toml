@@ -1,7 +1,6 @@
 # THE 1 GHZ GRADE
-# The core clock at 1,000 ps. make writes its design description, design.json with that period, so that the
-# bench runs at it.
-design = "build/1000/design.json"
+# The core clock at 1,000 ps, which make writes into the grade's design description, so that the bench runs
+# at it.
 
 # STATIC DROP
 # The locked macro power, 3.0 mW a macro, is the 850 MHz figure. Static drop is linear in current, so the

@@ -1,3 +1,2 @@
 # THE 850 MHZ GRADE
-# Released as 1.0; the core clock at 1,176 ps, as design.json gives it. It tightens no limit.
-design = "design.json"
+# Released as 1.0, with the core clock at 1,176 ps as design.json gives it. It tightens no limit.
