@@ -12,17 +12,35 @@ PERIOD_NS_850 := 1.176
 PERIOD_NS_1000 := 1.000
 PERIOD_NS := $(PERIOD_NS_$(GRADE))
 export PIFO_GRADE := $(GRADE)
-BUILD := build/$(GRADE)
-# Sign-off runs each grade as a variant of one configuration. The 850 MHz grade reads design.json; another
-# grade reads a copy with its own core period, written by scripts/grade_design.py.
+
+# RELEASES
+# Release 1.1 is frozen: the sources build each grade's layout in build/GRADE. Release 1.2 adds the QUEUED
+# register as an ECO on that layout. make ECO=1 builds the patched copy's results in build/GRADE/eco, from its
+# synthesis and the ECO stage on the frozen final database to the same finish, views, sign-off and own checks.
+FROZEN_BUILD := build/$(GRADE)
+ECO_BUILD := $(FROZEN_BUILD)/eco
+ECO ?= 0
+ifeq ($(ECO),1)
+BUILD := $(ECO_BUILD)
+SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml -D grade=$(GRADE)
+DESIGN_JSON := $(ECO_BUILD)/design.json
+# The census counts the spare cells apart, and fails on a spare register or SLVT cell
+OWN_CENSUS_GROUPS := --group 'spare=spare_.*'
+# The picture marks the patch's cells and the spares
+PICTURE_PICKS = --def $(FINAL).def --pick 'eco_.*' --pick 'spare_.*'
+else
+BUILD := $(FROZEN_BUILD)
 SIGNOFF_CONFIG := signoff/$(TOP).toml -D grade=$(GRADE)
-GRADE_DESIGN := $(if $(filter 850,$(GRADE)),design.json,$(BUILD)/design.json)
+DESIGN_JSON := design.json
+endif
+# Each grade's design description is design.json with the grade's core period, so that the bench runs at it
+GRADE_DESIGN := $(BUILD)/design.json
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # DESIGN
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 FUNC_SDC := constraints/pifo_sched.func.sdc
 SHIFT_SDC := constraints/pifo_sched.shift.sdc
 SDC_SOURCES := $(FUNC_SDC) $(SHIFT_SDC) constraints/pifo_sched.crossings.sdc constraints/pifo_sched.grades.sdc
@@ -154,10 +172,27 @@ $(ROUTE_DB): $(STAMPS)/route
 	$(call layout-run,route)
 
 eco: $(ECO_DB)
+ifeq ($(ECO),1)
+# The functional ECO takes the place of the timing ECO: the patched netlist's cones of the changed registers go
+# into the frozen final database, with the spare cells, and only the nets whose pins changed are routed again.
+ECO_START := $(FROZEN_BUILD)/layout/6_final
+ECO_SCRIPTS := eco/settings.tcl eco/cones.tcl eco/apply.tcl
+$(STAMPS)/eco: $(SYNTH_NETLIST) FORCE
+	$(call stamp,eco,$(SYNTH_NETLIST) $(ECO_START).def $(ECO_START).spef $(ECO_SCRIPTS) $(LAYOUT_COMMON),)
+$(ECO_DB): $(STAMPS)/eco
+	@mkdir -p $(LAYOUT)/logs $(LAYOUT)/reports
+	ECO_NETLIST=$(SYNTH_NETLIST) ECO_CONES=$(LAYOUT)/cones.txt $(PNR) eco/cones.tcl > $(LAYOUT)/logs/cones.log 2>&1 \
+	  || { tail -30 $(LAYOUT)/logs/cones.log; exit 1; }
+	@grep -a -h "^flow:" $(LAYOUT)/logs/cones.log
+	ECO_START=$(ECO_START).odb ECO_START_SPEF=$(ECO_START).spef ECO_CONES=$(LAYOUT)/cones.txt \
+	  $(PNR) eco/apply.tcl > $(LAYOUT)/logs/eco.log 2>&1 || { tail -30 $(LAYOUT)/logs/eco.log; exit 1; }
+	@grep -a -h "^flow:" $(LAYOUT)/logs/eco.log
+else
 $(STAMPS)/eco: $(ROUTE_DB) FORCE
 	$(call stamp,eco,$(ROUTE_DB) flow/eco.tcl $(LAYOUT_COMMON),)
 $(ECO_DB): $(STAMPS)/eco
 	$(call layout-run,eco)
+endif
 
 # FINISH
 # Final database, DEF, netlist, parasitics and constraints, then the GDS and a picture for the README
@@ -174,7 +209,7 @@ $(FINAL).gds: $(FINAL).def scripts/gds_merge.py
 
 picture: $(FINAL).png
 $(FINAL).png: $(FINAL).gds scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --outline '$(GDS_ALLOW_EMPTY)' --lef $(MACRO_LEF) --out $@
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --outline '$(GDS_ALLOW_EMPTY)' --lef $(MACRO_LEF) $(PICTURE_PICKS) --out $@
 
 # VIEWS
 # Every view is written from the final stage, Liberty in a session for each corner, since with several corners
@@ -192,7 +227,17 @@ define view-run
 	@grep -a -h '^flow:' $(LAYOUT)/logs/views_$(1).log || true
 endef
 
-views: $(VIEW_WORK)/check.txt
+# The product of release 1.2 is the ECO layout, so make views writes its views; make views-frozen writes the
+# frozen layout's
+.PHONY: layout-views views-frozen
+layout-views: $(VIEW_WORK)/check.txt
+ifeq ($(ECO),1)
+views: layout-views
+else
+views: $(FINAL).gds $(ECO_BUILD)/design.json
+	$(MAKE) --no-print-directory ECO=1 layout-views
+views-frozen: layout-views
+endif
 
 $(VIEWS)/$(TOP).gds: $(FINAL).gds
 	@mkdir -p $(VIEWS)
@@ -228,7 +273,7 @@ $(VIEW_WORK)/check.txt: $(VIEW_FILES) scripts/check_views.py scripts/check_views
 # wrote it, and name each fault
 VIEW_CASE := $(BUILD)/cases/views
 .PHONY: views-bad-case
-views-bad-case: views
+views-bad-case: layout-views
 	python3 tests/cases/views/make_case.py --top $(TOP) --views $(VIEWS) --out $(VIEW_CASE)
 	@if $(VIEW_CHECK) --views $(VIEW_CASE) --work $(VIEW_CASE)/check > $(VIEW_CASE)/check.log 2>&1; then \
 	  cat $(VIEW_CASE)/check.log; echo "views-bad-case: the views check passed broken views"; exit 1; fi
@@ -271,9 +316,25 @@ check-bad-case:
 	done
 
 # SIGN-OFF
-$(BUILD)/design.json: design.json scripts/grade_design.py
-	@mkdir -p $(BUILD)
+$(FROZEN_BUILD)/design.json: design.json scripts/grade_design.py
+	@mkdir -p $(FROZEN_BUILD)
 	python3 scripts/grade_design.py --design $< --clock clk --period-ns $(PERIOD_NS) --out $@
+
+# RELEASE 1.2 SOURCES
+# The patch applies to a copy of the sources that design.json names; the frozen sources stay as they are.
+ECO_PATCH := eco/queued.patch
+ECO_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+  print(" ".join(d["files"] + d["bench"]["files"] + [d["model"]]))' 2>/dev/null)
+$(ECO_BUILD)/design.json: design.json $(ECO_PATCH) $(ECO_SOURCES) scripts/eco_copy.py
+	@mkdir -p $(ECO_BUILD)
+	python3 scripts/eco_copy.py --design design.json --patch $(ECO_PATCH) --clock clk --period-ns $(PERIOD_NS) \
+	  --out $(ECO_BUILD)
+
+# The ECO stage lists the cells that it swept, and [frozen] excepts them. Before that stage has run, the list is
+# empty, which only the frozen check reads.
+$(ECO_BUILD)/frozen.toml: scripts/eco_frozen.py FORCE
+	@mkdir -p $(ECO_BUILD)
+	python3 scripts/eco_frozen.py --swept $(ECO_BUILD)/layout/6_eco.swept.txt --out $@
 
 EARLY_OUT := $(BUILD)/signoff/early
 early: $(PLACE_DB) $(GRADE_DESIGN)
@@ -287,15 +348,35 @@ OWN_CHECKS := $(wildcard scripts/own_checks.mk)
 
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_STATUS := $(BUILD)/signoff/full.status
+SIGNOFF_LOG := $(BUILD)/signoff/full.log
 QUICK_OUT := $(BUILD)/signoff/quick
-# The project's own checks run after sign-off even when it fails, and the target fails if either did
+# The project's own checks run after sign-off even when it fails. The frozen layout must reach SIGNOFF PASS, and
+# its ECO is then built and signed off whatever the frozen verdict was; the ECO's items may stand open on the
+# pending list, but none may fail.
+.PHONY: signoff-frozen eco-signoff
+ifeq ($(ECO),1)
 signoff: signoff-run $(if $(OWN_CHECKS),own-checks)
-	@status=$$(cat $(SIGNOFF_STATUS)); test "$$status" = 0 || { echo "signoff: exit $$status"; exit 1; }
+	@status=$$(cat $(SIGNOFF_STATUS)); test "$$status" = 0 || { echo "signoff: the ECO's sign-off exit $$status"; exit 1; }
+else
+signoff:
+	@status=0; $(MAKE) --no-print-directory signoff-frozen || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff || status=1; \
+	  $(MAKE) --no-print-directory eco-record || status=1; exit $$status
 
-signoff-run: $(FINAL).gds $(GRADE_DESIGN)
+signoff-frozen: signoff-run $(if $(OWN_CHECKS),own-checks)
+	@status=$$(cat $(SIGNOFF_STATUS)); test "$$status" = 0 || { echo "signoff: exit $$status"; exit 1; }
+	@tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS' || { echo "signoff: the frozen layout is not signed off"; exit 1; }
+
+eco-signoff: $(FINAL).gds $(ECO_BUILD)/design.json
+	$(MAKE) --no-print-directory ECO=1 signoff
+endif
+
+# Whole runs wait for each other on a lock, so that both grades can be built side by side
+SIGNOFF_LOCK ?= /tmp/pifo-signoff.lock
+signoff-run: $(FINAL).gds $(GRADE_DESIGN) $(if $(filter 1,$(ECO)),$(ECO_BUILD)/frozen.toml)
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(if $(RECORD),--record); \
-	  echo $$? > $(SIGNOFF_STATUS)
+	{ flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(if $(RECORD),--record); \
+	  echo $$? > $(SIGNOFF_STATUS); } 2>&1 | tee $(SIGNOFF_LOG)
 
 signoff-quick: $(FINAL).gds $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(QUICK_OUT)
@@ -315,6 +396,36 @@ worst-paths:
 	  echo "worst $$1 path into each macro at $$2 (slack ps, end, start)"; cat $(WORST_OUT)/$$1_$$2.macros.txt; done
 	@echo "settling slack of each synchronizer at SS (slack ps, synchronizer, clock)"; cat $(WORST_OUT)/max_SS.sync.txt
 
+# RECORD OF THE ECO
+# The windows of DRC that the ECO changed, and which of them the ECO's DRC runs drew: the whole run's and the
+# further draws of make eco-drc-draw SEED=N. Then the worst slack of each class of endpoint of the frozen and
+# the ECO layout side by side, on each run's own extraction, setup at SS and hold at FF.
+ECO_RECORD := $(ECO_BUILD)/record
+ECO_SIGNOFF_OUT := $(ECO_BUILD)/signoff/full
+FROZEN_SIGNOFF_OUT := $(FROZEN_BUILD)/signoff/full
+.PHONY: eco-record eco-drc-draw
+eco-record:
+	@mkdir -p $(ECO_RECORD)
+	$(PYTHON_EXE) scripts/eco_windows.py --frozen $(FROZEN_BUILD)/layout/6_final.def --eco $(ECO_BUILD)/layout/6_final.def \
+	  --added $(ECO_RECORD)/added.txt --out $(ECO_RECORD)/windows.txt \
+	  $(foreach run,$(ECO_SIGNOFF_OUT) $(sort $(wildcard $(ECO_BUILD)/signoff/drc-*)),--drawn $(run)/drc)
+	@for layout in frozen:$(FROZEN_BUILD)/layout/6_final.odb:$(FROZEN_SIGNOFF_OUT) eco:$(ECO_BUILD)/layout/6_final.odb:$(ECO_SIGNOFF_OUT); do \
+	  for run in max:slow:SS min:fast:FF; do \
+	    set -- $$(echo $$layout $$run | tr : ' '); \
+	    MARGIN_CORNER=$$5 MARGIN_SIDE=$$4 MARGIN_DB=$$2 MARGIN_SPEF=$$3/parasitics/$$6.spef MARGIN_SDC=$(FUNC_SDC) \
+	    MARGIN_NEW_CELLS=$(ECO_RECORD)/added.txt MARGIN_OUT=$(ECO_RECORD)/$$1_$$4_$$6.txt \
+	    $(PNR) scripts/path_margins.tcl > $(ECO_RECORD)/$$1_$$4_$$6.log 2>&1 || { tail -20 $(ECO_RECORD)/$$1_$$4_$$6.log; exit 1; }; \
+	  done; done
+	python3 scripts/eco_margins.py --side "setup at SS" $(ECO_RECORD)/frozen_max_SS.txt $(ECO_RECORD)/eco_max_SS.txt \
+	  --side "hold at FF" $(ECO_RECORD)/frozen_min_FF.txt $(ECO_RECORD)/eco_min_FF.txt --out $(ECO_RECORD)/margins.txt
+
+# A further draw of DRC windows on the ECO layout
+eco-drc-draw:
+	@test -n "$(SEED)" || { echo "eco-drc-draw: give SEED=N"; exit 1; }
+	signoff run signoff/$(TOP)_eco.toml -D grade=$(GRADE) --only drc --seed $(SEED) -j $(DRC_THREADS) \
+	  --out $(ECO_BUILD)/signoff/drc-$(SEED)
+DRC_THREADS ?= 14
+
 # Equivalence of the last netlist of the flow with the RTL
 equiv: $(FINAL).def
 	$(call equiv-run,$(FINAL).v)
@@ -332,20 +443,24 @@ FORCE:
 # Every landing: sign-off's function checks, and beside them the flow with the floorplan check and its bad
 # case, the early sign-off of the placed layout, the hand-off views with their check and its bad case, the
 # resets from random start states, the bench at both grades' periods, and equivalence of the placed netlist
-# with the RTL. Both halves always run to the end, and either one failing fails the whole.
+# with the RTL. The ECO's patched copies get sign-off's function checks, the drift runs of their bench and the
+# bad case of its QUEUED check; the ECO stage itself needs the routed database and runs under make signoff
+# only. All three parts always run to the end, and any one failing fails the whole.
 CI_OUT := $(BUILD)/signoff/ci
 CI_FUNCTION_LOG := $(BUILD)/ci-function.log
-.PHONY: ci ci-function ci-layout
+CI_ECO_LOG := $(BUILD)/ci-eco.log
+.PHONY: ci ci-function ci-layout ci-eco eco-sources eco-function eco-bad-case
 ci:
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory ci-function > $(CI_FUNCTION_LOG) 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-eco > $(CI_ECO_LOG) 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
-	wait $$function; status=$$?; cat $(CI_FUNCTION_LOG); \
-	echo "ci: layout checks exit $$layout, function checks exit $$status"; \
-	test $$layout -eq 0 -a $$status -eq 0
+	wait $$function; status=$$?; wait $$eco; eco=$$?; cat $(CI_FUNCTION_LOG) $(CI_ECO_LOG); \
+	echo "ci: layout checks exit $$layout, function checks exit $$status, ECO checks exit $$eco"; \
+	test $$layout -eq 0 -a $$status -eq 0 -a $$eco -eq 0
 
 ci-function: $(GRADE_DESIGN)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)
 
 ci-layout: check-layout check-bad-case early views-bad-case bench-random-start ci-bench
 	$(call equiv-run,$(LAYOUT)/3_place.v)
@@ -357,6 +472,49 @@ ci-bench:
 	$(MAKE) --no-print-directory bench-drift
 	$(MAKE) --no-print-directory GRADE=1000 bench bench-drift
 
+# The patched copies of both grades: mutants at the 850 MHz grade's period, the rest at each grade's
+ECO_CI_CHECKS := lock,design,bench,coverage
+ci-eco:
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory GRADE=1000 eco-sources
+	@status=0; \
+	$(MAKE) --no-print-directory ECO=1 eco-function ECO_CI_CHECKS=$(ECO_CI_CHECKS),mutants || status=1; \
+	$(MAKE) --no-print-directory ECO=1 GRADE=1000 eco-function || status=1; \
+	$(MAKE) --no-print-directory ECO=1 bench-drift || status=1; \
+	$(MAKE) --no-print-directory ECO=1 GRADE=1000 bench-drift || status=1; \
+	$(MAKE) --no-print-directory ECO=1 eco-bad-case || status=1; \
+	exit $$status
+
+eco-sources: $(ECO_BUILD)/design.json $(ECO_BUILD)/frozen.toml
+
+eco-function: $(GRADE_DESIGN) $(ECO_BUILD)/frozen.toml
+	signoff run $(SIGNOFF_CONFIG) --only $(ECO_CI_CHECKS) -j 4 --out $(CI_OUT)
+
 # TESTBENCH
 include tb/bench.mk
 include tools/sim.mk
+
+# The ECO's bench and four-state runs take the patched copy's RTL, testbench and model
+ifeq ($(ECO),1)
+ECO_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' \
+  2>/dev/null)
+BENCH_FILES := $(RTL_FILES) $(BENCH_MODELS) $(ECO_BENCH_FILES)
+FOUR_STATE_FILES := $(RTL_FILES) rtl/macro_models/fakeregfile_128x64.sv tb/cells/ICGx2_ASAP7_75t_L.sv $(ECO_BENCH_FILES)
+$(BENCH_BIN): $(DESIGN_JSON)
+
+# The QUEUED check must fail a copy of the patched RTL that leaves out the rank pipeline's stages, as the
+# counters' difference alone would read
+ECO_BAD_CASE := $(BUILD)/cases/queued
+eco-bad-case:
+	@rm -rf $(ECO_BAD_CASE) && mkdir -p $(ECO_BAD_CASE)
+	cp -r $(ECO_BUILD)/src $(ECO_BAD_CASE)/src
+	sed -i '/queued = queued + QUEUED_BITS/d' $(ECO_BAD_CASE)/src/rtl/pifo_csr.sv
+	@! cmp -s $(ECO_BUILD)/src/rtl/pifo_csr.sv $(ECO_BAD_CASE)/src/rtl/pifo_csr.sv \
+	  || { echo "eco-bad-case: no line removed"; exit 1; }
+	@if $(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BAD_CASE)/tb \
+	    BENCH_FILES="$(subst $(ECO_BUILD)/src/,$(ECO_BAD_CASE)/src/,$(BENCH_FILES))" > $(ECO_BAD_CASE)/bench.log 2>&1; then \
+	  cat $(ECO_BAD_CASE)/bench.log; echo "eco-bad-case: the bench passed the bad case"; exit 1; fi
+	@grep -h 'BENCH FAIL: QUEUED' $(ECO_BAD_CASE)/tb/test=registers.log \
+	  || { cat $(ECO_BAD_CASE)/bench.log; echo "eco-bad-case: registers failed, but not on QUEUED"; exit 1; }
+	@echo "eco-bad-case: the bench failed the patched RTL without the pipeline's stages, as it must"
+endif

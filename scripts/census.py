@@ -98,10 +98,23 @@ def census(args):
     macros = set(args.macro)
 
     # COUNTS
+    # A named group, such as an ECO's spare cells, takes its instances out of the kinds, and a group that holds
+    # a register or an SLVT cell fails
+    groups = []
+    for text in args.group:
+        name, _, expression = text.partition("=")
+        if not name or not expression:
+            raise Unreadable(f"--group {text} is not NAME=EXPRESSION")
+        groups.append((name, re.compile(expression)))
+    kinds = [name for name, _ in groups] + list(KINDS)
     table = Counter()
     unapproved = Counter()
     unapproved_slvt = 0
-    for _, master in instances:
+    grouped = Counter()
+    group_faults = []
+    for instance, master in instances:
+        group = next((name for name, pattern in groups if pattern.fullmatch(instance.lstrip("\\").replace("\\", ""))),
+                     None)
         if master in macros:
             table["macro", "macro"] += 1
             continue
@@ -110,17 +123,26 @@ def census(args):
             unapproved_slvt += master.endswith("_SL")
             continue
         approved_kind, flavour = approved[master]
-        table[kind_of(master, approved_kind, macros), flavour] += 1
+        kind = kind_of(master, approved_kind, macros)
+        if group:
+            grouped[group] += 1
+            if kind in ("register", "clock gate") or flavour == "SLVT":
+                group_faults.append(f"{group} holds {instance} ({master})")
+            kind = group
+        table[kind, flavour] += 1
+    for name, pattern in groups:
+        if not grouped[name]:
+            raise Unreadable(f"no instance matches the group {name} ({pattern.pattern})")
 
     # TABLE
-    columns = [flavour for flavour in FLAVOURS if any(table[kind, flavour] for kind in KINDS)] + ["macro"]
+    columns = [flavour for flavour in FLAVOURS if any(table[kind, flavour] for kind in kinds)] + ["macro"]
     print(f"census: {args.netlist}, module {top}, {len(instances)} instances")
     print(f"  {'kind':<11}" + "".join(f"{column:>8}" for column in columns) + f"{'total':>8}")
-    for kind in KINDS:
+    for kind in kinds:
         row = [table[kind, column] for column in columns]
         if sum(row):
             print(f"  {kind:<11}" + "".join(f"{count:>8}" for count in row) + f"{sum(row):>8}")
-    totals = [sum(table[kind, column] for kind in KINDS) for column in columns]
+    totals = [sum(table[kind, column] for kind in kinds) for column in columns]
     print(f"  {'total':<11}" + "".join(f"{count:>8}" for count in totals) + f"{sum(totals):>8}")
     if unapproved:
         print(f"  {'unapproved':<11}{sum(unapproved.values()):>8}")
@@ -129,6 +151,12 @@ def census(args):
     # The share is taken over the instances that carry logic, so taps, fillers, decaps and macros are left out.
     # An unapproved master counts by its name.
     failed = 0
+    for fault in group_faults:
+        print(f"FAIL census: {fault}, a register, clock gate or SLVT cell in a group")
+        failed += 1
+    for name, _ in groups:
+        if not any(fault.startswith(f"{name} holds") for fault in group_faults):
+            print(f"PASS census: group {name}, {grouped[name]} cells, none a register, clock gate or SLVT cell")
     for master, count in sorted(unapproved.items()):
         print(f"FAIL census: {master} is not on the approved list ({count} instance{'s' if count > 1 else ''})")
         failed += 1
@@ -153,6 +181,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--approved", required=True, help="build/cells/approved.txt")
     parser.add_argument("--macro", action="append", default=[], help="a macro's master name")
+    parser.add_argument("--group", action="append", default=[],
+                        help="NAME=EXPRESSION: instances whose names match, counted as a kind of their own")
     args = parser.parse_args()
     try:
         failed = census(args)

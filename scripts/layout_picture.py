@@ -16,6 +16,10 @@ LAYERS = [
 ]
 OUTLINE = (235, 0)           # die and macro outlines
 MARKS = (235, 7)
+# Instances picked by name from the DEF, such as an ECO's cells, as squares on layers of their own
+PICKED_LAYER = 236
+PICKED_COLOURS = [0xd020d0, 0x00a0c0, 0xff8000]
+PICKED_SIZE = 1.6            # um
 
 
 def main():
@@ -25,7 +29,12 @@ def main():
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--outline", default="", help="regular expression of cells drawn as outlines")
     parser.add_argument("--lef", default="", help="LEF that gives the sizes of those cells")
+    parser.add_argument("--def", dest="def_file", help="DEF whose instances --pick finds by name")
+    parser.add_argument("--pick", action="append", default=[],
+                        help="regular expression of instance names in the DEF, drawn as squares in a colour of its own")
     args = parser.parse_args()
+    if args.pick and not args.def_file:
+        parser.error("--pick needs --def")
 
     view = lay.LayoutView()
     for key, value in {"background-color": "#ffffff", "grid-visible": "false", "text-visible": "false"}.items():
@@ -55,6 +64,25 @@ def main():
                 top.shapes(marks).insert(box)
                 marked += 1
 
+    picked = []
+    if args.pick:
+        text = open(args.def_file).read()
+        units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+        components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+        places = re.findall(r"-\s+(\S+)\s+\S+[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components)
+        for index, expression in enumerate(args.pick):
+            pattern = re.compile(expression)
+            layer = layout.layer(PICKED_LAYER, index)
+            count = 0
+            for name, x, y in places:
+                if pattern.fullmatch(name.replace("\\", "")):
+                    corner = db.DPoint(float(x) / units, float(y) / units)
+                    top.shapes(layer).insert(db.DBox(corner, corner + db.DVector(PICKED_SIZE, PICKED_SIZE)))
+                    count += 1
+            if not count:
+                sys.exit(f"layout_picture: no instance of {args.def_file} matches {expression}")
+            picked.append(f"{count} {expression}")
+
     view.max_hier()
     view.clear_layers()
     for number, datatype, colour, dither in LAYERS:
@@ -72,12 +100,19 @@ def main():
         properties.width = 2
         view.insert_layer(view.end_layers(), properties)
 
+    for index in range(len(args.pick)):
+        properties = lay.LayerProperties()
+        properties.source = f"{PICKED_LAYER}/{index}"
+        properties.fill_color = properties.frame_color = PICKED_COLOURS[index % len(PICKED_COLOURS)]
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
+
     view.zoom_fit()
     box = top.dbbox()
     height = int(round(args.width * box.height() / box.width()))
     view.save_image(args.out, args.width, height)
     print(f"layout_picture: {args.out}, {args.width} x {height} pixels, {os.path.getsize(args.out)} bytes, "
-          f"{marked} outlines")
+          f"{marked} outlines" + "".join(f", {text}" for text in picked))
 
 
 if __name__ == "__main__":

@@ -8,7 +8,8 @@ OWN_STAGE ?= 6_final
 OWN_DEF ?= $(LAYOUT)/$(OWN_STAGE).def
 OWN_NETLIST ?= $(LAYOUT)/$(OWN_STAGE).v
 OWN_PARASITICS ?= $(LAYOUT)/$(OWN_STAGE).spef
-OWN_CHAINS ?= $(LAYOUT)/reports/scan_chains.txt
+# The chains are stitched at placement, so an ECO layout keeps its frozen layout's
+OWN_CHAINS ?= $(FROZEN_BUILD)/layout/reports/scan_chains.txt
 # Sign-off's own extraction at the fast corner, for the hold check
 OWN_FAST_PARASITICS ?= $(SIGNOFF_OUT)/parasitics/FF.spef
 OWN_OUT := $(BUILD)/checks
@@ -35,10 +36,10 @@ endef
 OWN_UTILIZATION = python3 scripts/utilization.py $(OWN_LEFS) --settings flow/settings.tcl
 OWN_CLOCK_REPORT = python3 scripts/clock_report.py --def $(OWN_DEF) $(OWN_LEFS) --parasitics $(OWN_PARASITICS) \
   --platform $(PLATFORM) --tool '$(OWN_SESSION)' --sessions $(OWN_THREADS)
-OWN_CENSUS = python3 scripts/census.py --approved $(APPROVED) --macro fakeregfile_128x64
+OWN_CENSUS = python3 scripts/census.py --approved $(APPROVED) --macro fakeregfile_128x64 $(OWN_CENSUS_GROUPS)
 OWN_IDLE_RATIO = python3 scripts/idle_ratio.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) $(OWN_LEFS) $(OWN_CORNERS) \
   --sdc $(FUNC_SDC) --parasitics $(OWN_PARASITICS) --platform $(PLATFORM) --tool '$(OWN_SESSION)' \
-  --sessions $(OWN_THREADS) --period-ns $(BENCH_PERIOD)
+  --sessions $(OWN_THREADS) --period-ns $(BENCH_PERIOD) --design $(DESIGN_JSON)
 OWN_MACRO_HOLD = python3 scripts/macro_hold.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) $(OWN_LEFS) \
   --corner FF "$(OWN_FAST_LIBS)" --parasitics $(OWN_FAST_PARASITICS) --settings flow/settings.tcl \
   --tool '$(OWN_SESSION)' --sessions $(OWN_THREADS)
@@ -101,6 +102,8 @@ own-bad-census:
 	python3 tests/cases/census/make_case.py --out $(OWN_CASES)/census
 	$(OWN_CENSUS) --netlist $(OWN_CASES)/census/good.v
 	$(call own-expect-fail,census,$(OWN_CENSUS) --netlist $(OWN_CASES)/census/bad.v,DFFHQNx1_ASAP7_75t_SL is not on the approved list)
+	$(OWN_CENSUS) --netlist $(OWN_CASES)/census/spares.v --group 'spare=spare_.*'
+	$(call own-expect-fail,census-spares,$(OWN_CENSUS) --netlist $(OWN_CASES)/census/bad_spares.v --group 'spare=spare_.*',FAIL census: spare holds spare_1_)
 
 # The layout's own clocks against targets of 1 ps, at one corner and mode
 OWN_TIGHT_TARGETS := 1 / 1  over: skew, insertion
