@@ -47,6 +47,20 @@ inputs (``ahb_htrans[0]`` and ``ahb_hwdata[31:28]``) connect to no cell and have
 holds no gate enable at 1 and is unchanged. The figures that rest on the register-file macros are listed
 under Estimates.
 
+Release 1.2
+-----------
+
+Release 1.2 adds one read-only register, ``QUEUED`` at 0x0028, the number of descriptors that the block holds,
+and reads ``ID`` as 0x5046_0101. Software tells the releases apart by ``ID``. Releases 1.0 and 1.1 read
+0x5046_0100 and answer 0x0028 with ERROR. The register and its use are in the interface note (Interface of
+pifo_sched, Registers).
+
+Each grade's 1.2 layout is an ECO of its frozen 1.1 layout. The ports, pin positions, outline, floorplan and
+clock tree are those of release 1.1, no flop is added, and the scan chains keep their flops and order.
+Release 1.2 is built with ``ECO=1`` into ``build/GRADE/eco/``, so its views are written by ``make views ECO=1``
+into ``build/GRADE/eco/views/``, with the same files as above. The views of 1.1 and 1.2 belong to their own
+layouts and are not mixed.
+
 Pins and budgets
 ----------------
 
@@ -209,7 +223,9 @@ pin falls and leaves it two edges after the pin rises.
   low from the first ``clk`` edge in reset until the state memories are initialized, about 130 cycles after
   the pin rises, ``deq_valid`` is low, and a request sampled in reset is not counted. AHB accesses during the
   reset and the initialization get wait states and complete once it ends. Software should poll
-  ``STATUS[0]`` before configuring flows.
+  ``STATUS[0]`` before configuring flows. From release 1.2, software can reset the core without losing a
+  descriptor: it stops the queue manager, lets the transmit pipeline drain the block, and waits for
+  ``QUEUED`` to read 0 before the reset.
 - ``fab_rst_n`` alone resets the AHB slave and both ends of the crossing while traffic keeps running.
   ``ahb_hreadyout`` is high with no access taken during it, and an access cut by the reset may or may not have
   taken effect in the core.
@@ -280,10 +296,57 @@ flop inverts, so the odd-numbered chains 1 to 13, which have 679 flops, give the
 and the others, of 680 and 86 flops, give it true. No chain starts or ends on a synchronizer's first stage,
 and the scan flush of ``make signoff`` shifts a pattern through every chain of the final netlist.
 
+Release 1.2 adds no flop, so its chains and their lengths are those above.
+
 ``scan_en`` is static in both modes: functional mode holds it low and shift mode high, and it also makes every
 clock gate transparent. At SS it reaches the last of its 11,267 pins 1.18 ns (850 MHz grade) or 1.45 ns (1 GHz
 grade) after the block's pin, so the tester must change it at least one shift period (10 ns) before the next
 clock edge of either clock. Capture with ``scan_en`` switching within one core cycle is not timed.
+
+Spare cells
+-----------
+
+Release 1.2 places 40 groups of spare gates on an 8 x 5 grid over the core, about 22 um apart, for later
+changes that can be made in the metal layers alone. Each group holds ten RVT gates from the approved list
+and one tie cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - master
+     - per group
+     - in all
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 80
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 80
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 80
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 40
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 40
+   * - ``XOR2xp5_ASAP7_75t_R``
+     - 1
+     - 40
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 40
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 40
+
+Group ``g`` (1 to 40, by grid column from the west and row from the south) holds the gates
+``spare_g_1`` to ``spare_g_10`` in the order of the table and the tie cell ``spare_g_tie``. Every input of
+the group's gates is tied low through the net ``spare_g_low``, and their outputs are open. A metal-only ECO
+may rewire any of them. The derivation of kind, number and spacing is in the specification (Specification of
+pifo_sched, Engineering changes and spare cells).
 
 Cell census and idle power
 --------------------------
@@ -291,7 +354,7 @@ Cell census and idle power
 The census counts every instance of the final netlist by function and threshold voltage (own census of each
 grade's closing run). Every master is on the approved list or is the register file. SLVT logic is 4.6% of
 the 54,147 logic instances in the 850 MHz grade and 19.1% of the 57,680 in the 1 GHz grade, against a limit
-of 25%.
+of 25%. In release 1.2 the census lists the spare cells as a group of their own.
 
 .. list-table::
    :header-rows: 1

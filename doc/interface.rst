@@ -329,7 +329,7 @@ are ignored with an OKAY response.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5046_0100
+     - 0x5046_0101 in release 1.2, 0x5046_0100 in releases 1.0 and 1.1
    * - 0x0004
      - ``STATUS``
      - RO
@@ -362,6 +362,10 @@ are ignored with an OKAY response.
      - ``TIME``
      - RO
      - ``[25:0]`` the time counter ``now``
+   * - 0x0028
+     - ``QUEUED``
+     - RO
+     - ``[11:0]`` descriptors held in the core cycle of the access (see Descriptors held), from release 1.2
    * - 0x1000 + 8 f
      - ``FLOW_CFG[f]``
      - RW
@@ -375,11 +379,38 @@ are ignored with an OKAY response.
 Unlisted bits read as zero. Counters and ``LEVEL_EDF`` reset to zero with the core. ``FLOW_CFG`` and
 ``FLOW_RATE`` are held in the two state memories and are cleared by the core's initialization.
 
+Software tells the releases apart by ``ID``. Where it reads 0x5046_0100, 0x0028 is unmapped and an access to
+it gets ERROR. From 0x5046_0101 on, a read of ``QUEUED`` gets OKAY and a write is ignored with OKAY, as for
+the other read-only registers.
+
 Each access crosses to ``clk`` by a four-phase request and acknowledge handshake with held address and data,
 and the slave inserts wait states until the core answers, typically 10 to 12 ``fab_clk`` cycles. A write
 to ``FLOW_CFG`` applies to descriptors that read the rank-state memory after it; descriptors already in the
 rank pipeline use the old configuration. A write to ``FLOW_RATE`` applies from the flow's next charge.
 Counter reads give the value at the core cycle of the access.
+
+Descriptors held
+~~~~~~~~~~~~~~~~
+
+``QUEUED`` gives the number of descriptors that the block holds, that is, descriptors transferred at the
+enqueue port and neither dropped nor transferred at the dequeue port. Software needs it to know that the block
+is empty before it changes a flow's level or formula, or before it resets the core. The counters can't tell
+this, because ``ENQ_COUNT`` and ``DEQ_COUNT`` are read in different core cycles and ``ENQ_COUNT`` counts a
+descriptor only five edges after its transfer, once the drop decision is made.
+
+The value is exact for the core cycle in which the access is taken. A descriptor is counted from the cycle
+after the edge that transfers it at the enqueue port up to and including the cycle that ends with the edge that
+transfers it at the dequeue port. With the enqueue transfer as edge 0, a dropped descriptor leaves the count
+at edge 4, one edge before ``DROP_COUNT`` counts it at edge 5. The slot that a configuration access takes in
+the rank pipeline holds no descriptor and is not counted.
+
+To empty the block, software stops the upstream queue manager, so that nothing more is enqueued, and the
+transmit pipeline keeps requesting and taking descriptors until ``QUEUED`` reads 0. The block is then empty
+until the next enqueue. With traffic running, a read is exact for one core cycle, but the crossing is
+asynchronous and software can't know which cycle, so the value is only a snapshot.
+
+``QUEUED`` reads 0 after a core reset, which clears both counters and the rank pipeline. A fabric reset alone
+clears neither, and traffic keeps running through it, so ``QUEUED`` goes on counting what the block holds.
 
 Resets
 ------

@@ -230,6 +230,73 @@ Dequeue path
 high. A take needs a counted request (the registered ``deq_req`` counts at once) and FIFO room for it and the
 one in flight.
 
+Descriptors held
+----------------
+
+``QUEUED`` (release 1.2) adds the descriptors that the rank pipeline holds ahead of the enqueue count to the
+difference of the low 12 bits of the enqueue and dequeue counters. It is formed in ``u_csr`` from flops that
+exist already, the two counters and the valid bits of ``s0`` to ``s4``, and goes into the existing response
+register at the edge that ends the cycle in which ``decode_pending`` is high. No flop is added, so scan, the
+clock tree and reset are as before. In that cycle::
+
+   QUEUED = (ENQ_COUNT[11:0] - DEQ_COUNT[11:0]
+             + s0_valid + s1_valid + s2_valid + s3_valid + (s4_valid & ~s4_drop)) mod 4096
+
+Each term takes a descriptor over from the one before at the same edge, so every descriptor is counted once in
+each cycle from the one after its enqueue transfer to the one that ends with its dequeue transfer. Edges are
+counted from the enqueue transfer, as in Enqueue pipeline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - term
+     - counts a descriptor from edge
+     - up to edge
+   * - ``s0_valid`` (port register)
+     - 0
+     - 1
+   * - ``s1_valid``, ``s2_valid``, ``s3_valid`` (E1 to E3)
+     - 1, 2, 3
+     - 2, 3, 4
+   * - ``s4_valid & ~s4_drop`` (E4)
+     - 4, if not dropped
+     - 5
+   * - ``ENQ_COUNT - DEQ_COUNT``
+     - 5, at which ``ENQ_COUNT`` counts it
+     - the edge with ``deq_valid`` and ``deq_ready`` high, at which ``DEQ_COUNT`` counts it
+
+A dropped descriptor keeps its valid bit up to E3 and is left out from E4 on, one edge before ``DROP_COUNT``
+counts it at edge 5. Configuration slots have their valid bits low.
+
+The 12-bit sum is exact because the block never holds 4,096 descriptors. With ``ENQ_COUNT`` and
+``DEQ_COUNT`` taken as integers since the core reset, their difference plus the pipeline terms is the number
+``N`` held. The registers hold the counts modulo 2^32, a multiple of 4,096, so their low bits give the sum
+modulo 4,096 across the 32-bit wrap, which is ``N`` while ``N`` is below 4,096. A descriptor can only be in one
+of these places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - place
+     - at most
+   * - rings, eight per flow for 128 flows, since the full test counts the ring and the same flow's
+       descriptors in E2 to E4 and drops beyond eight
+     - 1,024
+   * - rank pipeline, ``s0`` to ``s4``
+     - 5
+   * - macro read in flight from a take to the output FIFO
+     - 1
+   * - output FIFO
+     - 4
+   * - output register
+     - 1
+   * - total
+     - 1,035
+
+The total is about a quarter of 4,096, so 12 bits leave a wide margin.
+
 Clocks, resets and gating
 -------------------------
 
@@ -485,3 +552,54 @@ edge, R0 or MY, with their pins facing a channel: the rank-state and shaper macr
 sits west of it, and ``u_ahb`` and ``u_csr`` under the north edge. Enqueue pins are on the west edge,
 dequeue pins on the east, AHB and the fabric clock and reset on the north, and ``clk``, ``rst_n`` and scan
 on the south. Signals use M1 to M7, and the supply M8 and M9 over the M1 and M2 rails.
+
+Engineering changes and spare cells
+-----------------------------------
+
+Release 1.1 is frozen, and release 1.2 goes into the final layout of each grade as a functional ECO. The
+patched RTL changes the next state of 13 registers of ``u_csr`` (``response_data[11:0]`` and
+``response_error``). Their input cones are taken from the patched netlist and placed near the pins that they
+connect, the gates of the old cones that are left without a load are removed, and every other cell keeps its
+master and its place. The cones hold new arithmetic, a 12-bit subtract and the add of the pipeline terms, and
+come to 362 cells in the 1 GHz grade and 388 in the 850 MHz grade, so this change needs new base layers and is
+an all-layer ECO.
+
+Release 1.2 also places spare gates, so that a later change of a few gates can be made in the metal layers
+alone. We sized them from the changes that are likely next and that rewiring can make:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - change
+     - gates
+   * - a decode term or an enable
+     - NAND2, NOR2, AOI22, OAI22
+   * - a polarity fix
+     - INV
+   * - a 2:1 select of a read bit
+     - AOI22 and INV
+   * - a parity or compare bit
+     - XOR2
+   * - a drive or hold fix
+     - BUF
+
+A change of that kind needs up to about ten gates at one place. Each group therefore holds ten gates, two
+``INVx2``, two ``NAND2x1``, two ``NOR2x1`` and one each of ``AOI22x1``, ``OAI22x1``, ``XOR2xp5`` and ``BUFx2``,
+and one ``TIELOx1`` that holds all their inputs low. Every spare is an RVT master from the approved list
+(``_ASAP7_75t_R``), and none is SLVT. A change that needs new arithmetic, such as ``QUEUED``, or a new register
+stays an all-layer ECO.
+
+There are no spare flops. Every flop of the block is a scan flop in one of the 16 chains, and a spare flop
+outside them would break full scan. Stitching it into a chain later is not a metal-only change, so a spare flop
+would save nothing over the all-layer ECO that a new register takes anyway.
+
+The groups stand on a grid of 8 columns and 5 rows over the standard-cell rows: the columns at the centres of
+eighths of the core's width (174.96 um), 21.9 um apart, and the rows at the centres of fifths of the height
+that each column has for standard cells, 21.7 um apart where no macro lies below and about 14.6 um apart above the
+macro row and its halo. Any cell of the core is then within about 15.4 um of a group's centre, half the grid's
+diagonal, and every group has a second one within 22 um, so a change can draw twenty gates from two groups.
+Each group is laid out side by side from its grid point, and the legalizer puts each gate on the nearest free
+sites. The 40 groups
+come to 400 gates and 40 tie cells, 440 cells, under 1% of the 54,147 cells of release 1.1 in the 850 MHz grade
+and the 57,680 in the 1 GHz grade.
