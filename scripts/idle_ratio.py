@@ -192,8 +192,10 @@ def read_session(text, log):
         section = between(text, "PARASITICS", log)
         gaps = sum(int(count) for count in re.findall(r"Found (\d+) (?:partially )?unannotated drivers", section))
         nets = re.search(r"^nets (\d+)$", section, re.M)
-        if not nets or "partially unannotated" not in section:
+        floating = re.search(r"^floating drivers (\d+)$", section, re.M)
+        if not nets or not floating or "partially unannotated" not in section:
             raise Failed(f"unparsed parasitic annotation in {log}")
+        gaps -= int(floating.group(1))
         if gaps > int(nets.group(1)) * PARASITIC_GAPS:
             raise Failed(f"{gaps} of {nets.group(1)} nets lack parasitics, so the SPEF is not this layout's")
 

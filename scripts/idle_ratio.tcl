@@ -34,6 +34,16 @@ if {$parasitics eq "placement"} {
   puts "PARASITICS BEGIN"
   report_parasitic_annotation
   puts "nets [llength [get_nets *]]"
+  # Outputs that drive no net, such as a spare gate's, count as unannotated drivers but have no wire
+  set floating 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        incr floating
+      }
+    }
+  }
+  puts "floating drivers $floating"
   puts "PARASITICS END"
 }
 
