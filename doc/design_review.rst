@@ -366,3 +366,89 @@ review of 1.0 follow the classes.
        next states are covered only through what they drive; a tied pin in each group must fail the check.
      - ``make equiv`` (1,569 of 1,569 points); ``make equiv-mutants``: 26 of 28 found, ``level_count`` and
        ``entry_data`` ended with no answer (listed misses)
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2 (the ``QUEUED`` register as an ECO on the frozen layouts of both grades, with spare
+cells) was reviewed before the ECO was written, by working cases against the frozen RTL, the sign-off
+command's rules and the frozen layouts. Rows E-1 to E-6 are that review's; the rows after them are problems
+that the ECO runs met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E-1
+     - ``ENQ_COUNT`` counts a descriptor at E4, five edges after its transfer. One descriptor sent into a
+       drained block: a read of ``ENQ_COUNT - DEQ_COUNT`` taken in the next five core cycles reads 0, software
+       resets the core or rewrites the flow's level, and the descriptor is lost or carries the old level.
+       Back to back, up to five are missed.
+     - serious
+     - ``QUEUED`` adds the valid bits of E0 to E4 (E4 only if not dropped) to the counters' difference; the
+       specification gives the edge of each term; no flop is added.
+     - Patched bench: every ``QUEUED`` read checked against the lowest and highest count held over its
+       span, in ``registers``, ``resets`` and the random runs at both periods and in the drift runs
+       (``make ci``); ``make ECO=1 eco-bad-case``
+   * - E-2
+     - The grade files set ``design``, so an ECO configuration that includes them and names the patched
+       design description stops with SIGNOFF ERROR; leaving ``design`` out would judge the frozen RTL
+       against the ECO netlist.
+     - serious
+     - The grade files hold goals only. Both configurations include the locked limits, the shared tables
+       and the grade's goals, and each names its own design description.
+     - ``make ci``: the ECO configuration's lock and design checks for both grades, on the patched files
+   * - E-3
+     - ``[frozen]`` has no scan item, and the rails, macro straps and via stacks share M1 to M7 with
+       signals, so a ``layers`` entry for them fails on every rerouted net.
+     - minor
+     - ``[frozen]`` keeps ports, pins, pin order, outline, clock tree and placement (swept gates under
+       ``except``) and the supply-only layers V7, M8, V8 and M9. The grid and drop checks and the scan flush
+       cover the rest.
+     - ``frozen`` in each ECO run; own scan flush, 16 of 16 chains
+   * - E-4
+     - CI takes 14 minutes with the route and views, and the ECO adds a patched synthesis and a detailed
+       route of the whole block.
+     - minor
+     - The ECO stage runs under ``make signoff`` only; CI runs the patched copies' function checks.
+     - ``.ci/run`` on a clean clone
+   * - E-5
+     - A spare flop outside the chains breaks full scan and the rule that every flop is in a chain; using it
+       later makes an unscannable register, and re-stitching is not metal-only.
+     - minor
+     - Combinational spares only; a change that needs a register is an all-layer ECO.
+     - Census of the ECO layouts: the spare group holds no register (the check fails on one); scan flush
+   * - E-6
+     - DRC draws 44 of 216 windows, so the windows of the patch and its rerouted nets may never be checked,
+       and that is where an ECO route breaks rules.
+     - minor
+     - Further draws (``--seed``) until those windows are checked, listed in the record.
+     - ``make eco-record`` lists the changed windows and the draws that checked them (run 021)
+   * - E-7
+     - The test of E-1 as planned cannot fail: a read started after the transfer reaches the core at least
+       7 core cycles later at 1,176 ps (9 at 1,000 ps), when ``ENQ_COUNT`` already counts the descriptor.
+       A copy of the RTL without the pipeline terms passed those reads.
+     - serious
+     - A hand-over test: a presented descriptor leaves at the edge at which the next is transferred, so
+       the count stays at 1 while the counters' difference is 0 for five edges; the read start is stepped
+       over 48 steps, which hits every cycle of E0 to E4 at all four periods. A second form adds a drop.
+     - ``registers`` of the patched bench; ``make ECO=1 eco-bad-case`` fails on it
+   * - E-8
+     - The first ECO stage repaired on estimated parasitics for every net, so frozen paths that pass on
+       their extraction read as failing (-223 ps worst, mostly the patch), and repair worked on frozen paths.
+     - minor
+     - Nets that kept their pins keep the frozen layout's extraction, and only changed nets are estimated;
+       only new cells may be sized.
+     - ECO stage logs of run 021
+   * - E-9
+     - Sign-off's netlist reader stopped on a spare group's tie cell and tie net of the same name
+       (``spare_10_tie``), and sign-off's OpenROAD could not read the layout tool's database as the
+       ``[frozen]`` start (schema 0.139 against 0.129).
+     - minor
+     - The tie nets are named ``spare_N_low``; ``[frozen]`` starts from the frozen final DEF.
+     - ``frozen`` passes in run 021
