@@ -422,7 +422,7 @@ eco-record:
 # A further draw of DRC windows on the ECO layout
 eco-drc-draw:
 	@test -n "$(SEED)" || { echo "eco-drc-draw: give SEED=N"; exit 1; }
-	signoff run signoff/$(TOP)_eco.toml -D grade=$(GRADE) --only drc --seed $(SEED) -j $(DRC_THREADS) \
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP)_eco.toml -D grade=$(GRADE) --only drc --seed $(SEED) -j $(DRC_THREADS) \
 	  --out $(ECO_BUILD)/signoff/drc-$(SEED)
 DRC_THREADS ?= 14
 
