@@ -69,7 +69,16 @@ if {$parasitics eq "placement"} {
       ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     error "clock_report: unparsed parasitic annotation in $annotation"
   }
-  puts $out "parasitics $parasitics unannotated [expr {$unannotated + $partial}] of [llength [get_nets *]] nets"
+  # Outputs that drive no net, such as a spare gate's, count as unannotated drivers but have no wire
+  set floating 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        incr floating
+      }
+    }
+  }
+  puts $out "parasitics $parasitics unannotated [expr {$unannotated + $partial - $floating}] of [llength [get_nets *]] nets"
 }
 
 # LATENCY

@@ -30,7 +30,16 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
   error "macro_hold: unparsed parasitic annotation in $annotation"
 }
-puts $out "parasitics $parasitics unannotated [expr {$unannotated + $partial}] of [llength [get_nets *]] nets"
+# Outputs that drive no net, such as a spare gate's, count as unannotated drivers but have no wire
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+puts $out "parasitics $parasitics unannotated [expr {$unannotated + $partial - $floating}] of [llength [get_nets *]] nets"
 
 # MACRO PINS
 # Every input pin but the clocks. The timer gives one path end for each pin with a hold check, the worst
