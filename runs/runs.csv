@@ -25,3 +25,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 019,2026-12-25,a65eb94,route 1000,39.0,0.0,6.6,0,,
 020,2026-12-25,bce3492,signoff 850,75.9,,9.0,0,0,10416
 020,2026-12-25,bce3492,signoff 1000,50.1,,9.4,0,0,10729
+021,2026-12-25,0e70346,signoff 850 frozen,75.9,,9.0,0,0,10416
+021,2026-12-25,0e70346,signoff 1000 frozen,50.1,,9.4,0,0,10729
+021,2026-12-25,0e70346,eco signoff 850,68.5,,9.0,0,0,10480
+021,2026-12-25,0e70346,eco signoff 1000,50.2,,9.4,0,0,10791
