@@ -9,16 +9,17 @@ Views
 -----
 
 The block comes in two speed grades, 850 MHz and 1 GHz, built from the same RTL and outline into layouts of
-their own. ``make views`` writes every hand-off view of a grade from its final stage into
-``build/GRADE/views/`` (``make views GRADE=1000`` for the 1 GHz grade), after ``make finish``, and checks them
-against the final stage and the ports. Each grade's views belong to its own layout and are not mixed:
+their own. ``make views`` writes every hand-off view of a grade's release 1.2 layout from its final stage into
+``build/GRADE/eco/views/`` (``make views GRADE=1000`` for the 1 GHz grade), and ``make views-frozen`` those
+of the frozen release 1.1 layout into ``build/GRADE/views/``, and checks them against the final stage and the
+ports. Each grade's views belong to its own layout and are not mixed:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - view
-     - file under ``build/GRADE/views/``
+     - file under ``build/GRADE/eco/views/`` (release 1.2)
    * - layout
      - ``pifo_sched.gds`` (register-file macros as black boxes, to be merged with their own layout)
    * - abstract
@@ -57,9 +58,8 @@ pifo_sched, Registers).
 
 Each grade's 1.2 layout is an ECO of its frozen 1.1 layout. The ports, pin positions, outline, floorplan and
 clock tree are those of release 1.1, no flop is added, and the scan chains keep their flops and order.
-Release 1.2 is built with ``ECO=1`` into ``build/GRADE/eco/``, so its views are written by ``make views ECO=1``
-into ``build/GRADE/eco/views/``, with the same files as above. The views of 1.1 and 1.2 belong to their own
-layouts and are not mixed.
+Release 1.2 is built into ``build/GRADE/eco/``, and its views, with the same files as above, into
+``build/GRADE/eco/views/``. The views of 1.1 and 1.2 belong to their own layouts and are not mixed.
 
 Pins and budgets
 ----------------
