@@ -22,3 +22,19 @@ gds = "build/$grade/eco/layout/6_final.gds"
 start = "build/$grade/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
+
+# TARGETS OF THE ECO
+# No frozen cell moves or changes its master, and cells go only where the patch swept them: the except list
+# of the ECO stage names each grade's swept gates (81 at 850 MHz, 85 at 1 GHz), and the bound on their number
+# is the larger of the two.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 85
