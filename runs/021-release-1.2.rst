@@ -32,6 +32,11 @@ eco-record``). Then the release runs ``signoff run signoff/pifo_sched_eco.toml -
       SIGNOFF PASS pifo_sched-eco850: 30 passed; not applicable: antenna, rebuilt, levels, faults
       SIGNOFF PASS pifo_sched-eco1000: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+- The ECO configuration's own targets were then added as goals on the frozen figures (no frozen cell moved or
+  resized, at most 85 cells removed; 43f108b), the clone was fast-forwarded to that commit, and the release
+  runs were repeated into folders of their own: ``-D grade=850 --release`` gave ``SIGNOFF PASS
+  pifo_sched-eco850: 30 passed`` with 8 of 8 goals in 27 minutes, and ``-D grade=1000 --release`` gave
+  @REL2_1000@.
 
 Both frozen final DEFs are byte-identical to release 1.1's (md5 4fe4d62e and 0a8b92fb), and the ECO final
 DEFs to those of the work builds (md5 dd969a8f and 9630a501), on which ``make views`` wrote and checked the

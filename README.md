@@ -32,9 +32,12 @@ pins changed. The ECO layout is the product of release 1.2; `make views` writes 
 during the first run, which changes only the own clock report's and macro hold's count of parasitic gaps),
 `make signoff RECORD=1` and `make signoff GRADE=1000 RECORD=1` gave, for the frozen configuration,
 `SIGNOFF PASS pifo_sched-850: 28 passed` and `SIGNOFF PASS pifo_sched-1000: 28 passed`, and for the ECO
-configuration `SIGNOFF PASS pifo_sched-eco850: 29 passed` and `SIGNOFF PASS pifo_sched-eco1000: 29 passed`; every own check passed on all four layouts. The release
-runs of the ECO configuration gave `SIGNOFF PASS pifo_sched-eco850: 30 passed` and `SIGNOFF PASS pifo_sched-eco1000: 30 passed` (runs/021-release-1.2.rst). The figures below come
-from those runs.
+configuration `SIGNOFF PASS pifo_sched-eco850: 29 passed` and `SIGNOFF PASS pifo_sched-eco1000: 29
+passed`; every own check passed on all four layouts. The release
+runs of the ECO configuration gave `SIGNOFF PASS pifo_sched-eco850: 30 passed` and `SIGNOFF PASS
+pifo_sched-eco1000: 30 passed`, and gave them again after the ECO's own targets were added as goals on the
+frozen figures (no frozen cell moved or resized, at most 85 removed; commit 43f108b, to which the clone was
+fast-forwarded), with every goal met (runs/021-release-1.2.rst). The figures below come from those runs.
 
 | target | specification | 850 MHz grade, ECO | 1 GHz grade, ECO |
 |---|---|---|---|
@@ -108,7 +111,9 @@ both grades, and equivalence of the placed netlist with the RTL. Beside them it 
 checks on the patched copies: sign-off's lock, design, bench and coverage for both grades (mutants at the
 850 MHz grade's period), the patched bench's drift runs at both grades, and `eco-bad-case`, in which the
 patched bench must fail a copy of the patched RTL that leaves the rank pipeline's terms out of `QUEUED`. The
-ECO stage needs the routed database, so it runs under `make signoff` only.
+ECO stage needs the routed database, so it runs under `make signoff` only. `.ci/run` passed on a clean clone
+of a1b14c1 with an empty HOME in 19 minutes, with DRC draws running beside it (runs/021); the commits after it
+change documents, records and the ECO configuration's goals, which no check of CI judges.
 
 `make signoff` rebuilds every result of the 850 MHz grade from a clean checkout: the frozen layout, its whole
 sign-off and the project's own checks (utilization, clock skew, insertion and slew, cell census, idle ratio,
