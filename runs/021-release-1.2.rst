@@ -36,7 +36,7 @@ eco-record``). Then the release runs ``signoff run signoff/pifo_sched_eco.toml -
   resized, at most 85 cells removed; 43f108b), the clone was fast-forwarded to that commit, and the release
   runs were repeated into folders of their own: ``-D grade=850 --release`` gave ``SIGNOFF PASS
   pifo_sched-eco850: 30 passed`` with 8 of 8 goals in 27 minutes, and ``-D grade=1000 --release`` gave
-  @REL2_1000@.
+  ``SIGNOFF PASS pifo_sched-eco1000: 30 passed`` with 11 of 11 goals in 28 minutes.
 
 Both frozen final DEFs are byte-identical to release 1.1's (md5 4fe4d62e and 0a8b92fb), and the ECO final
 DEFs to those of the work builds (md5 dd969a8f and 9630a501), on which ``make views`` wrote and checked the
