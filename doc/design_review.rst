@@ -428,7 +428,8 @@ that the ECO runs met.
        and that is where an ECO route breaks rules.
      - minor
      - Further draws (``--seed``) until those windows are checked, listed in the record.
-     - ``make eco-record`` lists the changed windows and the draws that checked them (run 021)
+     - ``make eco-record`` and ``make eco-drc-draw`` (run 021): 92 of 131 changed windows checked at
+       850 MHz and 72 of 116 at 1 GHz, no marker; the rest unchecked and listed, so the row stays open
    * - E-7
      - The test of E-1 as planned cannot fail: a read started after the transfer reaches the core at least
        7 core cycles later at 1,176 ps (9 at 1,000 ps), when ``ENQ_COUNT`` already counts the descriptor.

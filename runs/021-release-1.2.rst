@@ -185,7 +185,32 @@ window clips to the grid by the middle of the cells in them (44 clips gave 43 di
 draws, so the mapping is approximate at window edges).
 
 In the closing runs, sign-off's own draw checked 28 of the 131 windows that the 850 MHz ECO changed and 25 of
-the 116 of the 1 GHz ECO, with no judged marker. Further draws were running when this was written.
+the 116 of the 1 GHz ECO. The further draws were chosen from the windows that 16 seeds draw on the 850 MHz ECO
+layout (read from the clips that each draw writes before its deck runs, with the deck stopped), greedily by
+the changed windows that each adds, and run on the same clone with ``make eco-drc-draw`` (5 to 9 minutes
+each at ``-j 12``). Every draw passed with 0 judged markers:
+
+====================  ==============================  ===============================================
+grade                 draws                           changed windows checked
+====================  ==============================  ===============================================
+850 MHz               closing run, seeds 11, 2, 6,    92 of 131 (138 of the 216 windows drawn)
+                      7, 9, 8
+1 GHz                 closing run, seeds 11, 6, 2     72 of 116 (111 of the 216 windows drawn)
+====================  ==============================  ===============================================
+
+Windows are named (column, row) from the south-west corner, 9.84 um wide and 9.225 um high. Changed and not
+checked by any draw:
+
+- 850 MHz grade (39): (1,0) (1,1) (1,2) (1,3) (2,0) (2,1) (2,2) (2,3) (3,0) (3,1) (3,2) (3,3) (4,1) (4,2)
+  (4,3) (5,1) (6,1) (7,1) (7,9) (8,1) (8,3) (8,9) (9,1) (9,2) (9,3) (10,1) (10,2) (10,5) (10,9) (11,2) (11,3)
+  (12,10) (14,1) (15,3) (15,7) (16,1) (17,1) (17,3) (17,6).
+- 1 GHz grade (44): (1,0) (1,1) (1,2) (1,3) (1,5) (1,7) (1,9) (1,11) (2,0) (2,1) (2,2) (2,3) (2,8) (2,10)
+  (3,2) (3,5) (3,7) (4,2) (4,4) (4,6) (5,1) (5,2) (5,3) (5,7) (6,1) (6,2) (6,3) (6,5) (6,11) (7,11) (8,11)
+  (9,10) (10,9) (12,1) (12,8) (12,10) (14,1) (14,8) (14,10) (16,3) (16,5) (16,6) (17,1) (17,6).
+
+Most of the 850 MHz grade's unchecked windows lie over the macro row (rows 0 to 3, columns 1 to 11), where
+the changed wires cross the register files. No draw of the 17 seeds read reached a window of columns 1 to 4
+in rows 0 to 3, so the draw may leave out windows that hold mostly a black box; that was not confirmed.
 
 Problems
 --------
@@ -207,7 +232,9 @@ Problems
 Not run or unchecked
 --------------------
 
-- DRC windows that the ECO changed and that no draw reached (see DRC windows).
+- DRC on 39 of the 131 changed windows of the 850 MHz ECO layout and 44 of the 116 of the 1 GHz one (listed
+  under DRC windows): the draws ran out of the session's time, and the next seeds of the 850 MHz grade add
+  three windows or fewer each.
 - ``make equiv-mutants`` was not run on the ECO netlists; ``make ECO=1 equiv`` ran on the 850 MHz ECO
   netlist only.
 - Sign-off drew no mutant in the new logic. Six mutants of it made by hand (the pipeline term removed; the

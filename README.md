@@ -77,9 +77,11 @@ in the drift runs, and review rows E-1 to E-9 in doc/design_review.rst.
 
 What is open or rests on estimates:
 
-- DRC on the ECO layouts: sign-off's own draw of 44 windows checked 28 of the 131 windows that the 850 MHz
-  ECO changed (a new cell or a rerouted net) and 25 of the 116 of the 1 GHz ECO; the further draws of
-  runs/021 add to that, and the windows that no draw reached are listed there, unchecked.
+- DRC on the ECO layouts is not complete: sign-off's own draw and further draws (`make eco-drc-draw`, six
+  seeds at 850 MHz, three at 1 GHz) checked 92 of the 131 windows that the 850 MHz ECO changed (a new cell or
+  a rerouted net) and 72 of the 116 of the 1 GHz ECO, all with 0 judged markers. The 39 and 44 windows that
+  no draw reached are listed in runs/021; most of the 850 MHz grade's lie over the macro row. Review row E-6
+  asks for every changed window, so it stays open.
 - The register-file figures are estimates, as in release 1.1: the kit gives the macros a typical timing view
   only, no power characterization and no layout (doc/integration.rst, Estimates).
 - Sign-off's rtl check leaves some compare points to 20,000 random cycles (221 and 220 of 32,391 in the ECO
