@@ -16,7 +16,7 @@ that decided something.
 
 ## Status: release 1.2, the QUEUED register as an ECO on both grades
 
-Release 1.2 is the commit that this README names in its record, runs/021. It adds one read-only register, `QUEUED` at 0x0028 (the descriptors that the
+Release 1.2 is commit 97cbcab (this README's later commit only names it). It adds one read-only register, `QUEUED` at 0x0028 (the descriptors that the
 block holds in the core cycle of the access), and raises `ID` to 0x5046_0101, so that software can tell that
 the block is empty before it changes a flow's level or formula or resets the core. The change is a functional
 ECO on the frozen release 1.1 layouts of both grades. The RTL, testbench, model, constraints, flow scripts,
@@ -73,7 +73,8 @@ What is closed: `QUEUED` and the new `ID` on both grades' ECO layouts with every
 only the swept gates removed, listed under `except`), equivalence of each ECO netlist with its patched
 synthesis (sign-off's `equiv`) and with the patched RTL (sign-off's `rtl`, and the project's own check,
 `make ECO=1 equiv`: 1,569 of 1,569 points, every output and macro pin), the patched bench at both periods and
-in the drift runs, and review rows E-1 to E-9 in doc/design_review.rst.
+in the drift runs, and review rows E-1 to E-5 and E-7 to E-9 in doc/design_review.rst (E-6, DRC of every
+changed window, stays open below).
 
 What is open or rests on estimates:
 
