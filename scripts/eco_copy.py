@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Copy the sources that design.json names, apply the ECO patch to the copy, and write the copy's design
-description with the grade's core period."""
+"""Copy the sources that design.json names, apply the ECO patches to the copy in order, and write the copy's
+design description with the grade's core period."""
 import argparse
 import json
 import os
@@ -12,7 +12,8 @@ import sys
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, help="the committed design.json")
-    parser.add_argument("--patch", required=True, help="a unified diff against the project's root (-p1)")
+    parser.add_argument("--patch", required=True, action="append",
+                        help="a unified diff against the project's root (-p1); patches apply in the order given")
     parser.add_argument("--clock", required=True, help="the port of the clock whose period the grade sets")
     parser.add_argument("--period-ns", required=True, type=float)
     parser.add_argument("--out", required=True, help="folder under the project's root for src/ and design.json")
@@ -32,20 +33,22 @@ def main():
         os.makedirs(os.path.join(source_dir, os.path.dirname(path)), exist_ok=True)
         shutil.copy2(path, os.path.join(source_dir, path))
 
-    with open(args.patch) as handle:
-        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", source_dir],
-                                stdin=handle, capture_output=True, text=True)
-    print(result.stdout, end="")
-    if result.returncode != 0:
-        print(result.stderr, end="")
-        sys.exit(f"eco_copy: {args.patch} does not apply to the copy (exit {result.returncode})")
-    rejects = [name for root, _, names in os.walk(source_dir) for name in names if name.endswith((".rej", ".orig"))]
-    if rejects:
-        sys.exit(f"eco_copy: the patch left {', '.join(rejects)}")
+    for patch in args.patch:
+        before = {path: open(os.path.join(source_dir, path), "rb").read() for path in sources}
+        with open(patch) as handle:
+            result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", source_dir],
+                                    stdin=handle, capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0:
+            print(result.stderr, end="")
+            sys.exit(f"eco_copy: {patch} does not apply to the copy (exit {result.returncode})")
+        rejects = [name for root, _, names in os.walk(source_dir) for name in names if name.endswith((".rej", ".orig"))]
+        if rejects:
+            sys.exit(f"eco_copy: {patch} left {', '.join(rejects)}")
+        if all(open(os.path.join(source_dir, path), "rb").read() == before[path] for path in sources):
+            sys.exit(f"eco_copy: {patch} changed none of the copied files")
     changed = [path for path in sources
                if open(path, "rb").read() != open(os.path.join(source_dir, path), "rb").read()]
-    if not changed:
-        sys.exit(f"eco_copy: {args.patch} changed none of the copied files")
 
     def moved(path):
         return os.path.join(source_dir, path)
@@ -62,7 +65,8 @@ def main():
     with open(os.path.join(args.out, "design.json"), "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
-    print(f"eco_copy: {len(sources)} files in {source_dir}, {len(changed)} patched ({', '.join(changed)}); "
+    print(f"eco_copy: {len(sources)} files in {source_dir}, {len(changed)} patched ({', '.join(changed)}) by "
+          f"{', '.join(args.patch)}; "
           f"{args.clock} at {args.period_ns} ns")
 
 
