@@ -17,10 +17,23 @@ export PIFO_GRADE := $(GRADE)
 # Release 1.1 is frozen: the sources build each grade's layout in build/GRADE. Release 1.2 adds the QUEUED
 # register as an ECO on that layout. make ECO=1 builds the patched copy's results in build/GRADE/eco, from its
 # synthesis and the ECO stage on the frozen final database to the same finish, views, sign-off and own checks.
+# Release 1.3 refuses writes to the read-only registers, as a metal-only ECO on the spare gates of the release
+# 1.2 layout: make METAL=1 builds the twice-patched copy's results in build/GRADE/metal.
 FROZEN_BUILD := build/$(GRADE)
 ECO_BUILD := $(FROZEN_BUILD)/eco
+METAL_BUILD := $(FROZEN_BUILD)/metal
 ECO ?= 0
-ifeq ($(ECO),1)
+METAL ?= 0
+ifeq ($(METAL),1)
+BUILD := $(METAL_BUILD)
+SIGNOFF_CONFIG := signoff/$(TOP)_metal.toml -D grade=$(GRADE)
+DESIGN_JSON := $(METAL_BUILD)/design.json
+# The census counts the spare cells apart, those that the fragment uses apart from those left
+OWN_CENSUS_GROUPS := --group 'spare=spare_.*' --spares 'spare_[0-9]+_[0-9]+'
+# The picture marks the spares that the fragment uses apart from those left
+USED_SPARES = $(shell tail -n +2 $(LAYOUT)/reports/metal_binding.txt 2>/dev/null | cut -f3 | paste -sd'|' -)
+PICTURE_PICKS = --def $(FINAL).def --pick '$(USED_SPARES)' --pick '(?!($(USED_SPARES))$$)spare_.*'
+else ifeq ($(ECO),1)
 BUILD := $(ECO_BUILD)
 SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml -D grade=$(GRADE)
 DESIGN_JSON := $(ECO_BUILD)/design.json
@@ -172,7 +185,49 @@ $(ROUTE_DB): $(STAMPS)/route
 	$(call layout-run,route)
 
 eco: $(ECO_DB)
-ifeq ($(ECO),1)
+ifeq ($(METAL),1)
+# The metal-only ECO takes the place of the timing ECO. The fragment is resolved against the release 1.2
+# netlist and proved on a rewired copy of it before its gates are bound to spares; the changed nets are then
+# routed with every other wire held, in a scratch session, and spliced back.
+METAL_START := $(ECO_BUILD)/layout/6_final
+METAL_FRAGMENT := eco/readonly.fragment
+METAL_SCRIPTS := eco/settings.tcl eco/metal_settings.tcl eco/metal.tcl eco/metal_route.tcl eco/metal_load.tcl \
+  scripts/def_splice.py
+METAL_PROOF := $(LAYOUT)/fragment.proof
+$(STAMPS)/metal-fragment: $(SYNTH_NETLIST) FORCE
+	$(call stamp,metal-fragment,$(SYNTH_NETLIST) $(METAL_START).v $(METAL_START).def $(METAL_START).spef \
+	  $(METAL_FRAGMENT) scripts/metal_fragment.py eco/metal_slack.tcl eco/metal_settings.tcl tools/tools.mk \
+	  tools/equiv.py $(LAYOUT_COMMON),$(SLOW_LIBS) $(MACRO_LIB))
+$(METAL_PROOF): EQUIV_DIR = $(realpath $(BUILD))/equiv-fragment
+$(METAL_PROOF): $(STAMPS)/metal-fragment
+	@mkdir -p $(LAYOUT)/logs $(LAYOUT)/reports
+	METAL_START_DB=$(METAL_START).odb METAL_START_SPEF=$(METAL_START).spef METAL_SLACK=$(LAYOUT)/reports/metal_cone_slack.txt \
+	  $(PNR) eco/metal_slack.tcl > $(LAYOUT)/logs/metal_slack.log 2>&1 || { tail -30 $(LAYOUT)/logs/metal_slack.log; exit 1; }
+	python3 scripts/metal_fragment.py --netlist $(METAL_START).v --libs "$(SLOW_LIBS) $(MACRO_LIB)" \
+	  --slack $(LAYOUT)/reports/metal_cone_slack.txt \
+	  --fragment $(METAL_FRAGMENT) --out $(LAYOUT)/fragment.txt --netlist-out $(LAYOUT)/fragment.v \
+	  > $(LAYOUT)/reports/metal_fragment.txt; status=$$?; cat $(LAYOUT)/reports/metal_fragment.txt; exit $$status
+	$(call equiv-run,$(LAYOUT)/fragment.v)
+	python3 tools/equiv.py verdict --out $(EQUIV_DIR) --status $$(cat $(EQUIV_DIR)/status) > $@
+
+$(STAMPS)/eco: $(METAL_PROOF) FORCE
+	$(call stamp,eco,$(METAL_PROOF) $(LAYOUT)/fragment.txt $(METAL_START).def $(METAL_START).spef $(METAL_SCRIPTS) \
+	  $(LAYOUT_COMMON),)
+$(ECO_DB): $(STAMPS)/eco
+	@mkdir -p $(LAYOUT)/logs $(LAYOUT)/reports
+	METAL_START_DB=$(METAL_START).odb METAL_START_SPEF=$(METAL_START).spef METAL_RESOLVED=$(LAYOUT)/fragment.txt \
+	  $(PNR) eco/metal.tcl > $(LAYOUT)/logs/metal.log 2>&1 || { tail -30 $(LAYOUT)/logs/metal.log; exit 1; }
+	@grep -a -h "^flow:" $(LAYOUT)/logs/metal.log
+	METAL_UNROUTED_DEF=$(LAYOUT)/6_metal_unrouted.def METAL_CHANGED=$(LAYOUT)/metal_changed.txt \
+	  METAL_ROUTED_DEF=$(LAYOUT)/6_metal_routed.def \
+	  $(PNR) eco/metal_route.tcl > $(LAYOUT)/logs/metal_route.log 2>&1 || { tail -30 $(LAYOUT)/logs/metal_route.log; exit 1; }
+	@grep -a -h "^flow:" $(LAYOUT)/logs/metal_route.log
+	python3 scripts/def_splice.py --patched $(LAYOUT)/6_metal_unrouted.def --routed $(LAYOUT)/6_metal_routed.def \
+	  --changed $(LAYOUT)/metal_changed.txt --out $(LAYOUT)/6_metal_spliced.def
+	METAL_SPLICED_DEF=$(LAYOUT)/6_metal_spliced.def $(PNR) eco/metal_load.tcl > $(LAYOUT)/logs/metal_load.log 2>&1 \
+	  || { tail -30 $(LAYOUT)/logs/metal_load.log; exit 1; }
+	@grep -a -h "^flow:" $(LAYOUT)/logs/metal_load.log || true
+else ifeq ($(ECO),1)
 # The functional ECO takes the place of the timing ECO: the patched netlist's cones of the changed registers go
 # into the frozen final database, with the spare cells, and only the nets whose pins changed are routed again.
 ECO_START := $(FROZEN_BUILD)/layout/6_final
@@ -227,14 +282,16 @@ define view-run
 	@grep -a -h '^flow:' $(LAYOUT)/logs/views_$(1).log || true
 endef
 
-# The product of release 1.2 is the ECO layout, so make views writes its views; make views-frozen writes the
-# frozen layout's
-.PHONY: layout-views views-frozen
+# The product of release 1.3 is the metal ECO's layout, so make views writes its views; make views-eco and make
+# views-frozen write those of the release 1.2 and the release 1.1 layout
+.PHONY: layout-views views-eco views-frozen
 layout-views: $(VIEW_WORK)/check.txt
-ifeq ($(ECO),1)
+ifneq ($(filter 1,$(ECO) $(METAL)),)
 views: layout-views
 else
-views: $(FINAL).gds $(ECO_BUILD)/design.json
+views: released-defs $(METAL_BUILD)/design.json
+	$(MAKE) --no-print-directory METAL=1 layout-views
+views-eco: $(FINAL).gds $(ECO_BUILD)/design.json
 	$(MAKE) --no-print-directory ECO=1 layout-views
 views-frozen: layout-views
 endif
@@ -330,6 +387,14 @@ $(ECO_BUILD)/design.json: design.json $(ECO_PATCH) $(ECO_SOURCES) scripts/eco_co
 	python3 scripts/eco_copy.py --design design.json --patch $(ECO_PATCH) --clock clk --period-ns $(PERIOD_NS) \
 	  --out $(ECO_BUILD)
 
+# RELEASE 1.3 SOURCES
+# The second patch applies after the first, to a copy of its own
+METAL_PATCH := eco/readonly.patch
+$(METAL_BUILD)/design.json: design.json $(ECO_PATCH) $(METAL_PATCH) $(ECO_SOURCES) scripts/eco_copy.py
+	@mkdir -p $(METAL_BUILD)
+	python3 scripts/eco_copy.py --design design.json --patch $(ECO_PATCH) --patch $(METAL_PATCH) --clock clk \
+	  --period-ns $(PERIOD_NS) --out $(METAL_BUILD)
+
 # The ECO stage lists the cells that it swept, and [frozen] excepts them. Before that stage has run, the list is
 # empty, which only the frozen check reads.
 $(ECO_BUILD)/frozen.toml: scripts/eco_frozen.py FORCE
@@ -350,18 +415,32 @@ SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_STATUS := $(BUILD)/signoff/full.status
 SIGNOFF_LOG := $(BUILD)/signoff/full.log
 QUICK_OUT := $(BUILD)/signoff/quick
-# The project's own checks run after sign-off even when it fails. The frozen layout must reach SIGNOFF PASS, and
-# its ECO is then built and signed off whatever the frozen verdict was; the ECO's items may stand open on the
-# pending list, but none may fail.
-.PHONY: signoff-frozen eco-signoff
-ifeq ($(ECO),1)
+# The project's own checks run after sign-off even when it fails. make signoff rebuilds releases 1.1 and 1.2,
+# holds their final DEFs to the released ones, and signs off only the release 1.3 layout, whose items may stand
+# open on the pending list but none fail; their own sign-off stands in the run records. make signoff-all signs
+# off all three layouts of the grade, the frozen one to SIGNOFF PASS.
+RELEASED_DEFS := eco/released.md5
+.PHONY: signoff-all signoff-frozen eco-signoff metal-signoff released-defs
+ifneq ($(filter 1,$(ECO) $(METAL)),)
 signoff: signoff-run $(if $(OWN_CHECKS),own-checks)
 	@status=$$(cat $(SIGNOFF_STATUS)); test "$$status" = 0 || { echo "signoff: the ECO's sign-off exit $$status"; exit 1; }
 else
 signoff:
+	@status=0; $(MAKE) --no-print-directory released-defs || status=1; \
+	  if [ $$status = 0 ]; then $(MAKE) --no-print-directory metal-signoff || status=1; \
+	  $(MAKE) --no-print-directory metal-record || status=1; fi; exit $$status
+
+signoff-all:
 	@status=0; $(MAKE) --no-print-directory signoff-frozen || status=1; \
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
-	  $(MAKE) --no-print-directory eco-record || status=1; exit $$status
+	  $(MAKE) --no-print-directory eco-record || status=1; \
+	  $(MAKE) --no-print-directory metal-signoff || status=1; \
+	  $(MAKE) --no-print-directory metal-record || status=1; exit $$status
+
+# The final DEFs of releases 1.1 and 1.2, rebuilt, must equal the released ones byte for byte
+released-defs: $(FINAL).def $(ECO_BUILD)/design.json
+	$(MAKE) --no-print-directory ECO=1 finish
+	grep ' build/$(GRADE)/' $(RELEASED_DEFS) | md5sum -c
 
 signoff-frozen: signoff-run $(if $(OWN_CHECKS),own-checks)
 	@status=$$(cat $(SIGNOFF_STATUS)); test "$$status" = 0 || { echo "signoff: exit $$status"; exit 1; }
@@ -369,13 +448,18 @@ signoff-frozen: signoff-run $(if $(OWN_CHECKS),own-checks)
 
 eco-signoff: $(FINAL).gds $(ECO_BUILD)/design.json
 	$(MAKE) --no-print-directory ECO=1 signoff
+
+metal-signoff: released-defs $(METAL_BUILD)/design.json
+	$(MAKE) --no-print-directory METAL=1 signoff
 endif
 
-# Whole runs wait for each other on a lock, so that both grades can be built side by side
+# Whole runs wait for each other on a lock, so that both grades can be built side by side. RECORD=1 adds the
+# run to runs/signoff.csv, and RELEASE=1 judges it by the release bars.
 SIGNOFF_LOCK ?= /tmp/pifo-signoff.lock
 signoff-run: $(FINAL).gds $(GRADE_DESIGN) $(if $(filter 1,$(ECO)),$(ECO_BUILD)/frozen.toml)
 	@mkdir -p $(BUILD)/signoff
-	{ flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(if $(RECORD),--record); \
+	{ flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(if $(RECORD),--record) \
+	  $(if $(RELEASE),--release); \
 	  echo $$? > $(SIGNOFF_STATUS); } 2>&1 | tee $(SIGNOFF_LOG)
 
 signoff-quick: $(FINAL).gds $(GRADE_DESIGN)
@@ -419,6 +503,39 @@ eco-record:
 	python3 scripts/eco_margins.py --side "setup at SS" $(ECO_RECORD)/frozen_max_SS.txt $(ECO_RECORD)/eco_max_SS.txt \
 	  --side "hold at FF" $(ECO_RECORD)/frozen_min_FF.txt $(ECO_RECORD)/eco_min_FF.txt --out $(ECO_RECORD)/margins.txt
 
+# RECORD OF RELEASE 1.3
+# The DRC windows changed by either ECO, release 1.1 against release 1.3, with those over the register files
+# apart, and which the sign-off run and the further draws of make metal-drc-draw SEED=N checked. Then the worst
+# slack of each class of endpoint, the three changed registers each a class of their own, of the release 1.2
+# and the release 1.3 layout side by side, both on the flow's own extraction, setup at SS and hold at FF.
+METAL_RECORD := $(METAL_BUILD)/record
+METAL_SIGNOFF_OUT := $(METAL_BUILD)/signoff/full
+METAL_MARGIN_REGISTERS := u_csr.response_error u_csr.response_data[0] u_csr.response_data[1]
+.PHONY: metal-record metal-drc-draw
+metal-record:
+	@mkdir -p $(METAL_RECORD)
+	$(PYTHON_EXE) scripts/eco_windows.py --frozen $(FROZEN_BUILD)/layout/6_final.def --eco $(METAL_BUILD)/layout/6_final.def \
+	  --macro-lef $(MACRO_LEF) --out $(METAL_RECORD)/windows.txt \
+	  $(foreach run,$(METAL_SIGNOFF_OUT) $(sort $(wildcard $(METAL_BUILD)/signoff/drc-*)),--drawn $(run)/drc)
+	tail -n +2 $(METAL_BUILD)/layout/reports/metal_binding.txt | cut -f3 > $(METAL_RECORD)/used_spares.txt
+	@for layout in eco:$(ECO_BUILD)/layout/6_final metal:$(METAL_BUILD)/layout/6_final; do \
+	  for run in max:slow:SS min:fast:FF; do \
+	    set -- $$(echo $$layout $$run | tr : ' '); \
+	    MARGIN_CORNER=$$4 MARGIN_SIDE=$$3 MARGIN_DB=$$2.odb MARGIN_SPEF=$$2.spef MARGIN_SDC=$(FUNC_SDC) \
+	    MARGIN_NEW_CELLS=$(METAL_RECORD)/used_spares.txt MARGIN_CHANGED_NETS=$(METAL_BUILD)/layout/metal_changed.txt \
+	    MARGIN_REGISTERS='$(METAL_MARGIN_REGISTERS)' MARGIN_OUT=$(METAL_RECORD)/$$1_$$3_$$5.txt \
+	    $(PNR) scripts/path_margins.tcl > $(METAL_RECORD)/$$1_$$3_$$5.log 2>&1 || { tail -20 $(METAL_RECORD)/$$1_$$3_$$5.log; exit 1; }; \
+	  done; done
+	python3 scripts/eco_margins.py --side "setup at SS" $(METAL_RECORD)/eco_max_SS.txt $(METAL_RECORD)/metal_max_SS.txt \
+	  --side "hold at FF" $(METAL_RECORD)/eco_min_FF.txt $(METAL_RECORD)/metal_min_FF.txt --out $(METAL_RECORD)/margins.txt
+	@grep -a -h "^flow: 6_metal" $(METAL_BUILD)/layout/logs/metal*.log | tee $(METAL_RECORD)/route.txt
+
+# A further draw of DRC windows on the release 1.3 layout
+metal-drc-draw:
+	@test -n "$(SEED)" || { echo "metal-drc-draw: give SEED=N"; exit 1; }
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP)_metal.toml -D grade=$(GRADE) --only drc --seed $(SEED) -j $(DRC_THREADS) \
+	  --out $(METAL_BUILD)/signoff/drc-$(SEED)
+
 # A further draw of DRC windows on the ECO layout
 eco-drc-draw:
 	@test -n "$(SEED)" || { echo "eco-drc-draw: give SEED=N"; exit 1; }
@@ -443,21 +560,23 @@ FORCE:
 # Every landing: sign-off's function checks, and beside them the flow with the floorplan check and its bad
 # case, the early sign-off of the placed layout, the hand-off views with their check and its bad case, the
 # resets from random start states, the bench at both grades' periods, and equivalence of the placed netlist
-# with the RTL. The ECO's patched copies get sign-off's function checks, the drift runs of their bench and the
-# bad case of its QUEUED check; the ECO stage itself needs the routed database and runs under make signoff
-# only. All three parts always run to the end, and any one failing fails the whole.
+# with the RTL. The twice-patched copies of release 1.3 get sign-off's function checks, the drift runs of their
+# bench and the hand-made mutants of both ECOs' logic, and release 1.2's copy the bad case of its QUEUED check;
+# the ECO stages need the routed databases and run under make signoff only. Release 1.2's own function checks,
+# which release 1.3's cover, moved to make ci-eco. All three parts always run to the end, and any one failing
+# fails the whole.
 CI_OUT := $(BUILD)/signoff/ci
 CI_FUNCTION_LOG := $(BUILD)/ci-function.log
-CI_ECO_LOG := $(BUILD)/ci-eco.log
-.PHONY: ci ci-function ci-layout ci-eco eco-sources eco-function eco-bad-case
+CI_METAL_LOG := $(BUILD)/ci-metal.log
+.PHONY: ci ci-function ci-layout ci-eco ci-metal eco-sources eco-function eco-bad-case metal-sources metal-function
 ci:
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory ci-function > $(CI_FUNCTION_LOG) 2>&1 & function=$$!; \
-	$(MAKE) --no-print-directory ci-eco > $(CI_ECO_LOG) 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory ci-metal > $(CI_METAL_LOG) 2>&1 & metal=$$!; \
 	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
-	wait $$function; status=$$?; wait $$eco; eco=$$?; cat $(CI_FUNCTION_LOG) $(CI_ECO_LOG); \
-	echo "ci: layout checks exit $$layout, function checks exit $$status, ECO checks exit $$eco"; \
-	test $$layout -eq 0 -a $$status -eq 0 -a $$eco -eq 0
+	wait $$function; status=$$?; wait $$metal; metal=$$?; cat $(CI_FUNCTION_LOG) $(CI_METAL_LOG); \
+	echo "ci: layout checks exit $$layout, function checks exit $$status, ECO checks exit $$metal"; \
+	test $$layout -eq 0 -a $$status -eq 0 -a $$metal -eq 0
 
 ci-function: $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)
@@ -472,7 +591,7 @@ ci-bench:
 	$(MAKE) --no-print-directory bench-drift
 	$(MAKE) --no-print-directory GRADE=1000 bench bench-drift
 
-# The patched copies of both grades: mutants at the 850 MHz grade's period, the rest at each grade's
+# Release 1.2's patched copies of both grades: mutants at the 850 MHz grade's period, the rest at each grade's
 ECO_CI_CHECKS := lock,design,bench,coverage
 ci-eco:
 	$(MAKE) --no-print-directory eco-sources
@@ -490,17 +609,49 @@ eco-sources: $(ECO_BUILD)/design.json $(ECO_BUILD)/frozen.toml
 eco-function: $(GRADE_DESIGN) $(ECO_BUILD)/frozen.toml
 	signoff run $(SIGNOFF_CONFIG) --only $(ECO_CI_CHECKS) -j 4 --out $(CI_OUT)
 
+# Release 1.3's twice-patched copies of both grades: mutants at the 850 MHz grade's period, the rest at each
+# grade's, and the hand-made mutants at the 850 MHz grade's period
+ci-metal:
+	$(MAKE) --no-print-directory eco-sources metal-sources
+	$(MAKE) --no-print-directory GRADE=1000 metal-sources
+	@status=0; \
+	$(MAKE) --no-print-directory METAL=1 metal-function ECO_CI_CHECKS=$(ECO_CI_CHECKS),mutants || status=1; \
+	$(MAKE) --no-print-directory METAL=1 GRADE=1000 metal-function || status=1; \
+	$(MAKE) --no-print-directory METAL=1 bench-drift || status=1; \
+	$(MAKE) --no-print-directory METAL=1 GRADE=1000 bench-drift || status=1; \
+	$(MAKE) --no-print-directory METAL=1 hand-mutants || status=1; \
+	$(MAKE) --no-print-directory ECO=1 eco-bad-case || status=1; \
+	exit $$status
+
+metal-sources: $(METAL_BUILD)/design.json
+
+metal-function: $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --only $(ECO_CI_CHECKS) -j 4 --out $(CI_OUT)
+
 # TESTBENCH
 include tb/bench.mk
 include tools/sim.mk
 
-# The ECO's bench and four-state runs take the patched copy's RTL, testbench and model
-ifeq ($(ECO),1)
+# The ECOs' bench and four-state runs take the patched copy's RTL, testbench and model
+ifneq ($(filter 1,$(ECO) $(METAL)),)
 ECO_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' \
   2>/dev/null)
 BENCH_FILES := $(RTL_FILES) $(BENCH_MODELS) $(ECO_BENCH_FILES)
 FOUR_STATE_FILES := $(RTL_FILES) rtl/macro_models/fakeregfile_128x64.sv tb/cells/ICGx2_ASAP7_75t_L.sv $(ECO_BENCH_FILES)
 $(BENCH_BIN): $(DESIGN_JSON)
+endif
+ifeq ($(METAL),1)
+# Hand-made mutants of the logic that both ECOs added, each of which must fail the twice-patched bench
+HAND_MUTANTS := eco/mutants.txt
+HAND_MUTANTS_OUT := $(BUILD)/cases/hand-mutants
+.PHONY: hand-mutants
+hand-mutants:
+	@rm -rf $(HAND_MUTANTS_OUT) && mkdir -p $(HAND_MUTANTS_OUT)
+	python3 scripts/eco_mutants.py --source $(METAL_BUILD)/src --list $(HAND_MUTANTS) --work $(HAND_MUTANTS_OUT)/work \
+	  --period $(BENCH_PERIOD) --jobs 4 --summary $(HAND_MUTANTS_OUT)/summary.txt \
+	  --build '$(MAKE) --no-print-directory METAL=1 GRADE=$(GRADE) {binary} BENCH_DIR={work} BENCH_FILES="{files}"'
+endif
+ifeq ($(ECO),1)
 
 # The QUEUED check must fail a copy of the patched RTL that leaves out the rank pipeline's stages, as the
 # counters' difference alone would read

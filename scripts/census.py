@@ -17,6 +17,11 @@ class Unreadable(Exception):
     pass
 
 
+# Pin to net of every instance of the last netlist read
+connections = {}
+SPARE_OUTPUT = "Y"
+
+
 def open_text(path):
     return gzip.open(path, "rt") if path.endswith(".gz") else open(path)
 
@@ -57,6 +62,7 @@ def read_instances(path):
     """Master of every instance of the netlist's single module."""
     modules = []
     instances = []
+    connections.clear()
     for tokens in statements(path):
         head = tokens[0]
         if head == "module":
@@ -65,6 +71,12 @@ def read_instances(path):
             continue
         elif len(tokens) >= 4 and re.fullmatch(r"\\?\S+", head) and tokens[2] == "(" and tokens[-2] == ")":
             instances.append((tokens[1], head))
+            pins = {}
+            for index in range(3, len(tokens) - 3):
+                if tokens[index] == "." and tokens[index + 2] == "(":
+                    end = tokens.index(")", index + 3)
+                    pins[tokens[index + 1]] = "".join(tokens[index + 3:end])
+            connections[tokens[1].lstrip("\\")] = pins
         else:
             raise Unreadable(f"{path}: unparsed statement: {' '.join(tokens[:8])}")
     if len(modules) != 1:
@@ -173,7 +185,52 @@ def census(args):
           f"(at most {100 * SLVT_LIMIT:.0f}%)")
     if not unapproved:
         print(f"PASS census: every master is approved or a macro ({', '.join(sorted(macros))})")
+    if args.spares:
+        failed += spares(args.spares, instances)
     return failed
+
+
+def spares(expression, instances):
+    """Spare gates used and left, by group and kind. A used spare drives a net and takes no input from its tie,
+    and one left drives nothing and takes every input from it."""
+    pattern = re.compile(expression)
+    used = Counter()
+    left = Counter()
+    groups = {}
+    faults = []
+    for instance, master in instances:
+        name = instance.lstrip("\\").replace("\\", "")
+        if not pattern.fullmatch(name):
+            continue
+        group = name.rsplit("_", 1)[0]
+        kind = master.split("_")[0]
+        pins = connections.get(instance.lstrip("\\"), {})
+        inputs = {pin: net for pin, net in pins.items() if pin != SPARE_OUTPUT}
+        tied = [pin for pin, net in inputs.items() if net == f"{group}_low"]
+        if pins.get(SPARE_OUTPUT):
+            used[kind] += 1
+            groups.setdefault(group, []).append(kind)
+            if tied:
+                faults.append(f"{name} ({kind}) drives {pins[SPARE_OUTPUT]} with {', '.join(tied)} still on the tie")
+        else:
+            left[kind] += 1
+            if len(tied) != len(inputs) or not inputs:
+                faults.append(f"{name} ({kind}) drives nothing and has inputs off its tie")
+    if not used and not left:
+        raise Unreadable(f"no spare gate matches {expression}")
+    print(f"  spares      {'kind':<8}{'used':>6}{'left':>6}")
+    for kind in sorted(set(used) | set(left)):
+        print(f"              {kind:<8}{used[kind]:>6}{left[kind]:>6}")
+    print(f"              {'total':<8}{sum(used.values()):>6}{sum(left.values()):>6}")
+    for group in sorted(groups, key=lambda name: int(name.rsplit("_", 1)[1])):
+        counts = Counter(groups[group])
+        print(f"  spares used in {group}: " + ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())))
+    for fault in faults:
+        print(f"FAIL census: spare {fault}")
+    if not faults:
+        print(f"PASS census: {sum(used.values())} spare gates used, each off its tie, and {sum(left.values())} left, "
+              "each on it")
+    return len(faults)
 
 
 def main():
@@ -183,6 +240,7 @@ def main():
     parser.add_argument("--macro", action="append", default=[], help="a macro's master name")
     parser.add_argument("--group", action="append", default=[],
                         help="NAME=EXPRESSION: instances whose names match, counted as a kind of their own")
+    parser.add_argument("--spares", help="EXPRESSION: spare gates, counted as used or left by group and kind")
     args = parser.parse_args()
     try:
         failed = census(args)

@@ -57,6 +57,7 @@ def main():
     parser.add_argument("--drawn", action="append", default=[], help="a DRC run's folder with window*.gds clips")
     parser.add_argument("--out", required=True)
     parser.add_argument("--added", help="a file to list the cells that the frozen layout lacks, one a line")
+    parser.add_argument("--macro-lef", help="LEF of the macros that the GDS holds as empty cells")
     args = parser.parse_args()
 
     units, die, frozen_cells, frozen_nets = sections(args.frozen)
@@ -86,6 +87,32 @@ def main():
         for point in route_points(eco_nets[name], units):
             changed.setdefault(window(*point), set()).add("wire")
 
+    # The register files are empty cells in the GDS, so no deck sees their metal: a window over one is never
+    # counted as checked, and the router's own check of the final routing stands in for it
+    over_macro = set()
+    if args.macro_lef:
+        sizes = {name: (float(width), float(height)) for name, width, height in
+                 re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", open(args.macro_lef).read(), re.S)}
+        text = open(args.eco).read()
+        components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+        macros = 0
+        for master, x, y, orient in re.findall(r"\n\s*-\s+\S+\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                                               components):
+            if master not in sizes:
+                continue
+            width, height = sizes[master] if orient in ("N", "S", "FN", "FS") else sizes[master][::-1]
+            left, bottom = float(x) / units, float(y) / units
+            first, last = window(left, bottom), window(left + width - 1e-6, bottom + height - 1e-6)
+            for column in range(first[0], last[0] + 1):
+                for row in range(first[1], last[1] + 1):
+                    over_macro.add((column, row))
+            macros += 1
+        if not macros:
+            sys.exit(f"eco_windows: no macro of {args.macro_lef} in {args.eco}")
+    for key in changed:
+        if key in over_macro:
+            changed[key].add("macro")
+
     drawn = {}
     if args.drawn:
         import klayout.db as db
@@ -113,9 +140,11 @@ def main():
              "# column row what checked_by"]
     for key in sorted(changed):
         lines.append(f"{key[0]} {key[1]} {','.join(sorted(changed[key]))} {','.join(drawn.get(key, ['-']))}")
-    checked = sum(1 for key in changed if key in drawn)
+    checked = sum(1 for key in changed if key in drawn and key not in over_macro)
+    macro_windows = sum(1 for key in changed if key in over_macro)
     lines.append(f"# {len(changed)} of {columns * rows} windows changed, {checked} of them checked by "
-                 f"{len(args.drawn)} DRC runs, which drew {len(drawn)} windows")
+                 f"{len(args.drawn)} DRC runs, which drew {len(drawn)} windows"
+                 + (f"; {macro_windows} changed windows over a macro, none counted as checked" if args.macro_lef else ""))
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(lines[0][2:])

@@ -19,11 +19,27 @@ foreach name [split [string trim [read $handle]] "\n"] {
 }
 close $handle
 
+# Nets whose pins a metal ECO changed also mark a path as touched, and registers named apart get a class each
+set changed_nets {}
+if {[info exists ::env(MARGIN_CHANGED_NETS)]} {
+  set handle [open $::env(MARGIN_CHANGED_NETS)]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    dict set changed_nets [string map {\\ {}} $name] 1
+  }
+  close $handle
+}
+set own_registers [expr {[info exists ::env(MARGIN_REGISTERS)] ? $::env(MARGIN_REGISTERS) : {}}]
+
 proc class_of {pin} {
   set name [get_full_name $pin]
   set inst [get_cells -quiet -of_objects $pin]
   if {$inst eq ""} {
     return port
+  }
+  foreach register $::own_registers {
+    if {[string first "$register\$" [string map {\\ {}} [get_full_name $inst]]] == 0} {
+      return $register
+    }
   }
   foreach pattern $::patch_registers {
     if {[regexp $pattern [get_full_name $inst]]} {
@@ -43,6 +59,9 @@ proc touched {path_end} {
   foreach point [get_property $path_end points] {
     set net [get_nets -quiet -of_objects [get_property $point pin]]
     if {$net eq ""} continue
+    if {[dict exists $::changed_nets [string map {\\ {}} [get_full_name $net]]]} {
+      return 1
+    }
     foreach pin [get_pins -quiet -of_objects $net] {
       if {[dict exists $::new_cells [get_full_name [get_cells -of_objects $pin]]]} {
         return 1
