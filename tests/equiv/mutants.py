@@ -102,7 +102,7 @@ def main():
                 raise Unusable(f"{path} is missing")
         with open(netlist_path) as handle:
             netlist = handle.read()
-        edited = [tie_pin(netlist, instance, pin, value) for instance, pin, value, _ in mutants]
+        edited = [tie_pin(netlist, instance, pin, value) for instance, pin, value in mutants]
     except (Unusable, OSError) as error:
         print(f"FAIL mutants: {error}")
         return 1
