@@ -422,7 +422,8 @@ QUICK_OUT := $(BUILD)/signoff/quick
 RELEASED_DEFS := eco/released.md5
 .PHONY: signoff-all signoff-frozen eco-signoff metal-signoff released-defs
 ifneq ($(filter 1,$(ECO) $(METAL)),)
-signoff: signoff-run $(if $(OWN_CHECKS),own-checks)
+# Release 1.3 also proves its final netlist equal to the twice-patched RTL with the project's own check
+signoff: signoff-run $(if $(OWN_CHECKS),own-checks) $(if $(filter 1,$(METAL)),equiv)
 	@status=$$(cat $(SIGNOFF_STATUS)); test "$$status" = 0 || { echo "signoff: the ECO's sign-off exit $$status"; exit 1; }
 else
 signoff:
