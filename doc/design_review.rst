@@ -453,3 +453,114 @@ that the ECO runs met.
      - minor
      - The tie nets are named ``spare_N_low``; ``[frozen]`` starts from the frozen final DEF.
      - ``frozen`` passes in run 021
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3 (writes to the read-only registers refused, as a metal-only ECO on the spare gates of
+each grade's release 1.2 layout) was reviewed before the ECO was written. Rows M-1 to M-8 are that review's;
+the rows after them are problems that the ECO runs met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - M-1
+     - A full-die run of the flow's DRC deck, judged by rule and place against release 1.1, fails on every
+       stock-rule marker on the cells, fill and wires that release 1.2 added, which have no twin in 1.1. It
+       passes a judged marker that 1.1 already had in a window that was never drawn, and it would be a second
+       verdict beside sign-off's deck.
+     - serious
+     - No DRC deck of our own. Further seeded draws of sign-off's DRC on the 1.3 layout, chosen for the
+       windows changed by either ECO, until a draw adds no new one. Windows that no draw reaches are
+       listed, with the detailed router's check of the final routing standing in, and the record says that
+       the deck did not check them.
+     - Draws in the run record, with the windows changed, checked and left; the router's violation count of
+       the ECO route
+   * - M-2
+     - The register files are empty cells in the GDS, without pins, supply bars or obstructions. A new wire
+       that ends short of a macro's M4 supply bar, in a window over the macro row, gives no marker in any
+       KLayout run, and the window would count as checked.
+     - serious
+     - Part of M-1. A window over the macro row never counts as checked from a GDS run. The router, which
+       reads the macros' abstracts, stands in.
+     - As M-1; ``make metal-record`` marks the windows over a macro and counts none of them as checked
+   * - M-3
+     - At 1 GHz the patch class had +82.7 ps at SS. An OR of the new term at ``response_error``'s D pin takes
+       two inverting spare stages, since no spare kind is an AND or an OR. Each stage costs 55 to 70 ps at SS
+       with up to 15 um of wire each way, so setup fails, and a spare buffer only adds delay.
+     - serious
+     - The term enters on the global page's branch (``~register_known``), which settles early, and not after
+       the 128-to-1 select of the shaped flags. Each register's slack is read on both 1.2 layouts before the
+       fragment is drawn, and a path with less than 100 ps gets at most one added stage. A grade that cannot
+       close in metal takes an all-layer ECO, with the reason in the record.
+     - Worst setup and hold of ``response_error`` and ``response_data[1:0]``, 1.2 and 1.3 layouts of both
+       grades side by side (``make metal-record``)
+   * - M-4
+     - One clean pass takes 4.5 to 6.5 hours: three layouts per grade, full-die DRC of four layouts on 14
+       threads, two sign-offs and two release runs. That is past the six hours within which a change must
+       land.
+     - serious
+     - No DRC run of our own. ``make signoff`` signs off the 1.3 layout only and holds the final DEFs of 1.1
+       and 1.2 to their md5 sums (``eco/released.md5``). ``make signoff-all`` signs off all three layouts,
+       outside the closing pass.
+     - Times of the closing run in the record
+   * - M-5
+     - Checking the fragment term by term against the patched RTL fails the smallest correct fragment, which
+       relies on the rest of the cone (every page but the global page is already refused). The term-exact
+       form needs the 10-bit page compare, 20 to 26 gates from four or five groups instead of about 12.
+     - minor
+     - The fragment is checked at register level before binding, the rewired netlist against the
+       twice-patched RTL.
+     - Own equivalence check of the rewired netlist, run by ``make METAL=1`` before binding; sign-off's
+       ``equiv`` and ``rtl``
+   * - M-6
+     - The router moves neighbours and clock trunks even for a small change. The 1 GHz clock slew (48.6 ps
+       against 53 ps) and the shift hold at FF (+9.4 ps) could then move, and no repair is allowed.
+     - minor
+     - Every net but the changed ones keeps its wires, clock nets included. The changed nets are routed in a
+       scratch session that holds all other wiring as special wiring, then spliced back.
+     - ``[frozen]`` ``nets_rerouted`` equal to the changed nets; clock report and hold on the 1.3 layouts
+   * - M-7
+     - CI takes 19 minutes. Checking the twice-patched copies of both grades, with the hand-made mutants at
+       four periods, would take it well past its aim.
+     - minor
+     - Twice-patched checks at both grades' periods, mutants at one; hand-made mutants at one period.
+       Release 1.2's own function checks, which release 1.3's cover, move from CI to ``make ci-eco``, named in
+       the README.
+     - ``.ci/run`` time on a clean clone, in the record
+   * - M-8
+     - The case "a fabric reset during a refused write leaves the core as it was" holds for release 1.2 as
+       well, since the cut access loses its response either way. It cannot fail on the new term.
+     - minor
+     - Kept, but not counted for the new term. The first access after each reset ends is a write to a
+       read-only register and must get ERROR.
+     - Patched bench, reset cases at both periods (``resets``); the hand-made mutant without the term fails
+       ``resets`` as well as ``registers``
+   * - M-9
+     - The first fragment set the two ``ID`` bits with an XOR2 at each data register's D pin. At 1 GHz
+       ``response_data[1]`` went from +102.5 ps to 52.7 ps short of setup on the flow's extraction. The
+       XOR2xp5 and its wires to the spare and back cost about 155 ps.
+     - serious
+     - The ``ID`` term enters each data register's cone instead, at a net found by function (an entry), where
+       it sets bit 1 or clears bit 0, with two x1 or x2 stages.
+     - ``make METAL=1`` (fragment stage) and the flow's slack of the three registers; ``make metal-record``
+   * - M-10
+     - Taking the entry with the most slack put it behind a NOR5xp2 at 1 GHz, which then drove 15 um of wire to
+       the spare. ``response_data[0]`` reached -5.9 ps, and -13.1 ps after the binding order changed.
+     - minor
+     - The entry is the net nearest the register whose driver has at least 120 ps of setup slack (at 1 GHz the
+       D net of ``response_data[0]``, +135.7 ps before the ECO). The gates nearest the rewired pins are bound
+       first.
+     - ``response_data[0]`` at +39.4 ps on the flow's extraction (``make METAL=1 GRADE=1000``)
+   * - M-11
+     - Release 1.2 left the spares dont-touch in the database, which refuses any new connection to them
+       (ODB-0369).
+     - minor
+     - Each bound spare's flag is cleared while it is rewired and set again afterwards.
+     - ``make METAL=1`` at both grades: 15 spare gates bound

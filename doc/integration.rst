@@ -9,17 +9,18 @@ Views
 -----
 
 The block comes in two speed grades, 850 MHz and 1 GHz, built from the same RTL and outline into layouts of
-their own. ``make views`` writes every hand-off view of a grade's release 1.2 layout from its final stage into
-``build/GRADE/eco/views/`` (``make views GRADE=1000`` for the 1 GHz grade), and ``make views-frozen`` those
-of the frozen release 1.1 layout into ``build/GRADE/views/``, and checks them against the final stage and the
-ports. Each grade's views belong to its own layout and are not mixed:
+their own. ``make views`` writes every hand-off view of a grade's release 1.3 layout from its final stage into
+``build/GRADE/metal/views/`` (``make views GRADE=1000`` for the 1 GHz grade) and checks them against the final
+stage and the ports. ``make views-eco`` does the same for the release 1.2 layout into
+``build/GRADE/eco/views/``, and ``make views-frozen`` for the frozen release 1.1 layout into
+``build/GRADE/views/``. Each grade's views belong to its own layout and are not mixed:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - view
-     - file under ``build/GRADE/eco/views/`` (release 1.2)
+     - file under ``build/GRADE/metal/views/`` (release 1.3)
    * - layout
      - ``pifo_sched.gds`` (register-file macros as black boxes, to be merged with their own layout)
    * - abstract
@@ -60,6 +61,18 @@ Each grade's 1.2 layout is an ECO of its frozen 1.1 layout. The ports, pin posit
 clock tree are those of release 1.1, no flop is added, and the scan chains keep their flops and order.
 Release 1.2 is built into ``build/GRADE/eco/``, and its views, with the same files as above, into
 ``build/GRADE/eco/views/``. The views of 1.1 and 1.2 belong to their own layouts and are not mixed.
+
+Release 1.3
+-----------
+
+Release 1.3 answers a write to a read-only register with ERROR and changes nothing, as it does for an
+unmapped address, and reads ``ID`` as 0x5046_0102. Releases 1.0 to 1.2 ignore such a write and answer OKAY.
+Everything else at the AHB port is as in release 1.2 (Interface of pifo_sched, Registers).
+
+Each grade's 1.3 layout is a metal-only ECO of its 1.2 layout. The new logic takes 15 of the spare gates
+(see Spare cells), and only the 28 nets that it rewires are routed again, on M2 to M7. No cell is added,
+removed, resized or moved and the fill stays, so the cell placement, ports, pins, clock tree and abstract
+footprint are those of release 1.2. Release 1.3 is built into ``build/GRADE/metal/``.
 
 Pins and budgets
 ----------------
@@ -296,7 +309,7 @@ flop inverts, so the odd-numbered chains 1 to 13, which have 679 flops, give the
 and the others, of 680 and 86 flops, give it true. No chain starts or ends on a synchronizer's first stage,
 and the scan flush of ``make signoff`` shifts a pattern through every chain of the final netlist.
 
-Release 1.2 adds no flop, so its chains and their lengths are those above.
+Releases 1.2 and 1.3 add no flop, so their chains and their lengths are those above.
 
 ``scan_en`` is static in both modes: functional mode holds it low and shift mode high, and it also makes every
 clock gate transparent. At SS it reaches the last of its 11,267 pins 1.18 ns (850 MHz grade) or 1.45 ns (1 GHz
@@ -348,13 +361,84 @@ the group's gates is tied low through the net ``spare_g_low``, and their outputs
 may rewire any of them. The derivation of kind, number and spacing is in the specification (Specification of
 pifo_sched, Engineering changes and spare cells).
 
+Release 1.3 uses 15 spare gates in each grade and leaves 385, with every tie cell in place:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - master
+     - used in each grade
+     - left in each grade
+   * - ``INVx2_ASAP7_75t_R``
+     - 5
+     - 75
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 3
+     - 77
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 7
+     - 73
+   * - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``, ``XOR2xp5_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_R``
+     - 0
+     - 40 each
+
+The used gates lie in the four groups around the three changed registers of ``u_csr`` in each grade. Columns
+count from the west and rows from the south:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 20 52
+
+   * - grade
+     - group
+     - column, row
+     - gates used
+   * - 850 MHz
+     - 7
+     - 2, 2
+     - ``spare_7_2`` (INV), ``spare_7_4`` (NAND2), ``spare_7_5`` and ``spare_7_6`` (NOR2)
+   * - 850 MHz
+     - 8
+     - 2, 3
+     - ``spare_8_1`` and ``spare_8_2`` (INV), ``spare_8_5`` and ``spare_8_6`` (NOR2)
+   * - 850 MHz
+     - 12
+     - 3, 2
+     - ``spare_12_3`` and ``spare_12_4`` (NAND2), ``spare_12_5`` (NOR2)
+   * - 850 MHz
+     - 13
+     - 3, 3
+     - ``spare_13_1`` and ``spare_13_2`` (INV), ``spare_13_5`` and ``spare_13_6`` (NOR2)
+   * - 1 GHz
+     - 4
+     - 1, 4
+     - ``spare_4_1`` and ``spare_4_2`` (INV), ``spare_4_5`` and ``spare_4_6`` (NOR2)
+   * - 1 GHz
+     - 5
+     - 1, 5
+     - ``spare_5_2`` (INV), ``spare_5_5`` and ``spare_5_6`` (NOR2)
+   * - 1 GHz
+     - 9
+     - 2, 4
+     - ``spare_9_1`` and ``spare_9_2`` (INV), ``spare_9_3`` and ``spare_9_4`` (NAND2), ``spare_9_5`` and
+       ``spare_9_6`` (NOR2)
+   * - 1 GHz
+     - 10
+     - 2, 5
+     - ``spare_10_3`` (NAND2), ``spare_10_5`` (NOR2)
+
+The other 36 groups of each grade are whole. ``build/GRADE/metal/layout/reports/metal_binding.txt`` gives the
+gate of the change that each used spare carries.
+
 Cell census and idle power
 --------------------------
 
 The census counts every instance of the final netlist by function and threshold voltage (own census of each
 grade's closing run). Every master is on the approved list or is the register file. SLVT logic is 4.6% of
 the 54,147 logic instances in the 850 MHz grade and 19.1% of the 57,680 in the 1 GHz grade, against a limit
-of 25%. In release 1.2 the census lists the spare cells as a group of their own.
+of 25%. From release 1.2 the census lists the spare cells as a group of their own, and in release 1.3 it
+counts the used spares apart from those left.
 
 .. list-table::
    :header-rows: 1

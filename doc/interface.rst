@@ -314,9 +314,27 @@ Registers
 ---------
 
 The AHB-Lite slave decodes ``haddr[15:0]`` when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high.
-Only aligned 32-bit accesses (``hsize`` = 2) are taken. Any other size, an unaligned address, an unmapped
-address or a flow at or above ``N_FLOWS`` gets a two-cycle ERROR response. Writes to read-only registers
-are ignored with an OKAY response.
+Only aligned 32-bit accesses (``hsize`` = 2) are taken. In release 1.3 the slave answers each access as
+follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - access
+     - response
+   * - read of a register in the table below
+     - OKAY
+   * - write to ``LEVEL_EDF``, ``FLOW_CFG`` or ``FLOW_RATE``
+     - OKAY, but ERROR for formula 3 and for a 33rd shaped flag
+   * - write to a read-only register (RO below)
+     - ERROR
+   * - any other size, an unaligned or unmapped address, a flow at or above ``N_FLOWS``
+     - ERROR
+
+The ERROR response takes two cycles, and an access that gets it changes nothing. Earlier releases differ in
+two cases. Releases 1.0 and 1.1 have no register at 0x0028, and releases 1.0 to 1.2 ignore a write to a
+read-only register and answer it with OKAY (see Revisions).
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +347,7 @@ are ignored with an OKAY response.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5046_0101 in release 1.2, 0x5046_0100 in releases 1.0 and 1.1
+     - 0x5046_0102 in release 1.3 (see Revisions)
    * - 0x0004
      - ``STATUS``
      - RO
@@ -379,10 +397,6 @@ are ignored with an OKAY response.
 Unlisted bits read as zero. Counters and ``LEVEL_EDF`` reset to zero with the core. ``FLOW_CFG`` and
 ``FLOW_RATE`` are held in the two state memories and are cleared by the core's initialization.
 
-Software tells the releases apart by ``ID``. Where it reads 0x5046_0100, 0x0028 is unmapped and an access to
-it gets ERROR. From 0x5046_0101 on, a read of ``QUEUED`` gets OKAY and a write is ignored with OKAY, as for
-the other read-only registers.
-
 Each access crosses to ``clk`` by a four-phase request and acknowledge handshake with held address and data,
 and the slave inserts wait states until the core answers, typically 10 to 12 ``fab_clk`` cycles. A write
 to ``FLOW_CFG`` applies to descriptors that read the rank-state memory after it; descriptors already in the
@@ -411,6 +425,39 @@ asynchronous and software can't know which cycle, so the value is only a snapsho
 
 ``QUEUED`` reads 0 after a core reset, which clears both counters and the rank pipeline. A fabric reset alone
 clears neither, and traffic keeps running through it, so ``QUEUED`` goes on counting what the block holds.
+
+Revisions
+~~~~~~~~~
+
+Software tells the revisions apart by ``ID``. Releases 1.0 and 1.1 are built from the same RTL and read the
+same value. Release 1.1 adds the 1 GHz grade, which no register shows (see Speed grades).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - ``ID``
+     - releases
+     - change
+     - write to a read-only register
+   * - 0x5046_0100
+     - 1.0, 1.1
+     - first revision, 0x0028 unmapped (ERROR)
+     - OKAY, ignored
+   * - 0x5046_0101
+     - 1.2
+     - ``QUEUED`` at 0x0028
+     - OKAY, ignored (``QUEUED`` too)
+   * - 0x5046_0102
+     - 1.3
+     - writes to read-only registers refused
+     - ERROR, nothing changes
+
+From 0x5046_0102 on, the core refuses a write to a read-only register as it refuses an unmapped address. The
+write still crosses to ``clk`` and back, so it takes as many cycles as an access to an unmapped address, and
+the register then reads as though the write had not been made. No revision clears or sets a counter on a
+write, so a driver for the earlier revisions that writes a read-only register gains nothing by it. The write
+must be left out, because from release 1.3 on it ends in a bus error.
 
 Resets
 ------
