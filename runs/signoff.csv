@@ -79,3 +79,23 @@ pifo_sched-eco850,setup_slack_ns,0.068468
 pifo_sched-eco850,synth_cells,46755
 pifo_sched-eco850,timed_endpoints,45154
 pifo_sched-eco850,wire_length_um,372145
+pifo_sched-metal850,bench_deq_latency_cycles,4
+pifo_sched-metal850,bench_deq_mpps,850.3
+pifo_sched-metal850,bench_enq_mpps,850.3
+pifo_sched-metal850,bench_idle_end_ns,7184.8
+pifo_sched-metal850,bench_idle_start_ns,3656.8
+pifo_sched-metal850,bench_window_end_ns,7504.6
+pifo_sched-metal850,bench_window_start_ns,3974.3
+pifo_sched-metal850,cell_area_um2,7670.64
+pifo_sched-metal850,core_area_um2,18990.2
+pifo_sched-metal850,die_area_um2,19607.2
+pifo_sched-metal850,excepted_endpoints,336
+pifo_sched-metal850,exceptions,10
+pifo_sched-metal850,hold_slack_ns,0.008987
+pifo_sched-metal850,max_delays_ns,1.176
+pifo_sched-metal850,period_ns,1.176
+pifo_sched-metal850,power_mw,68.9417
+pifo_sched-metal850,setup_slack_ns,0.068362
+pifo_sched-metal850,synth_cells,46821
+pifo_sched-metal850,timed_endpoints,45154
+pifo_sched-metal850,wire_length_um,372372
