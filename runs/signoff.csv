@@ -79,6 +79,26 @@ pifo_sched-eco850,setup_slack_ns,0.068468
 pifo_sched-eco850,synth_cells,46755
 pifo_sched-eco850,timed_endpoints,45154
 pifo_sched-eco850,wire_length_um,372145
+pifo_sched-metal1000,bench_deq_latency_cycles,4
+pifo_sched-metal1000,bench_deq_mpps,1000
+pifo_sched-metal1000,bench_enq_mpps,1000
+pifo_sched-metal1000,bench_idle_end_ns,6133.5
+pifo_sched-metal1000,bench_idle_start_ns,3133.5
+pifo_sched-metal1000,bench_window_end_ns,6455.5
+pifo_sched-metal1000,bench_window_start_ns,3453.5
+pifo_sched-metal1000,cell_area_um2,7982.4
+pifo_sched-metal1000,core_area_um2,18990.2
+pifo_sched-metal1000,die_area_um2,19607.2
+pifo_sched-metal1000,excepted_endpoints,336
+pifo_sched-metal1000,exceptions,10
+pifo_sched-metal1000,hold_slack_ns,0.009364
+pifo_sched-metal1000,max_delays_ns,1
+pifo_sched-metal1000,period_ns,1
+pifo_sched-metal1000,power_mw,76.3112
+pifo_sched-metal1000,setup_slack_ns,0.050184
+pifo_sched-metal1000,synth_cells,48241
+pifo_sched-metal1000,timed_endpoints,45154
+pifo_sched-metal1000,wire_length_um,397049
 pifo_sched-metal850,bench_deq_latency_cycles,4
 pifo_sched-metal850,bench_deq_mpps,850.3
 pifo_sched-metal850,bench_enq_mpps,850.3
