@@ -30,9 +30,9 @@ SIGNOFF_CONFIG := signoff/$(TOP)_metal.toml -D grade=$(GRADE)
 DESIGN_JSON := $(METAL_BUILD)/design.json
 # The census counts the spare cells apart, those that the fragment uses apart from those left
 OWN_CENSUS_GROUPS := --group 'spare=spare_.*' --spares 'spare_[0-9]+_[0-9]+'
-# The picture marks the spares that the fragment uses apart from those left
+# The picture marks the spares that the fragment uses apart from those left, the used ones drawn last
 USED_SPARES = $(shell tail -n +2 $(LAYOUT)/reports/metal_binding.txt 2>/dev/null | cut -f3 | paste -sd'|' -)
-PICTURE_PICKS = --def $(FINAL).def --pick '$(USED_SPARES)' --pick '(?!($(USED_SPARES))$$)spare_.*'
+PICTURE_PICKS = --def $(FINAL).def --pick '(?!($(USED_SPARES))$$)spare_.*' --pick '$(USED_SPARES)'
 else ifeq ($(ECO),1)
 BUILD := $(ECO_BUILD)
 SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml -D grade=$(GRADE)
