@@ -16,7 +16,7 @@ that decided something.
 
 ## Status: release 1.3, read-only writes refused, as a metal-only ECO on both grades
 
-Release 1.3 is the commit that adds runs/022-release-1.3.rst; a later commit names it here. A write to a read-only register (`ID`,
+Release 1.3 is commit 3df3b0b (this README's later commit only names it). A write to a read-only register (`ID`,
 `STATUS`, the five counters, `TIME`, `QUEUED`) now gets the two-cycle ERROR response and changes nothing, as
 an access to an unmapped address does, where release 1.2 ignored it with OKAY; `ID` reads 0x5046_0102. The
 change is made in the metal layers alone, on each grade's release 1.2 layout: every cell of release 1.2, fill
