@@ -317,4 +317,117 @@ package pifo_model;
     endfunction
   endclass
 
+  // DESCRIPTORS HELD
+  // The number that QUEUED reports in the core cycle after each edge. A descriptor counts from the edge of its
+  // transfer at the enqueue port to the edge of its transfer at the dequeue port, or to the edge that loads E4
+  // when it is dropped. Each edge keeps a lowest and highest value, which stay open while the bench cannot
+  // follow the ports.
+  localparam int QUEUED_BITS    = 12;
+  localparam int QUEUED_HISTORY = 8192;
+  localparam int DROP_EDGES     = 4;    // transfer to the edge that loads E4
+
+  class held_count;
+    int     held;
+    bit     known;
+    longint drop_edges [$];
+    longint first_edge;
+    longint last_edge;
+    int     lowest [QUEUED_HISTORY];
+    int     highest [QUEUED_HISTORY];
+
+    function new();
+      held = 0;
+      known = 0;
+      first_edge = -1;
+      last_edge = -1;
+    endfunction
+
+    // A core reset empties the counters and the rank pipeline at the edge at which it takes effect
+    function void clear();
+      held = 0;
+      known = 1;
+      drop_edges.delete();
+    endfunction
+
+    function void forget();
+      known = 0;
+      drop_edges.delete();
+    endfunction
+
+    function void enqueue(longint edge_number, bit dropped);
+      held++;
+      if (dropped) begin
+        drop_edges.push_back(edge_number + DROP_EDGES);
+      end
+    endfunction
+
+    function void dequeue();
+      held--;
+    endfunction
+
+    // Called once for every edge, after its transfers
+    function void record(longint edge_number);
+      int slot;
+      while (drop_edges.size() != 0 && drop_edges[0] <= edge_number) begin
+        void'(drop_edges.pop_front());
+        held--;
+      end
+      slot = int'(edge_number % QUEUED_HISTORY);
+      lowest[slot] = known ? held : 0;
+      highest[slot] = known ? held : (1 << QUEUED_BITS) - 1;
+      if (first_edge < 0) begin
+        first_edge = edge_number;
+      end
+      last_edge = edge_number;
+    endfunction
+
+    // Lowest and highest over the cycles after edges first to last; open when they are not all kept
+    function void bounds(longint first, longint last, output int low, output int high);
+      int slot;
+      if (first_edge < 0 || first < first_edge || last > last_edge || last < first
+          || last_edge - first >= QUEUED_HISTORY) begin
+        low = 0;
+        high = (1 << QUEUED_BITS) - 1;
+        return;
+      end
+      low = (1 << QUEUED_BITS) - 1;
+      high = 0;
+      for (longint edge_number = first; edge_number <= last; edge_number++) begin
+        slot = int'(edge_number % QUEUED_HISTORY);
+        if (lowest[slot] < low) begin
+          low = lowest[slot];
+        end
+        if (highest[slot] > high) begin
+          high = highest[slot];
+        end
+      end
+    endfunction
+  endclass
+
+  // REGISTER ACCESS
+  // Whether the slave answers an access with ERROR, from its direction, address and size. Formula 3 and a 33rd
+  // shaped flag are refused by their data, which the tests check where they write them. From 0x5046_0102 on,
+  // every register of the global page but LEVEL_EDF refuses a write.
+  localparam int GLOBAL_WORDS   = 11;   // ID to QUEUED
+  localparam int UNMAPPED_WORD  = 3;
+  localparam int LEVEL_EDF_WORD = 2;
+
+  function automatic bit access_refused(bit write, logic [15:0] address, logic [2:0] size);
+    int word;
+    if (size != 3'd2 || address[1:0] != 2'b00) begin
+      return 1;
+    end
+    if (address[15:6] == '0) begin
+      word = int'(address[5:2]);
+      if (word == UNMAPPED_WORD || word >= GLOBAL_WORDS) begin
+        return 1;
+      end
+      return write && word != LEVEL_EDF_WORD;
+    end
+    if (address[15:12] == 4'h1) begin
+      return int'(address[11:3]) >= FLOWS;
+    end
+    return 1;
+  endfunction
+
 endpackage

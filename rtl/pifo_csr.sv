@@ -50,10 +50,11 @@ module pifo_csr
   input  logic                   event_drop,
   input  logic                   event_raise,
   input  logic                   event_dequeue,
-  input  logic                   event_request_overflow
+  input  logic                   event_request_overflow,
+  input  logic [4:0]             rank_stage_held
 );
 
-  localparam logic [31:0] ID_VALUE   = 32'h5046_0100;
+  localparam logic [31:0] ID_VALUE   = 32'h5046_0102;
   localparam int          DATA_BITS  = 28;   // the highest register field ends at bit 27
   localparam int          INDEX_BITS = 9;    // flow number field of the flow registers
 
@@ -67,6 +68,8 @@ module pifo_csr
   localparam logic [3:0] REG_RAISE_COUNT    = 4'h7;
   localparam logic [3:0] REG_OVERFLOW_COUNT = 4'h8;
   localparam logic [3:0] REG_TIME           = 4'h9;
+  localparam logic [3:0] REG_QUEUED         = 4'hA;
+  localparam int          QUEUED_BITS        = 12;
 
   // TIME COUNTER
   always_ff @(posedge clk) begin
@@ -114,6 +117,18 @@ module pifo_csr
       drop_count <= drop_count + 32'(event_drop);
       raise_count <= raise_count + 32'(event_raise);
       overflow_count <= overflow_count + 32'(event_request_overflow);
+    end
+  end
+
+  // DESCRIPTORS HELD
+  // Those counted at E4 and not yet dequeued, and those in the rank pipeline ahead of the count. The block
+  // holds fewer than 2**QUEUED_BITS, so the difference of the counters' low bits is exact across their wrap.
+  logic [QUEUED_BITS-1:0] queued;
+
+  always_comb begin
+    queued = enq_count[QUEUED_BITS-1:0] - deq_count[QUEUED_BITS-1:0];
+    for (int stage = 0; stage < 5; stage++) begin
+      queued = queued + QUEUED_BITS'(rank_stage_held[stage]);
     end
   end
 
@@ -200,17 +215,21 @@ module pifo_csr
       REG_TIME: begin
         register_data[TIME_BITS-1:0] = now;
       end
+      REG_QUEUED: begin
+        register_data[QUEUED_BITS-1:0] = queued;
+      end
       default: begin
         register_known = 1'b0;
       end
     endcase
   end
 
-  // Formula 3 is refused, and so is a rate that would set a flag beyond the sorter's 32 entries
+  // Formula 3 is refused, and so is a rate that would set a flag beyond the sorter's 32 entries. On the global
+  // page a write to any register but LEVEL_EDF is refused, since the others are read-only.
   always_comb begin
     refused = 1'b1;
     if (global_page) begin
-      refused = ~register_known;
+      refused = ~register_known | (access_write & (register_index != REG_LEVEL_EDF));
     end else if (flow_page & ~rate_register) begin
       refused = access_write & (access_data[1:0] == 2'd3);
     end else if (flow_page) begin

@@ -41,7 +41,12 @@ module pifo_rank
 
   // STATUS EVENTS
   output logic                   event_enqueue,
-  output logic                   event_drop
+  output logic                   event_drop,
+
+  // DESCRIPTORS AHEAD OF THE ENQUEUE COUNT
+  // The port register and E1 to E3 hold descriptors that are not yet counted, and E4 one that its count
+  // takes at the coming edge unless it is dropped
+  output logic [4:0]             stage_held
 );
 
   localparam int WORD_BITS      = 64;
@@ -310,6 +315,7 @@ module pifo_rank
   assign e4_desc = s4_desc;
   assign event_enqueue = e4_valid;
   assign event_drop = s4_valid & s4_drop;
+  assign stage_held = {e4_valid, s3_valid, s2_valid, s1_valid, s0_valid};
 
   // RANK-STATE MEMORY
   // Initialization writes the whole word with zeros, a state write only the last finish and a

@@ -193,6 +193,7 @@ module pifo_sched
   logic                   event_raise;
   logic                   event_dequeue;
   logic                   event_request_overflow;
+  logic [4:0]             rank_stage_held;
 
   // CROSSING
   logic                   cross_request;
@@ -234,7 +235,8 @@ module pifo_sched
     .cfg_done         (cfg_rank_done),
     .cfg_rdata        (cfg_rank_rdata),
     .event_enqueue    (event_enqueue),
-    .event_drop       (event_drop)
+    .event_drop       (event_drop),
+    .stage_held       (rank_stage_held)
   );
 
   pifo_flowq #(
@@ -438,7 +440,8 @@ module pifo_sched
     .event_drop             (event_drop),
     .event_raise            (event_raise),
     .event_dequeue          (event_dequeue),
-    .event_request_overflow (event_request_overflow)
+    .event_request_overflow (event_request_overflow),
+    .rank_stage_held        (rank_stage_held)
   );
 
   pifo_ahb u_ahb (

@@ -13,7 +13,8 @@ module tb_pifo;
   localparam logic [15:0] REG_RAISE_COUNT  = 16'h001C;
   localparam logic [15:0] REG_REQ_OVERFLOW = 16'h0020;
   localparam logic [15:0] REG_TIME         = 16'h0024;
-  localparam logic [31:0] ID_VALUE         = 32'h5046_0100;
+  localparam logic [15:0] REG_QUEUED       = 16'h0028;
+  localparam logic [31:0] ID_VALUE         = 32'h5046_0102;
 
   // BENCH LIMITS
   localparam int  CORE_RESET_CYCLES = 8;
@@ -36,6 +37,8 @@ module tb_pifo;
   localparam int READY_HIGH    = 0;
   localparam int READY_TOGGLE  = 1;
   localparam int READY_RANDOM  = 2;
+  localparam int READY_LOW     = 3;
+  localparam int READY_ENQUEUE = 4;   // high only at an edge that transfers a descriptor in
 
   localparam int CHOOSE_UNIFORM      = 0;
   localparam int CHOOSE_LEVEL_SHARE  = 1;
@@ -154,6 +157,8 @@ module tb_pifo;
   // MODEL
   rank_state model_state;
   head_pifo  model_order;
+  held_count queued_model;
+  longint    queued_reads;
 
   // EDGE COUNTS
   // edge_ahead is advanced at each falling edge, so during the second half of a cycle and at the rising edge
@@ -538,6 +543,7 @@ module tb_pifo;
       if (drop_on_enqueue(flow, model_order.held(flow))) begin
         dropped_count++;
         credits[flow]++;
+        queued_model.enqueue(edge_number, 1'b1);
         return;
       end
       rank = model_state.enqueue(flow, offer_length, now_at(edge_number + 3));
@@ -552,12 +558,14 @@ module tb_pifo;
       end
       if (offer_forced) begin
         drops_known = 0;
+        queued_model.forget();
       end
     end
     if (expected[flow].size() == 0 && !record.shaped && record.shaped_sure) begin
       start_entry(flow);
     end
     expected[flow].push_back(id);
+    queued_model.enqueue(edge_number, 1'b0);
     accepted_count++;
     if (first_accept_edge < 0) begin
       first_accept_edge = edge_number;
@@ -869,6 +877,8 @@ module tb_pifo;
     case (ready_mode)
       READY_TOGGLE: return edge_ahead[0];
       READY_RANDOM: return chance(ready_percent);
+      READY_LOW: return 1'b0;
+      READY_ENQUEUE: return offer_taken;
       default: return 1'b1;
     endcase
   endfunction
@@ -926,6 +936,7 @@ module tb_pifo;
       if (!rst_n && offer_through_reset && edge_number <= core_fall_edge + 2 && enq_valid) begin
         if (enq_ready === 1'b1) begin
           discarded_in_reset++;
+          queued_model.enqueue(edge_number, 1'b0);
           enq_desc[31:0] = enq_desc[31:0] + 32'h0100_0000;
         end
       end else begin
@@ -987,6 +998,7 @@ module tb_pifo;
     end
     xfer = deq_valid === 1'b1 && deq_ready;
     if (xfer) begin
+      queued_model.dequeue();
       output_transfer(edge_number);
       present_active = 0;
     end else begin
@@ -1000,8 +1012,21 @@ module tb_pifo;
     end
   endfunction
 
+  // What the block holds after the edge that port_cycle has just prepared. The core reset empties it at the
+  // edge at which the logic enters reset, and garbage on the ports leaves it unknown until then.
+  function automatic void queued_cycle();
+    if (junk_mode) begin
+      queued_model.forget();
+    end
+    if (!rst_n && edge_ahead == core_fall_edge + 3) begin
+      queued_model.clear();
+    end
+    queued_model.record(edge_ahead);
+  endfunction
+
   always @(negedge clk) begin
     port_cycle();
+    queued_cycle();
   end
 
   // FABRIC SIDE
@@ -1056,6 +1081,7 @@ module tb_pifo;
   logic [31:0] ahb_read_data;
   bit          ahb_error;
   bit          ahb_cut;
+  longint      ahb_start_core_edge;     // last core edge when the last access was driven
   longint      ahb_address_edge;        // fabric edge that took the last address phase
   longint      ahb_address_core_edge;   // last core edge at that time
   longint      ahb_end_edge;            // fabric edge at which the last access ended
@@ -1090,6 +1116,7 @@ module tb_pifo;
       ahb_end_core_edge = last_core_edge();
       return;
     end
+    ahb_start_core_edge = last_core_edge();
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr = ahb_job.address;
@@ -1267,8 +1294,9 @@ module tb_pifo;
         while (ahb_hreadyout !== 1'b1) begin
           @(negedge fab_clk);
         end
-        if (ahb_hresp !== 1'b0) begin
-          fail($sformatf("AHB burst: access %0d to %h gave ERROR", k, burst_jobs[k].address));
+        if (ahb_hresp !== (burst_jobs[k].check == CHECK_ERROR)) begin
+          fail($sformatf("AHB burst: access %0d to %h gave %s", k, burst_jobs[k].address,
+                         ahb_hresp === 1'b1 ? "ERROR" : "OKAY"));
         end
         burst_read_data.push_back(ahb_hrdata);
       end
@@ -1283,13 +1311,14 @@ module tb_pifo;
     @(burst_done);
   endtask
 
-  task automatic burst_add(input bit write, input logic [15:0] address, input logic [31:0] data);
+  task automatic burst_add(input bit write, input logic [15:0] address, input logic [31:0] data,
+                           input bit expect_error = 0);
     ahb_job_t job;
     job.write = write;
     job.address = address;
     job.data = data;
     job.size = 3'd2;
-    job.check = CHECK_NONE;
+    job.check = expect_error ? CHECK_ERROR : CHECK_NONE;
     job.what = "burst";
     burst_jobs.push_back(job);
   endtask
@@ -1569,6 +1598,42 @@ module tb_pifo;
     end
   endtask
 
+  // QUEUED is taken in one core cycle of the read, so it lies between the lowest and the highest number held
+  // from the cycle in which the read was driven to the one in which it completed.
+  task automatic check_queued(input string what);
+    logic [31:0] value;
+    int low;
+    int high;
+    reg_read(REG_QUEUED, value);
+    if (ahb_error || ahb_cut) begin
+      return;
+    end
+    queued_model.bounds(ahb_start_core_edge, ahb_end_core_edge, low, high);
+    queued_reads++;
+    if (value[31:QUEUED_BITS] != 0 || int'(value) < low || int'(value) > high) begin
+      fail($sformatf("%s: QUEUED reads %0d (%h), expected %0d to %0d over core edges %0d to %0d", what, value, value,
+                     low, high, ahb_start_core_edge, ahb_end_core_edge));
+    end else if (debug_level > 1) begin
+      note($sformatf("%s: QUEUED reads %0d over core edges %0d to %0d", what, value, ahb_start_core_edge,
+                     ahb_end_core_edge));
+    end
+  endtask
+
+  // Reads QUEUED over a stretch of traffic, which ends at the same edge as cycles(count)
+  localparam int QUEUED_READ_CYCLES = 60;   // longest read under traffic, with margin
+
+  task automatic cycles_reading_queued(input int count, input string what);
+    longint last;
+    last = last_core_edge() + count;
+    fab_first_cycle();
+    while (last_core_edge() + QUEUED_READ_CYCLES < last) begin
+      check_queued(what);
+    end
+    while (last_core_edge() < last) begin
+      @(posedge clk);
+    end
+  endtask
+
   // What a core reset clears, and what its initialization writes
   string       cleared_what;
   int          cleared_first;
@@ -1833,6 +1898,7 @@ module tb_pifo;
         fail($sformatf("%s: RAISE_COUNT %0d, expected %0d", what, value, model_state.raises));
       end
     end
+    check_queued(what);
   endtask
 
   string counters_what;
@@ -1858,6 +1924,68 @@ module tb_pifo;
     reg_read(REG_STATUS, status);
     if (status[0] !== 1'b1 || status[13:8] != shaped_flags_set()) begin
       fail($sformatf("%s: STATUS %h, expected ready with %0d shaped flags", what, status, shaped_flags_set()));
+    end
+  endtask
+
+  // READ-ONLY WRITES
+  // Each read-only register of the global page is written with a value that it does not hold. The write must get
+  // ERROR from the core, so no sooner than an access can cross and at most the ERROR's own cycle and one edge of
+  // phase later than the read that follows it. The register must read as it would have, a counter having counted
+  // on by at most one an edge. LEVEL_EDF keeps its value, and so do flows 0 to 5, which bits 9:3 of these
+  // addresses would select in the state memories.
+  localparam int REFUSED_EXTRA_EDGES = 2;
+  localparam int READ_ONLY_FLOWS     = 6;
+
+  task automatic read_only_writes(input string what);
+    logic [15:0] read_only [$];
+    logic [31:0] level_edf;
+    logic [31:0] previous;
+    logic [31:0] value;
+    longint      first_edge;
+    longint      refused_span;
+    string       name;
+    read_only = '{REG_ID, REG_STATUS, REG_ENQ_COUNT, REG_DEQ_COUNT, REG_DROP_COUNT, REG_RAISE_COUNT, REG_REQ_OVERFLOW,
+                  REG_TIME, REG_QUEUED};
+    reg_read(REG_LEVEL_EDF, level_edf);
+    foreach (read_only[i]) begin
+      name = $sformatf("%s, read-only %h", what, read_only[i]);
+      reg_read(read_only[i], previous);
+      first_edge = ahb_start_core_edge;
+      ahb_run(1'b1, read_only[i], {~previous[31:8], ~level_edf[7:0]}, 3'd2, CHECK_ERROR, name);
+      refused_span = ahb_end_edge - ahb_address_edge;
+      case (read_only[i])
+        REG_ID: begin
+          reg_expect(REG_ID, ID_VALUE, name);
+        end
+        REG_STATUS: begin
+          check_status_flags(name);
+        end
+        REG_TIME: begin
+          check_time(name);
+        end
+        REG_QUEUED: begin
+          check_queued(name);
+        end
+        default: begin
+          reg_read(read_only[i], value);
+          if (value - previous > 32'(ahb_end_core_edge - first_edge)) begin
+            fail($sformatf("%s: reads %h after a refused write, %h before it, %0d core edges apart", name, value,
+                           previous, ahb_end_core_edge - first_edge));
+          end
+        end
+      endcase
+      if (!ahb_cut && (refused_span < CROSSING_EDGES
+                       || refused_span > ahb_end_edge - ahb_address_edge + REFUSED_EXTRA_EDGES)) begin
+        fail($sformatf("%s: the refused write took %0d fabric edges, the read after it %0d", name, refused_span,
+                       ahb_end_edge - ahb_address_edge));
+      end
+    end
+    reg_expect(REG_LEVEL_EDF, level_edf, $sformatf("%s, LEVEL_EDF after the refused writes", what));
+    for (int f = 0; f < READ_ONLY_FLOWS; f++) begin
+      reg_expect(cfg_address(f), config_word(model_state.formula[f], model_state.level[f], model_state.factor[f]),
+                 $sformatf("%s, FLOW_CFG of flow %0d after the refused writes", what, f));
+      reg_expect(rate_address(f), 32'(flow_rate[f]), $sformatf("%s, FLOW_RATE of flow %0d after the refused writes",
+                                                               what, f));
     end
   endtask
 
@@ -3712,6 +3840,95 @@ module tb_pifo;
     req_percent = 60;
   endtask
 
+  // QUEUED in the first access after a reset ends and once the core is ready again. Traffic stops with the core
+  // reset, as its neighbours reset with it, and runs on through a fabric reset alone.
+  task automatic queued_after_reset(input bit core, input bit fabric, input string what);
+    fork
+      if (core) begin
+        core_reset_pin(CORE_RESET_CYCLES);
+      end
+      if (fabric) begin
+        fab_reset_pin(FAB_RESET_CYCLES);
+      end
+      if (core) begin
+        @(negedge rst_n);
+        #(0.1);
+        enq_percent = 0;
+        req_mode = REQ_OFF;
+      end
+    join
+    if (fabric) begin
+      fab_first_cycle();
+    end else begin
+      while (edge_ahead < core_rise_edge + 3) begin
+        @(posedge clk);
+      end
+    end
+    check_queued($sformatf("%s, first access after the reset", what));
+    if (fabric) begin
+      check_fab_first_cycle($sformatf("%s, QUEUED", what));
+    end
+    if (core) begin
+      wait_core_ready();
+    end
+    check_queued($sformatf("%s, after the reset", what));
+  endtask
+
+  // A write to a read-only register as the first access after the reset ends gets ERROR and changes nothing.
+  // With the fabric reset alone, a refused write is cut by the reset first. The core still finishes that one, and
+  // if it completes at all it must be refused too.
+  task automatic refused_after_reset(input bit core, input bit fabric, input logic [15:0] address, input string what);
+    logic [31:0] unused;
+    bit          error;
+    bit          cut;
+    if (fabric && !core) begin
+      fork
+        ahb_access(1'b1, REG_DEQ_COUNT, 32'h0, 3'd2, unused, error, cut);
+        begin
+          fab_cycles(4);
+          fab_reset_pin(FAB_RESET_CYCLES);
+        end
+      join
+      if (!cut && !error) begin
+        fail($sformatf("%s: a write to DEQ_COUNT that the fabric reset did not cut gave OKAY", what));
+      end
+    end else begin
+      fork
+        if (core) begin
+          core_reset_pin(CORE_RESET_CYCLES);
+        end
+        if (fabric) begin
+          fab_reset_pin(FAB_RESET_CYCLES);
+        end
+        if (core) begin
+          @(negedge rst_n);
+          #(0.1);
+          enq_percent = 0;
+          req_mode = REQ_OFF;
+        end
+      join
+    end
+    if (fabric) begin
+      fab_first_cycle();
+    end else begin
+      while (edge_ahead < core_rise_edge + 3) begin
+        @(posedge clk);
+      end
+    end
+    ahb_run(1'b1, address, 32'h03FF_FFF0, 3'd2, CHECK_ERROR, $sformatf("%s, first access after the reset", what));
+    if (fabric) begin
+      check_fab_first_cycle($sformatf("%s, refused write", what));
+    end
+    if (core) begin
+      wait_core_ready();
+      check_counters($sformatf("%s, refused write", what));
+    end
+    reg_expect(REG_ID, ID_VALUE, $sformatf("%s, ID after the refused write", what));
+    check_time($sformatf("%s, after the refused write", what));
+    check_queued($sformatf("%s, after the refused write", what));
+    read_only_writes($sformatf("%s, after the reset", what));
+  endtask
+
   task automatic test_core_reset_alone();
     light_traffic(0, 15);
     configure_level_edf(8'h0C);
@@ -3740,6 +3957,12 @@ module tb_pifo;
     check_counters("core reset alone");
     light_traffic(0, 15);
     cycles(500);
+    queued_after_reset(1'b1, 1'b0, "core reset alone");
+    light_traffic(0, 15);
+    cycles(300);
+    refused_after_reset(1'b1, 1'b0, REG_ENQ_COUNT, "core reset alone");
+    light_traffic(0, 15);
+    cycles(300);
     drain("core reset alone");
     check_counters("core reset alone, after traffic");
   endtask
@@ -3777,6 +4000,10 @@ module tb_pifo;
     end
     check_time("fabric reset alone");
     cycles(300);
+    queued_after_reset(1'b0, 1'b1, "fabric reset alone");
+    cycles(100);
+    refused_after_reset(1'b0, 1'b1, REG_TIME, "fabric reset alone");
+    cycles(100);
     drain("fabric reset alone");
     check_counters("fabric reset alone");
   endtask
@@ -3807,6 +4034,12 @@ module tb_pifo;
     configure_level_edf(8'h00);
     light_traffic(32, 47);
     cycles(400);
+    queued_after_reset(1'b1, 1'b1, "both resets");
+    light_traffic(32, 47);
+    cycles(200);
+    refused_after_reset(1'b1, 1'b1, REG_QUEUED, "both resets");
+    light_traffic(32, 47);
+    cycles(200);
     drain("both resets");
     check_counters("both resets, after traffic");
   endtask
@@ -4163,21 +4396,27 @@ module tb_pifo;
     logic [31:0] first_time;
     logic [31:0] word;
     logic [15:0] unmapped [$];
+    logic [15:0] sweep [$];
+    logic [15:0] address;
+    bit          refused;
 
     // READ-ONLY REGISTERS
     reg_expect(REG_ID, ID_VALUE, "ID");
     check_status_flags("STATUS");
-    reg_write(REG_ID, 32'h0);
-    reg_write(REG_STATUS, 32'hFFFF_FFFF);
-    reg_write(REG_ENQ_COUNT, 32'h1234);
-    reg_write(REG_DEQ_COUNT, 32'h1234);
-    reg_write(REG_DROP_COUNT, 32'h1234);
-    reg_write(REG_RAISE_COUNT, 32'h1234);
-    reg_write(REG_REQ_OVERFLOW, 32'h1234);
-    reg_write(REG_TIME, 32'h0);
+    reg_write(REG_ID, 32'h0, 1);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF, 1);
+    reg_write(REG_ENQ_COUNT, 32'h1234, 1);
+    reg_write(REG_DEQ_COUNT, 32'h1234, 1);
+    reg_write(REG_DROP_COUNT, 32'h1234, 1);
+    reg_write(REG_RAISE_COUNT, 32'h1234, 1);
+    reg_write(REG_REQ_OVERFLOW, 32'h1234, 1);
+    reg_write(REG_TIME, 32'h0, 1);
+    reg_write(REG_QUEUED, 32'hFFFF_FFFF, 1);
     reg_expect(REG_ID, ID_VALUE, "ID after a write");
     check_status_flags("STATUS after a write");
     check_counters("counters after writes");
+    read_only_writes("idle");
+    check_counters("counters after refused writes");
 
     // TIME
     reg_read(REG_TIME, first_time);
@@ -4199,7 +4438,7 @@ module tb_pifo;
     reg_expect(REG_LEVEL_EDF, 32'h0, "LEVEL_EDF");
 
     // ERROR RESPONSES
-    unmapped = '{16'h000C, 16'h0028, 16'h002C, 16'h0030, 16'h0100, 16'h0FFC, 16'h1400, 16'h1404,
+    unmapped = '{16'h000C, 16'h002C, 16'h0030, 16'h0100, 16'h0FFC, 16'h1400, 16'h1404,
                  16'h17FC, 16'h2000, 16'h4000, 16'h8000, 16'hFFFC};
     foreach (unmapped[i]) begin
       expect_error_response(1'b0, unmapped[i], 3'd2, "unmapped");
@@ -4217,8 +4456,49 @@ module tb_pifo;
         expect_error_response(1'b1, cfg_address(3), 3'(size), "size");
       end
     end
+
+    // Every word of the global page at each byte offset, and the edges of both pages, read and written, with
+    // the response from the model. A write that is taken leaves LEVEL_EDF at zero, as it is here, and one that
+    // is refused would set every bit of it.
+    sweep = '{16'h0040, 16'h0048, 16'h0080, 16'h0100, 16'h0200, 16'h0400, 16'h0800, 16'h0FFC, 16'h1000, 16'h13FC,
+              16'h1400, 16'h1404, 16'h17FC, 16'h1800, 16'h1FFC, 16'h2000, 16'h2008, 16'h4000, 16'h8000, 16'hFFFC};
+    for (int word = 0; word < 16; word++) begin
+      sweep.push_back(16'(4 * word));
+    end
+    foreach (sweep[i]) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        address = sweep[i] | 16'(offset);
+        for (int write = 0; write < 2; write++) begin
+          if (write == 1 && address[15:12] == 4'h1 && !access_refused(1'b1, address, 3'd2)) begin
+            continue;
+          end
+          refused = access_refused(write == 1, address, 3'd2);
+          ahb_run(write == 1, address, refused ? 32'hFFFF_FFFF : 32'hFFFF_FF00, 3'd2,
+                  refused ? CHECK_ERROR : CHECK_OKAY, "access sweep");
+        end
+      end
+    end
+    sweep = '{REG_ID, REG_STATUS, REG_LEVEL_EDF, REG_ENQ_COUNT, REG_TIME, REG_QUEUED, cfg_address(3), rate_address(3)};
+    foreach (sweep[i]) begin
+      for (int size = 0; size < 8; size++) begin
+        for (int write = 0; write < 2; write++) begin
+          if (size != 2) begin
+            ahb_run(write == 1, sweep[i], 32'hFFFF_FFFF, 3'(size),
+                    access_refused(write == 1, sweep[i], 3'(size)) ? CHECK_ERROR : CHECK_OKAY, "size sweep");
+          end
+        end
+      end
+    end
+
     reg_expect(REG_LEVEL_EDF, 32'h0, "LEVEL_EDF after refused writes");
     reg_expect(cfg_address(3), 32'h0, "FLOW_CFG after refused writes");
+    for (int f = 0; f < FLOWS; f++) begin
+      if (f < 8 || f == FLOWS - 1) begin
+        reg_expect(cfg_address(f), 32'h0, $sformatf("FLOW_CFG %0d after the sweeps", f));
+        reg_expect(rate_address(f), 32'h0, $sformatf("FLOW_RATE %0d after the sweeps", f));
+      end
+    end
+    check_counters("counters after the sweeps");
     reg_expect(cfg_address(0), 32'h0, "FLOW_CFG 0 after a write past the last flow");
 
     // FLOW_CFG OF EVERY FLOW
@@ -4278,6 +4558,25 @@ module tb_pifo;
     model_state.configure(3, config_word(FORMULA_SP, 5, 9));
     model_state.configure(4, config_word(FORMULA_EDF, 2, 300));
     model_state.configure(5, config_word(FORMULA_SFQ, 7, 4000));
+
+    // Refused writes between accesses taken back to back
+    burst_jobs.delete();
+    burst_add(1'b1, REG_LEVEL_EDF, 32'h24);
+    burst_add(1'b1, REG_ENQ_COUNT, 32'h24, 1);
+    burst_add(1'b0, REG_LEVEL_EDF, 32'h0);
+    burst_add(1'b1, REG_QUEUED, 32'hFFF, 1);
+    burst_add(1'b1, REG_TIME, 32'h0, 1);
+    burst_add(1'b1, REG_LEVEL_EDF, 32'h0);
+    burst_add(1'b1, REG_ID, 32'h0, 1);
+    burst_add(1'b0, REG_ID, 32'h0);
+    burst_add(1'b0, REG_LEVEL_EDF, 32'h0);
+    ahb_burst();
+    if (burst_read_data.size() != 9 || burst_read_data[2] !== 32'h24 || burst_read_data[7] !== ID_VALUE
+        || burst_read_data[8] !== 32'h0) begin
+      fail("registers: back-to-back accesses with refused writes read back wrong values");
+    end
+    check_time("TIME after a refused write in a burst");
+    check_counters("counters after refused writes in a burst");
 
     // LEVEL_EDF bits made the service tags follow the time counter, so the levels restart from a reset
     core_reset_pin(CORE_RESET_CYCLES);
@@ -4418,8 +4717,172 @@ module tb_pifo;
       configure_flow(24 + i % 8, 2'(i % 3), i % 4, 37 * i + 1);
       cycles(50);
     end
+    read_only_writes("mid-traffic");
     drain("changes in mid-traffic");
     check_counters("changes");
+  endtask
+
+  // QUEUED
+  localparam int QUEUED_FLOW  = 60;
+  localparam int QUEUED_STEPS = 32;   // read starts, half a core cycle apart
+
+  task automatic wait_transfers_in(input longint count);
+    while (accepted_count < count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_presented(input longint transferred);
+    while (!present_active || transferred_count < transferred) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // One descriptor in a drained block, held in the sorter or presented at a dequeue port that is not ready.
+  // Each read starts half a core cycle later than the one before, from the transfer edge on, so the reads meet
+  // many phases of the two clocks. Note that a read takes at least seven core cycles to reach the core, so none
+  // of these is taken while the descriptor is still in the rank pipeline; the hand-over covers that.
+  task automatic test_queued_single();
+    longint count_before;
+    for (int step = 0; step < QUEUED_STEPS; step++) begin
+      count_before = accepted_count;
+      ready_mode = READY_LOW;
+      if (step % 2 == 1) begin
+        request(1);
+      end
+      send(QUEUED_FLOW, 64);
+      wait_transfers_in(count_before + 1);
+      #(period_ns * 0.5 * step + 0.001);
+      check_queued($sformatf("QUEUED, one descriptor, read %0d half cycles after its transfer", step));
+      ready_mode = READY_HIGH;
+      drain("QUEUED, one descriptor");
+      check_queued("QUEUED, drained");
+    end
+  endtask
+
+  // A hand-over step starts at the first core edge after a point of the fab_clk cycle, which takes three
+  // places in turn. A read is driven only at a falling edge of fab_clk, so its start moves in steps of more than
+  // two core cycles; the offer moves one core cycle every three steps instead, from 1 to 16 edges after the
+  // step's start, and the reads are taken at every cycle from about ten before the transfer to eight after it.
+  localparam int HANDOVER_STEPS = 48;
+
+  function automatic int handover_gap(int step);
+    return step / 3;
+  endfunction
+
+  task automatic handover_align(input int step);
+    if (step % 3 == 0) begin
+      @(negedge fab_clk);
+    end else begin
+      @(posedge fab_clk);
+    end
+    if (step % 3 == 2) begin
+      #(fab_period_ns * 0.25);
+    end
+    @(posedge clk);
+  endtask
+
+  // The presented descriptor leaves at the edge at which the next one is transferred in, so the block holds
+  // one all along while ENQ_COUNT - DEQ_COUNT is zero for five edges.
+  task automatic test_queued_handover();
+    longint count_before;
+    ready_mode = READY_ENQUEUE;
+    send(QUEUED_FLOW, 64);
+    request(1);
+    wait_presented(transferred_count);
+    for (int step = 0; step < HANDOVER_STEPS; step++) begin
+      count_before = transferred_count;
+      request(1);
+      handover_align(step);
+      send(QUEUED_FLOW, 64, handover_gap(step));
+      check_queued($sformatf("QUEUED, hand-over step %0d", step));
+      wait_presented(count_before + 1);
+    end
+    ready_mode = READY_HIGH;
+    drain("QUEUED, hand-over");
+    check_queued("QUEUED, after the hand-over");
+  endtask
+
+  // As the hand-over, with a dropped descriptor in place of the new one and a descriptor that is not dropped
+  // following it four edges later, at the edge that loads the dropped one into E4. The count stays at nine,
+  // and a read taken in E4 must not count the dropped one. Drops are known only to the order model, so this
+  // starts from a core reset with both flows' levels known.
+  localparam int DROP_FLOW = 61;
+
+  task automatic test_queued_drop();
+    longint count_before;
+    longint accepted_before;
+    core_reset_pin(CORE_RESET_CYCLES);
+    wait_core_ready();
+    configure_flow(DROP_FLOW, FORMULA_SP, 7, 0);
+    configure_flow(QUEUED_FLOW, FORMULA_SP, 0, 0);
+    exact_begin();
+    for (int i = 0; i < RING_SLOTS; i++) begin
+      send(DROP_FLOW, 64);
+    end
+    send(QUEUED_FLOW, 64);
+    wait_sent();
+    cycles(SETTLE_CYCLES);
+    ready_mode = READY_ENQUEUE;
+    request(1);
+    wait_presented(transferred_count);
+    for (int step = 0; step < HANDOVER_STEPS; step++) begin
+      count_before = transferred_count;
+      accepted_before = accepted_count;
+      handover_align(step);
+      send(DROP_FLOW, 64, handover_gap(step), 1'b1);
+      send(QUEUED_FLOW, 64, 3);
+      check_queued($sformatf("QUEUED, drop step %0d", step));
+      wait_transfers_in(accepted_before + 1);
+      cycles(SETTLE_CYCLES);
+      request(1);
+      wait_presented(count_before + 1);
+    end
+    ready_mode = READY_HIGH;
+    exact_end("QUEUED, drop");
+    if (dropped_count != HANDOVER_STEPS) begin
+      fail($sformatf("QUEUED, drop: the model dropped %0d, expected %0d", dropped_count, HANDOVER_STEPS));
+    end
+    check_counters("QUEUED, drop");
+  endtask
+
+  task automatic test_queued();
+    longint count_before;
+    configure_flow(QUEUED_FLOW, FORMULA_SP, 0, 0);
+    check_queued("QUEUED, drained");
+    test_queued_single();
+    test_queued_handover();
+
+    // A write is refused
+    ready_mode = READY_LOW;
+    count_before = accepted_count;
+    send(QUEUED_FLOW, 64);
+    wait_transfers_in(count_before + 1);
+    cycles(10);
+    reg_write(REG_QUEUED, 32'h0, 1);
+    check_queued("QUEUED after a write of 0");
+    reg_write(REG_QUEUED, 32'hFFFF_FFFF, 1);
+    check_queued("QUEUED after a write of FFFFFFFF");
+    ready_mode = READY_HIGH;
+    drain("QUEUED after writes");
+
+    // Every ring full, 1,024 descriptors
+    for (int f = 0; f < FLOWS; f++) begin
+      for (int i = 0; i < RING_SLOTS; i++) begin
+        send(f, 64);
+      end
+    end
+    wait_sent();
+    cycles(20);
+    check_queued("QUEUED, every ring full");
+    request(4);
+    ready_mode = READY_LOW;
+    cycles(20);
+    check_queued("QUEUED, every ring full and four descriptors taken");
+    ready_mode = READY_HIGH;
+    drain("QUEUED, every ring full");
+    check_counters("QUEUED");
+    test_queued_drop();
   endtask
 
   task automatic test_registers();
@@ -4427,6 +4890,7 @@ module tb_pifo;
     test_bus_sharing();
     test_drops();
     test_changes();
+    test_queued();
   endtask
 
   // RANDOM
@@ -4463,7 +4927,7 @@ module tb_pifo;
         note($sformatf("random phase %0d: enqueue %0d%%, requests %0d (%0d%%), ready %0d (%0d%%) for %0d cycles",
                        phase, enq_percent, req_mode, req_percent, ready_mode, ready_percent, duration));
       end
-      cycles(duration);
+      cycles_reading_queued(duration, $sformatf("random phase %0d", phase));
       action = pick(0, 9);
       if (debug_level > 0) begin
         note($sformatf("random phase %0d: action %0d", phase, action));
@@ -4563,6 +5027,8 @@ module tb_pifo;
     // bench state, set explicitly because a run may start with random values everywhere
     model_state = new();
     model_order = new(model_state);
+    queued_model = new();
+    queued_reads = 0;
     handle_base = 32'h1000_0000;
     edge_ahead = 0;
     fab_edge_ahead = 0;
@@ -4650,6 +5116,7 @@ module tb_pifo;
     note($sformatf("checked %0d descriptors, %0d against the order model, %0d level comparisons, %0d paced, %0d latencies (worst %0d), %0d enqueue bubbles for %0d rank-state accesses",
                    total_outputs, exact_compared, priority_compared, pace_compared, latency_samples, worst_latency,
                    enq_ready_low, rank_state_accesses));
+    note($sformatf("QUEUED read %0d times", queued_reads));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
