@@ -14,17 +14,20 @@ PERIOD_NS := $(PERIOD_NS_$(GRADE))
 export PIFO_GRADE := $(GRADE)
 
 # RELEASES
-# Release 1.1 is frozen: the sources build each grade's layout in build/GRADE. Release 1.2 adds the QUEUED
-# register as an ECO on that layout. make ECO=1 builds the patched copy's results in build/GRADE/eco, from its
-# synthesis and the ECO stage on the frozen final database to the same finish, views, sign-off and own checks.
-# Release 1.3 refuses writes to the read-only registers, as a metal-only ECO on the spare gates of the release
-# 1.2 layout: make METAL=1 builds the twice-patched copy's results in build/GRADE/metal.
+# Release 2.0 builds each grade's layout in build/GRADE from the sources, which hold the function of releases
+# 1.2 and 1.3. Releases 1.0 to 1.3 are rebuilt from their own commits: make rebuild-1.x (RELEASES, below).
+# A metal-only ECO on the release 2.0 layout takes a patch and a fragment by name:
+#   make METAL=1 METAL_PATCH=eco/NAME.patch METAL_FRAGMENT=eco/NAME.fragment METAL_REGISTERS='cells' finish
+# where the registers are those whose next state the fragment changes, as cell names of the netlist.
+# builds the patched copy's results in build/GRADE/metal, from the release 2.0 final database.
 FROZEN_BUILD := build/$(GRADE)
-ECO_BUILD := $(FROZEN_BUILD)/eco
 METAL_BUILD := $(FROZEN_BUILD)/metal
-ECO ?= 0
 METAL ?= 0
 ifeq ($(METAL),1)
+ifeq ($(strip $(METAL_PATCH))$(strip $(METAL_FRAGMENT)),)
+$(error METAL=1 needs METAL_PATCH=eco/NAME.patch, METAL_FRAGMENT=eco/NAME.fragment and METAL_REGISTERS='cells')
+endif
+export METAL_REGISTERS
 BUILD := $(METAL_BUILD)
 SIGNOFF_CONFIG := signoff/$(TOP)_metal.toml -D grade=$(GRADE)
 DESIGN_JSON := $(METAL_BUILD)/design.json
@@ -33,18 +36,14 @@ OWN_CENSUS_GROUPS := --group 'spare=spare_.*' --spares 'spare_[0-9]+_[0-9]+'
 # The picture marks the spares that the fragment uses apart from those left, the used ones drawn last
 USED_SPARES = $(shell tail -n +2 $(LAYOUT)/reports/metal_binding.txt 2>/dev/null | cut -f3 | paste -sd'|' -)
 PICTURE_PICKS = --def $(FINAL).def --pick '(?!($(USED_SPARES))$$)spare_.*' --pick '$(USED_SPARES)'
-else ifeq ($(ECO),1)
-BUILD := $(ECO_BUILD)
-SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml -D grade=$(GRADE)
-DESIGN_JSON := $(ECO_BUILD)/design.json
-# The census counts the spare cells apart, and fails on a spare register or SLVT cell
-OWN_CENSUS_GROUPS := --group 'spare=spare_.*'
-# The picture marks the patch's cells and the spares
-PICTURE_PICKS = --def $(FINAL).def --pick 'eco_.*' --pick 'spare_.*'
 else
 BUILD := $(FROZEN_BUILD)
 SIGNOFF_CONFIG := signoff/$(TOP).toml -D grade=$(GRADE)
 DESIGN_JSON := design.json
+# The census counts the spare cells apart, each on its tie
+OWN_CENSUS_GROUPS := --group 'spare=spare_.*' --spares 'spare_[0-9]+_[0-9]+'
+# The picture marks the spare cells
+PICTURE_PICKS = --def $(FINAL).def --pick 'spare_.*'
 endif
 # Each grade's design description is design.json with the grade's core period, so that the bench runs at it
 GRADE_DESIGN := $(BUILD)/design.json
@@ -161,7 +160,7 @@ $(POWER_DB): $(STAMPS)/power
 
 place: $(PLACE_DB)
 $(STAMPS)/place: $(POWER_DB) FORCE
-	$(call stamp,place,$(POWER_DB) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON),)
+	$(call stamp,place,$(POWER_DB) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON),)
 $(PLACE_DB): $(STAMPS)/place
 	$(call layout-run,place)
 
@@ -186,11 +185,10 @@ $(ROUTE_DB): $(STAMPS)/route
 
 eco: $(ECO_DB)
 ifeq ($(METAL),1)
-# The metal-only ECO takes the place of the timing ECO. The fragment is resolved against the release 1.2
+# The metal-only ECO takes the place of the timing ECO. The fragment is resolved against the release 2.0
 # netlist and proved on a rewired copy of it before its gates are bound to spares; the changed nets are then
 # routed with every other wire held, in a scratch session, and spliced back.
-METAL_START := $(ECO_BUILD)/layout/6_final
-METAL_FRAGMENT := eco/readonly.fragment
+METAL_START := $(FROZEN_BUILD)/layout/6_final
 METAL_SCRIPTS := eco/settings.tcl eco/metal_settings.tcl eco/metal.tcl eco/metal_route.tcl eco/metal_load.tcl \
   scripts/def_splice.py
 METAL_PROOF := $(LAYOUT)/fragment.proof
@@ -227,21 +225,6 @@ $(ECO_DB): $(STAMPS)/eco
 	METAL_SPLICED_DEF=$(LAYOUT)/6_metal_spliced.def $(PNR) eco/metal_load.tcl > $(LAYOUT)/logs/metal_load.log 2>&1 \
 	  || { tail -30 $(LAYOUT)/logs/metal_load.log; exit 1; }
 	@grep -a -h "^flow:" $(LAYOUT)/logs/metal_load.log || true
-else ifeq ($(ECO),1)
-# The functional ECO takes the place of the timing ECO: the patched netlist's cones of the changed registers go
-# into the frozen final database, with the spare cells, and only the nets whose pins changed are routed again.
-ECO_START := $(FROZEN_BUILD)/layout/6_final
-ECO_SCRIPTS := eco/settings.tcl eco/cones.tcl eco/apply.tcl
-$(STAMPS)/eco: $(SYNTH_NETLIST) FORCE
-	$(call stamp,eco,$(SYNTH_NETLIST) $(ECO_START).def $(ECO_START).spef $(ECO_SCRIPTS) $(LAYOUT_COMMON),)
-$(ECO_DB): $(STAMPS)/eco
-	@mkdir -p $(LAYOUT)/logs $(LAYOUT)/reports
-	ECO_NETLIST=$(SYNTH_NETLIST) ECO_CONES=$(LAYOUT)/cones.txt $(PNR) eco/cones.tcl > $(LAYOUT)/logs/cones.log 2>&1 \
-	  || { tail -30 $(LAYOUT)/logs/cones.log; exit 1; }
-	@grep -a -h "^flow:" $(LAYOUT)/logs/cones.log
-	ECO_START=$(ECO_START).odb ECO_START_SPEF=$(ECO_START).spef ECO_CONES=$(LAYOUT)/cones.txt \
-	  $(PNR) eco/apply.tcl > $(LAYOUT)/logs/eco.log 2>&1 || { tail -30 $(LAYOUT)/logs/eco.log; exit 1; }
-	@grep -a -h "^flow:" $(LAYOUT)/logs/eco.log
 else
 $(STAMPS)/eco: $(ROUTE_DB) FORCE
 	$(call stamp,eco,$(ROUTE_DB) flow/eco.tcl $(LAYOUT_COMMON),)
@@ -282,19 +265,9 @@ define view-run
 	@grep -a -h '^flow:' $(LAYOUT)/logs/views_$(1).log || true
 endef
 
-# The product of release 1.3 is the metal ECO's layout, so make views writes its views; make views-eco and make
-# views-frozen write those of the release 1.2 and the release 1.1 layout
-.PHONY: layout-views views-eco views-frozen
+.PHONY: layout-views
 layout-views: $(VIEW_WORK)/check.txt
-ifneq ($(filter 1,$(ECO) $(METAL)),)
 views: layout-views
-else
-views: released-defs $(METAL_BUILD)/design.json
-	$(MAKE) --no-print-directory METAL=1 layout-views
-views-eco: $(FINAL).gds $(ECO_BUILD)/design.json
-	$(MAKE) --no-print-directory ECO=1 layout-views
-views-frozen: layout-views
-endif
 
 $(VIEWS)/$(TOP).gds: $(FINAL).gds
 	@mkdir -p $(VIEWS)
@@ -355,15 +328,16 @@ check-layout: $(PLACE_DB)
 	python3 scripts/check_layout.py --def $(LAYOUT)/3_place.def --settings flow/settings.tcl \
 	  --floorplan $(LAYOUT)/reports/floorplan.json $(CHECK_LEFS)
 
-# The check must pass a small good layout, and fail the same layout with one macro turned to R180 and with the
-# outline two rows taller than the frozen one
+# The check must pass a small good layout, and fail the same layout with one macro turned to R180, with the
+# outline two rows taller than the settings' one, and with one spare group 30 um from its grid point
 CASE := $(BUILD)/cases/layout
 CASE_CHECK = python3 scripts/check_layout.py --settings $(CASE)/settings.tcl --floorplan $(CASE)/floorplan.json \
   $(CHECK_LEFS) --def
 check-bad-case:
-	python3 tests/cases/layout/make_case.py --lef $(MACRO_LEF) --settings flow/settings.tcl --out $(CASE)
+	python3 tests/cases/layout/make_case.py --lef $(MACRO_LEF) --cell-lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  --settings flow/settings.tcl --out $(CASE)
 	$(CASE_CHECK) $(CASE)/good.def
-	@for case in bad:orientation resized:die; do \
+	@for case in bad:orientation resized:die moved:spares; do \
 	  if $(CASE_CHECK) $(CASE)/$${case%%:*}.def > $(CASE)/$${case%%:*}.log; then cat $(CASE)/$${case%%:*}.log; \
 	    echo "check-bad-case: the layout check passed $${case%%:*}.def"; exit 1; fi; \
 	  if ! grep -q "^FAIL $${case##*:}" $(CASE)/$${case%%:*}.log; then cat $(CASE)/$${case%%:*}.log; \
@@ -377,29 +351,15 @@ $(FROZEN_BUILD)/design.json: design.json scripts/grade_design.py
 	@mkdir -p $(FROZEN_BUILD)
 	python3 scripts/grade_design.py --design $< --clock clk --period-ns $(PERIOD_NS) --out $@
 
-# RELEASE 1.2 SOURCES
-# The patch applies to a copy of the sources that design.json names; the frozen sources stay as they are.
-ECO_PATCH := eco/queued.patch
-ECO_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+# METAL ECO SOURCES
+# The patch applies to a copy of the sources that design.json names; the sources stay as they are.
+METAL_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); \
   print(" ".join(d["files"] + d["bench"]["files"] + [d["model"]]))' 2>/dev/null)
-$(ECO_BUILD)/design.json: design.json $(ECO_PATCH) $(ECO_SOURCES) scripts/eco_copy.py
-	@mkdir -p $(ECO_BUILD)
-	python3 scripts/eco_copy.py --design design.json --patch $(ECO_PATCH) --clock clk --period-ns $(PERIOD_NS) \
-	  --out $(ECO_BUILD)
-
-# RELEASE 1.3 SOURCES
-# The second patch applies after the first, to a copy of its own
-METAL_PATCH := eco/readonly.patch
-$(METAL_BUILD)/design.json: design.json $(ECO_PATCH) $(METAL_PATCH) $(ECO_SOURCES) scripts/eco_copy.py
+$(METAL_BUILD)/design.json: design.json $(METAL_PATCH) $(METAL_SOURCES) scripts/eco_copy.py
+	@test -n "$(METAL_PATCH)" || { echo "metal: give METAL_PATCH=eco/NAME.patch"; exit 1; }
 	@mkdir -p $(METAL_BUILD)
-	python3 scripts/eco_copy.py --design design.json --patch $(ECO_PATCH) --patch $(METAL_PATCH) --clock clk \
-	  --period-ns $(PERIOD_NS) --out $(METAL_BUILD)
-
-# The ECO stage lists the cells that it swept, and [frozen] excepts them. Before that stage has run, the list is
-# empty, which only the frozen check reads.
-$(ECO_BUILD)/frozen.toml: scripts/eco_frozen.py FORCE
-	@mkdir -p $(ECO_BUILD)
-	python3 scripts/eco_frozen.py --swept $(ECO_BUILD)/layout/6_eco.swept.txt --out $@
+	python3 scripts/eco_copy.py --design design.json --patch $(METAL_PATCH) --clock clk --period-ns $(PERIOD_NS) \
+	  --out $(METAL_BUILD)
 
 EARLY_OUT := $(BUILD)/signoff/early
 early: $(PLACE_DB) $(GRADE_DESIGN)
@@ -415,49 +375,22 @@ SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_STATUS := $(BUILD)/signoff/full.status
 SIGNOFF_LOG := $(BUILD)/signoff/full.log
 QUICK_OUT := $(BUILD)/signoff/quick
-# The project's own checks run after sign-off even when it fails. make signoff rebuilds releases 1.1 and 1.2,
-# holds their final DEFs to the released ones, and signs off only the release 1.3 layout, whose items may stand
-# open on the pending list but none fail; their own sign-off stands in the run records. make signoff-all signs
-# off all three layouts of the grade, the frozen one to SIGNOFF PASS.
-RELEASED_DEFS := eco/released.md5
-.PHONY: signoff-all signoff-frozen eco-signoff metal-signoff released-defs
-ifneq ($(filter 1,$(ECO) $(METAL)),)
-# Release 1.3 also proves its final netlist equal to the twice-patched RTL with the project's own check
-signoff: signoff-run $(if $(OWN_CHECKS),own-checks) $(if $(filter 1,$(METAL)),equiv)
-	@status=$$(cat $(SIGNOFF_STATUS)); test "$$status" = 0 || { echo "signoff: the ECO's sign-off exit $$status"; exit 1; }
-else
+# make signoff builds the grade's layout, signs it off, and then runs the project's own checks, the own
+# equivalence of the final netlist with the RTL and the record, each even when one before failed. It fails
+# unless sign-off exits 0 (SIGNOFF PASS, or OPEN with every open item on the pending list) and the rest pass.
+.PHONY: record
 signoff:
-	@status=0; $(MAKE) --no-print-directory released-defs || status=1; \
-	  if [ $$status = 0 ]; then $(MAKE) --no-print-directory metal-signoff || status=1; \
-	  $(MAKE) --no-print-directory metal-record || status=1; fi; exit $$status
-
-signoff-all:
-	@status=0; $(MAKE) --no-print-directory signoff-frozen || status=1; \
-	  $(MAKE) --no-print-directory eco-signoff || status=1; \
-	  $(MAKE) --no-print-directory eco-record || status=1; \
-	  $(MAKE) --no-print-directory metal-signoff || status=1; \
-	  $(MAKE) --no-print-directory metal-record || status=1; exit $$status
-
-# The final DEFs of releases 1.1 and 1.2, rebuilt, must equal the released ones byte for byte
-released-defs: $(FINAL).def $(ECO_BUILD)/design.json
-	$(MAKE) --no-print-directory ECO=1 finish
-	grep ' build/$(GRADE)/' $(RELEASED_DEFS) | md5sum -c
-
-signoff-frozen: signoff-run $(if $(OWN_CHECKS),own-checks)
-	@status=$$(cat $(SIGNOFF_STATUS)); test "$$status" = 0 || { echo "signoff: exit $$status"; exit 1; }
-	@tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS' || { echo "signoff: the frozen layout is not signed off"; exit 1; }
-
-eco-signoff: $(FINAL).gds $(ECO_BUILD)/design.json
-	$(MAKE) --no-print-directory ECO=1 signoff
-
-metal-signoff: released-defs $(METAL_BUILD)/design.json
-	$(MAKE) --no-print-directory METAL=1 signoff
-endif
+	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(if $(OWN_CHECKS),$(MAKE) --no-print-directory own-checks || status=1;) \
+	  $(MAKE) --no-print-directory equiv || status=1; \
+	  $(MAKE) --no-print-directory record || status=1; \
+	  run=$$(cat $(SIGNOFF_STATUS) 2>/dev/null); test "$$run" = 0 || { echo "signoff: sign-off exit $${run:-none}"; status=1; }; \
+	  exit $$status
 
 # Whole runs wait for each other on a lock, so that both grades can be built side by side. RECORD=1 adds the
 # run to runs/signoff.csv, and RELEASE=1 judges it by the release bars.
 SIGNOFF_LOCK ?= /tmp/pifo-signoff.lock
-signoff-run: $(FINAL).gds $(GRADE_DESIGN) $(if $(filter 1,$(ECO)),$(ECO_BUILD)/frozen.toml)
+signoff-run: $(FINAL).gds $(GRADE_DESIGN)
 	@mkdir -p $(BUILD)/signoff
 	{ flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(if $(RECORD),--record) \
 	  $(if $(RELEASE),--release); \
@@ -481,37 +414,48 @@ worst-paths:
 	  echo "worst $$1 path into each macro at $$2 (slack ps, end, start)"; cat $(WORST_OUT)/$$1_$$2.macros.txt; done
 	@echo "settling slack of each synchronizer at SS (slack ps, synchronizer, clock)"; cat $(WORST_OUT)/max_SS.sync.txt
 
-# RECORD OF THE ECO
-# The windows of DRC that the ECO changed, and which of them the ECO's DRC runs drew: the whole run's and the
-# further draws of make eco-drc-draw SEED=N. Then the worst slack of each class of endpoint of the frozen and
-# the ECO layout side by side, on each run's own extraction, setup at SS and hold at FF.
-ECO_RECORD := $(ECO_BUILD)/record
-ECO_SIGNOFF_OUT := $(ECO_BUILD)/signoff/full
-FROZEN_SIGNOFF_OUT := $(FROZEN_BUILD)/signoff/full
-.PHONY: eco-record eco-drc-draw
-eco-record:
-	@mkdir -p $(ECO_RECORD)
-	$(PYTHON_EXE) scripts/eco_windows.py --frozen $(FROZEN_BUILD)/layout/6_final.def --eco $(ECO_BUILD)/layout/6_final.def \
-	  --added $(ECO_RECORD)/added.txt --out $(ECO_RECORD)/windows.txt \
-	  $(foreach run,$(ECO_SIGNOFF_OUT) $(sort $(wildcard $(ECO_BUILD)/signoff/drc-*)),--drawn $(run)/drc)
-	@for layout in frozen:$(FROZEN_BUILD)/layout/6_final.odb:$(FROZEN_SIGNOFF_OUT) eco:$(ECO_BUILD)/layout/6_final.odb:$(ECO_SIGNOFF_OUT); do \
+# RECORD
+# What the run records beside sign-off's report: the five worst paths each way and into each macro, the worst
+# slack of each class of endpoint at SS (setup) and FF (hold) on sign-off's extraction, and the picture.
+RECORD_OUT := $(BUILD)/record
+record: worst-paths $(FINAL).png
+	@mkdir -p $(RECORD_OUT)
+	@: > $(RECORD_OUT)/no_cells.txt
+	@for run in max:slow:SS min:fast:FF; do set -- $$(echo $$run | tr : ' '); \
+	  MARGIN_CORNER=$$2 MARGIN_SIDE=$$1 MARGIN_DB=$(FINAL).odb MARGIN_SPEF=$(SIGNOFF_OUT)/parasitics/$$3.spef \
+	  MARGIN_SDC=$(FUNC_SDC) MARGIN_NEW_CELLS=$(RECORD_OUT)/no_cells.txt MARGIN_OUT=$(RECORD_OUT)/classes_$$1_$$3.txt \
+	  $(PNR) scripts/path_margins.tcl > $(RECORD_OUT)/classes_$$1_$$3.log 2>&1 \
+	  || { tail -20 $(RECORD_OUT)/classes_$$1_$$3.log; exit 1; }; done
+	python3 scripts/eco_margins.py --side "setup at SS" $(RECORD_OUT)/classes_max_SS.txt $(RECORD_OUT)/classes_max_SS.txt \
+	  --side "hold at FF" $(RECORD_OUT)/classes_min_FF.txt $(RECORD_OUT)/classes_min_FF.txt --out $(RECORD_OUT)/classes.txt
+	cp $(FINAL).png $(RECORD_OUT)/layout.png
+
+# A layout of an earlier release beside this one, worst slack by class of endpoint on each one's own extraction:
+# make compare OLD=folder, where the folder holds the older layout's 6_final.odb and its sign-off parasitics
+# under signoff/full/parasitics
+COMPARE_OUT := $(BUILD)/compare
+.PHONY: compare
+compare:
+	@test -n "$(OLD)" || { echo "compare: give OLD=folder"; exit 1; }
+	@mkdir -p $(COMPARE_OUT)
+	@: > $(COMPARE_OUT)/no_cells.txt
+	@for layout in old:$(OLD)/layout/6_final.odb:$(OLD)/signoff/full new:$(FINAL).odb:$(SIGNOFF_OUT); do \
 	  for run in max:slow:SS min:fast:FF; do \
 	    set -- $$(echo $$layout $$run | tr : ' '); \
 	    MARGIN_CORNER=$$5 MARGIN_SIDE=$$4 MARGIN_DB=$$2 MARGIN_SPEF=$$3/parasitics/$$6.spef MARGIN_SDC=$(FUNC_SDC) \
-	    MARGIN_NEW_CELLS=$(ECO_RECORD)/added.txt MARGIN_OUT=$(ECO_RECORD)/$$1_$$4_$$6.txt \
-	    $(PNR) scripts/path_margins.tcl > $(ECO_RECORD)/$$1_$$4_$$6.log 2>&1 || { tail -20 $(ECO_RECORD)/$$1_$$4_$$6.log; exit 1; }; \
+	    MARGIN_NEW_CELLS=$(COMPARE_OUT)/no_cells.txt MARGIN_OUT=$(COMPARE_OUT)/$$1_$$4_$$6.txt \
+	    $(PNR) scripts/path_margins.tcl > $(COMPARE_OUT)/$$1_$$4_$$6.log 2>&1 || { tail -20 $(COMPARE_OUT)/$$1_$$4_$$6.log; exit 1; }; \
 	  done; done
-	python3 scripts/eco_margins.py --side "setup at SS" $(ECO_RECORD)/frozen_max_SS.txt $(ECO_RECORD)/eco_max_SS.txt \
-	  --side "hold at FF" $(ECO_RECORD)/frozen_min_FF.txt $(ECO_RECORD)/eco_min_FF.txt --out $(ECO_RECORD)/margins.txt
+	python3 scripts/eco_margins.py --side "setup at SS" $(COMPARE_OUT)/old_max_SS.txt $(COMPARE_OUT)/new_max_SS.txt \
+	  --side "hold at FF" $(COMPARE_OUT)/old_min_FF.txt $(COMPARE_OUT)/new_min_FF.txt --out $(COMPARE_OUT)/margins.txt
 
-# RECORD OF RELEASE 1.3
-# The DRC windows changed by either ECO, release 1.1 against release 1.3, with those over the register files
-# apart, and which the sign-off run and the further draws of make metal-drc-draw SEED=N checked. Then the worst
-# slack of each class of endpoint, the three changed registers each a class of their own, of the release 1.2
-# and the release 1.3 layout side by side, both on the flow's own extraction, setup at SS and hold at FF.
+ifeq ($(METAL),1)
+# RECORD OF A METAL ECO
+# The DRC windows that the ECO changed, with those over the register files apart, and which the sign-off run
+# and the further draws of make metal-drc-draw SEED=N checked; then the worst slack of each class of endpoint of
+# the release 2.0 and the ECO layout side by side, on the flow's own extraction.
 METAL_RECORD := $(METAL_BUILD)/record
 METAL_SIGNOFF_OUT := $(METAL_BUILD)/signoff/full
-METAL_MARGIN_REGISTERS := u_csr.response_error u_csr.response_data[0] u_csr.response_data[1]
 .PHONY: metal-record metal-drc-draw
 metal-record:
 	@mkdir -p $(METAL_RECORD)
@@ -519,29 +463,24 @@ metal-record:
 	  --macro-lef $(MACRO_LEF) --out $(METAL_RECORD)/windows.txt \
 	  $(foreach run,$(METAL_SIGNOFF_OUT) $(sort $(wildcard $(METAL_BUILD)/signoff/drc-*)),--drawn $(run)/drc)
 	tail -n +2 $(METAL_BUILD)/layout/reports/metal_binding.txt | cut -f3 > $(METAL_RECORD)/used_spares.txt
-	@for layout in eco:$(ECO_BUILD)/layout/6_final metal:$(METAL_BUILD)/layout/6_final; do \
+	@for layout in frozen:$(FROZEN_BUILD)/layout/6_final metal:$(METAL_BUILD)/layout/6_final; do \
 	  for run in max:slow:SS min:fast:FF; do \
 	    set -- $$(echo $$layout $$run | tr : ' '); \
 	    MARGIN_CORNER=$$4 MARGIN_SIDE=$$3 MARGIN_DB=$$2.odb MARGIN_SPEF=$$2.spef MARGIN_SDC=$(FUNC_SDC) \
 	    MARGIN_NEW_CELLS=$(METAL_RECORD)/used_spares.txt MARGIN_CHANGED_NETS=$(METAL_BUILD)/layout/metal_changed.txt \
-	    MARGIN_REGISTERS='$(METAL_MARGIN_REGISTERS)' MARGIN_OUT=$(METAL_RECORD)/$$1_$$3_$$5.txt \
+	    MARGIN_OUT=$(METAL_RECORD)/$$1_$$3_$$5.txt \
 	    $(PNR) scripts/path_margins.tcl > $(METAL_RECORD)/$$1_$$3_$$5.log 2>&1 || { tail -20 $(METAL_RECORD)/$$1_$$3_$$5.log; exit 1; }; \
 	  done; done
-	python3 scripts/eco_margins.py --side "setup at SS" $(METAL_RECORD)/eco_max_SS.txt $(METAL_RECORD)/metal_max_SS.txt \
-	  --side "hold at FF" $(METAL_RECORD)/eco_min_FF.txt $(METAL_RECORD)/metal_min_FF.txt --out $(METAL_RECORD)/margins.txt
+	python3 scripts/eco_margins.py --side "setup at SS" $(METAL_RECORD)/frozen_max_SS.txt $(METAL_RECORD)/metal_max_SS.txt \
+	  --side "hold at FF" $(METAL_RECORD)/frozen_min_FF.txt $(METAL_RECORD)/metal_min_FF.txt --out $(METAL_RECORD)/margins.txt
 	@grep -a -h "^flow: 6_metal" $(METAL_BUILD)/layout/logs/metal*.log | tee $(METAL_RECORD)/route.txt
 
-# A further draw of DRC windows on the release 1.3 layout
+# A further draw of DRC windows on the ECO layout
 metal-drc-draw:
 	@test -n "$(SEED)" || { echo "metal-drc-draw: give SEED=N"; exit 1; }
-	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP)_metal.toml -D grade=$(GRADE) --only drc --seed $(SEED) -j $(DRC_THREADS) \
+	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --only drc --seed $(SEED) -j $(DRC_THREADS) \
 	  --out $(METAL_BUILD)/signoff/drc-$(SEED)
-
-# A further draw of DRC windows on the ECO layout
-eco-drc-draw:
-	@test -n "$(SEED)" || { echo "eco-drc-draw: give SEED=N"; exit 1; }
-	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP)_eco.toml -D grade=$(GRADE) --only drc --seed $(SEED) -j $(DRC_THREADS) \
-	  --out $(ECO_BUILD)/signoff/drc-$(SEED)
+endif
 DRC_THREADS ?= 14
 
 # Equivalence of the last netlist of the flow with the RTL
@@ -557,116 +496,83 @@ equiv-mutants: equiv
 
 FORCE:
 
+# EARLIER RELEASES
+# Releases 1.1 (the sources' layout), 1.2 (ECO=1) and 1.3 (METAL=1) are rebuilt from commit 3df3b0b in a
+# worktree of their own under build/releases, and their final DEFs held to the released md5 sums in
+# releases/released.md5. Their sign-off stands in the run records; a sign-off run in the worktree compares the
+# bench and model locked at that commit's time, not the ones locked now.
+REBUILD_COMMIT := 3df3b0b
+REBUILD_DIR := build/releases/$(REBUILD_COMMIT)
+.PHONY: rebuild-1.x
+rebuild-1.x:
+	@mkdir -p build/releases
+	git worktree remove --force $(REBUILD_DIR) 2>/dev/null || rm -rf $(REBUILD_DIR); git worktree prune
+	git worktree add --detach $(REBUILD_DIR) $(REBUILD_COMMIT)
+	$(MAKE) -C $(REBUILD_DIR) --no-print-directory GRADE=$(GRADE) finish
+	$(MAKE) -C $(REBUILD_DIR) --no-print-directory GRADE=$(GRADE) eco-sources metal-sources
+	$(MAKE) -C $(REBUILD_DIR) --no-print-directory GRADE=$(GRADE) ECO=1 finish
+	$(MAKE) -C $(REBUILD_DIR) --no-print-directory GRADE=$(GRADE) METAL=1 finish
+	cd build/releases && grep ' $(REBUILD_COMMIT)/build/$(GRADE)/' $(CURDIR)/releases/released.md5 | md5sum -c
+
 # CONTINUOUS INTEGRATION
-# Every landing: sign-off's function checks, and beside them the flow with the floorplan check and its bad
-# case, the early sign-off of the placed layout, the hand-off views with their check and its bad case, the
-# resets from random start states, the bench at both grades' periods, and equivalence of the placed netlist
-# with the RTL. The twice-patched copies of release 1.3 get sign-off's function checks, the drift runs of their
-# bench and the hand-made mutants of both ECOs' logic, and release 1.2's copy the bad case of its QUEUED check;
-# the ECO stages need the routed databases and run under make signoff only. Release 1.2's own function checks,
-# which release 1.3's cover, moved to make ci-eco. All three parts always run to the end, and any one failing
-# fails the whole.
+# Every landing: sign-off's function checks of the sources (mutants at the 850 MHz grade's period, the rest at
+# both grades'), and beside them the flow with the floorplan check and its bad case, the early sign-off of the
+# placed layout, the hand-off views with their check and its bad case, the resets from random start states,
+# the bench at both grades' periods and in the drift runs, the hand-made mutants of the logic that releases
+# 1.2 and 1.3 added, and equivalence of the placed netlist with the RTL. All parts always run to the end, and
+# any one failing fails the whole.
 CI_OUT := $(BUILD)/signoff/ci
 CI_FUNCTION_LOG := $(BUILD)/ci-function.log
-CI_METAL_LOG := $(BUILD)/ci-metal.log
-.PHONY: ci ci-function ci-layout ci-eco ci-metal eco-sources eco-function eco-bad-case metal-sources metal-function
+CI_CHECKS := lock,design,bench,coverage
+.PHONY: ci ci-function ci-layout ci-bench hand-mutants
 ci:
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory ci-function > $(CI_FUNCTION_LOG) 2>&1 & function=$$!; \
-	$(MAKE) --no-print-directory ci-metal > $(CI_METAL_LOG) 2>&1 & metal=$$!; \
 	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
-	wait $$function; status=$$?; wait $$metal; metal=$$?; cat $(CI_FUNCTION_LOG) $(CI_METAL_LOG); \
-	echo "ci: layout checks exit $$layout, function checks exit $$status, ECO checks exit $$metal"; \
-	test $$layout -eq 0 -a $$status -eq 0 -a $$metal -eq 0
+	wait $$function; status=$$?; cat $(CI_FUNCTION_LOG); \
+	echo "ci: layout checks exit $$layout, function checks exit $$status"; \
+	test $$layout -eq 0 -a $$status -eq 0
 
-ci-function: $(GRADE_DESIGN)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)
+ci-function:
+	@status=0; \
+	$(MAKE) --no-print-directory function-checks CI_CHECKS=$(CI_CHECKS),mutants || status=1; \
+	$(MAKE) --no-print-directory GRADE=1000 function-checks || status=1; \
+	$(MAKE) --no-print-directory hand-mutants || status=1; \
+	exit $$status
+
+.PHONY: function-checks
+function-checks: $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 4 --out $(CI_OUT)
 
 ci-layout: check-layout check-bad-case early views-bad-case bench-random-start ci-bench
 	$(call equiv-run,$(LAYOUT)/3_place.v)
 
 # Every RTL change lands only when the locked bench passes at the period of each grade, and at a period that
 # lets the two clocks drift
-.PHONY: ci-bench
 ci-bench:
 	$(MAKE) --no-print-directory bench-drift
 	$(MAKE) --no-print-directory GRADE=1000 bench bench-drift
-
-# Release 1.2's patched copies of both grades: mutants at the 850 MHz grade's period, the rest at each grade's
-ECO_CI_CHECKS := lock,design,bench,coverage
-ci-eco:
-	$(MAKE) --no-print-directory eco-sources
-	$(MAKE) --no-print-directory GRADE=1000 eco-sources
-	@status=0; \
-	$(MAKE) --no-print-directory ECO=1 eco-function ECO_CI_CHECKS=$(ECO_CI_CHECKS),mutants || status=1; \
-	$(MAKE) --no-print-directory ECO=1 GRADE=1000 eco-function || status=1; \
-	$(MAKE) --no-print-directory ECO=1 bench-drift || status=1; \
-	$(MAKE) --no-print-directory ECO=1 GRADE=1000 bench-drift || status=1; \
-	$(MAKE) --no-print-directory ECO=1 eco-bad-case || status=1; \
-	exit $$status
-
-eco-sources: $(ECO_BUILD)/design.json $(ECO_BUILD)/frozen.toml
-
-eco-function: $(GRADE_DESIGN) $(ECO_BUILD)/frozen.toml
-	signoff run $(SIGNOFF_CONFIG) --only $(ECO_CI_CHECKS) -j 4 --out $(CI_OUT)
-
-# Release 1.3's twice-patched copies of both grades: mutants at the 850 MHz grade's period, the rest at each
-# grade's, and the hand-made mutants at the 850 MHz grade's period
-ci-metal:
-	$(MAKE) --no-print-directory eco-sources metal-sources
-	$(MAKE) --no-print-directory GRADE=1000 metal-sources
-	@status=0; \
-	$(MAKE) --no-print-directory METAL=1 metal-function ECO_CI_CHECKS=$(ECO_CI_CHECKS),mutants || status=1; \
-	$(MAKE) --no-print-directory METAL=1 GRADE=1000 metal-function || status=1; \
-	$(MAKE) --no-print-directory METAL=1 bench-drift || status=1; \
-	$(MAKE) --no-print-directory METAL=1 GRADE=1000 bench-drift || status=1; \
-	$(MAKE) --no-print-directory METAL=1 hand-mutants || status=1; \
-	$(MAKE) --no-print-directory ECO=1 eco-bad-case || status=1; \
-	exit $$status
-
-metal-sources: $(METAL_BUILD)/design.json
-
-metal-function: $(GRADE_DESIGN)
-	signoff run $(SIGNOFF_CONFIG) --only $(ECO_CI_CHECKS) -j 4 --out $(CI_OUT)
 
 # TESTBENCH
 include tb/bench.mk
 include tools/sim.mk
 
-# The ECOs' bench and four-state runs take the patched copy's RTL, testbench and model
-ifneq ($(filter 1,$(ECO) $(METAL)),)
-ECO_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' \
+# The metal ECO's bench and four-state runs take the patched copy's RTL, testbench and model
+ifeq ($(METAL),1)
+METAL_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' \
   2>/dev/null)
-BENCH_FILES := $(RTL_FILES) $(BENCH_MODELS) $(ECO_BENCH_FILES)
-FOUR_STATE_FILES := $(RTL_FILES) rtl/macro_models/fakeregfile_128x64.sv tb/cells/ICGx2_ASAP7_75t_L.sv $(ECO_BENCH_FILES)
+BENCH_FILES := $(RTL_FILES) $(BENCH_MODELS) $(METAL_BENCH_FILES)
+FOUR_STATE_FILES := $(RTL_FILES) rtl/macro_models/fakeregfile_128x64.sv tb/cells/ICGx2_ASAP7_75t_L.sv $(METAL_BENCH_FILES)
 $(BENCH_BIN): $(DESIGN_JSON)
 endif
-ifeq ($(METAL),1)
-# Hand-made mutants of the logic that both ECOs added, each of which must fail the twice-patched bench
-HAND_MUTANTS := eco/mutants.txt
-HAND_MUTANTS_OUT := $(BUILD)/cases/hand-mutants
-.PHONY: hand-mutants
-hand-mutants:
-	@rm -rf $(HAND_MUTANTS_OUT) && mkdir -p $(HAND_MUTANTS_OUT)
-	python3 scripts/eco_mutants.py --source $(METAL_BUILD)/src --list $(HAND_MUTANTS) --work $(HAND_MUTANTS_OUT)/work \
-	  --period $(BENCH_PERIOD) --jobs 4 --summary $(HAND_MUTANTS_OUT)/summary.txt \
-	  --build '$(MAKE) --no-print-directory METAL=1 GRADE=$(GRADE) {binary} BENCH_DIR={work} BENCH_FILES="{files}"'
-endif
-ifeq ($(ECO),1)
 
-# The QUEUED check must fail a copy of the patched RTL that leaves out the rank pipeline's stages, as the
-# counters' difference alone would read
-ECO_BAD_CASE := $(BUILD)/cases/queued
-eco-bad-case:
-	@rm -rf $(ECO_BAD_CASE) && mkdir -p $(ECO_BAD_CASE)
-	cp -r $(ECO_BUILD)/src $(ECO_BAD_CASE)/src
-	sed -i '/queued = queued + QUEUED_BITS/d' $(ECO_BAD_CASE)/src/rtl/pifo_csr.sv
-	@! cmp -s $(ECO_BUILD)/src/rtl/pifo_csr.sv $(ECO_BAD_CASE)/src/rtl/pifo_csr.sv \
-	  || { echo "eco-bad-case: no line removed"; exit 1; }
-	@if $(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BAD_CASE)/tb \
-	    BENCH_FILES="$(subst $(ECO_BUILD)/src/,$(ECO_BAD_CASE)/src/,$(BENCH_FILES))" > $(ECO_BAD_CASE)/bench.log 2>&1; then \
-	  cat $(ECO_BAD_CASE)/bench.log; echo "eco-bad-case: the bench passed the bad case"; exit 1; fi
-	@grep -h 'BENCH FAIL: QUEUED' $(ECO_BAD_CASE)/tb/test=registers.log \
-	  || { cat $(ECO_BAD_CASE)/bench.log; echo "eco-bad-case: registers failed, but not on QUEUED"; exit 1; }
-	@echo "eco-bad-case: the bench failed the patched RTL without the pipeline's stages, as it must"
-endif
+# Hand-made mutants of the logic that releases 1.2 and 1.3 added, each of which must fail its named test of
+# the locked bench; they run on a copy of the sources
+HAND_MUTANTS := tests/hand_mutants.txt
+HAND_MUTANTS_OUT := $(BUILD)/cases/hand-mutants
+hand-mutants: $(GRADE_DESIGN)
+	@rm -rf $(HAND_MUTANTS_OUT) && mkdir -p $(HAND_MUTANTS_OUT)/src
+	cp -r rtl tb model $(HAND_MUTANTS_OUT)/src/
+	python3 scripts/eco_mutants.py --source $(HAND_MUTANTS_OUT)/src --list $(HAND_MUTANTS) --work $(HAND_MUTANTS_OUT)/work \
+	  --period $(BENCH_PERIOD) --jobs 4 --summary $(HAND_MUTANTS_OUT)/summary.txt \
+	  --build '$(MAKE) --no-print-directory GRADE=$(GRADE) {binary} BENCH_DIR={work} BENCH_FILES="{files}"'

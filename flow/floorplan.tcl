@@ -150,7 +150,8 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_mast
   -halo_width_x [expr {$channel / 2}] -halo_width_y $macro_halo
 
 # FIT
-# The placer needs the cells and taps within its target density of the rows left beside the macros.
+# The placer needs the cells, taps and spare cells within the fit cap of the rows left beside the macros, which
+# leaves optimization its growth below the placement density (settings, PLACEMENT).
 set tap_area 0.0
 set taps 0
 foreach inst [$block getInsts] {
@@ -160,42 +161,55 @@ foreach inst [$block getInsts] {
     incr taps
   }
 }
+set spare_area 0.0
+foreach master_name [list $spare_tie {*}$spare_group] {
+  set master [$db findMaster $master_name]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set spare_area [expr {$spare_area * $spare_columns * $spare_rows}]
+set spare_cells [expr {(1 + [llength $spare_group]) * $spare_columns * $spare_rows}]
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
 }
-set row_density [expr {($cell_area + $tap_area) / $row_area}]
-puts [format "flow: %d taps, cells and taps take %.1f%% of %.1f um2 of rows, placement density %.2f" \
-  $taps [expr {100 * $row_density}] $row_area $place_density]
-if {$row_density > $place_density} {
-  error [format "floorplan: the netlist needs %.1f%% of the rows, over the placement density of %.0f%%" \
-    [expr {100 * $row_density}] [expr {100 * $place_density}]]
+set row_density [expr {($cell_area + $tap_area + $spare_area) / $row_area}]
+puts [format "flow: %d taps, %d spare cells (%.1f um2); cells, taps and spares take %.1f%% of %.1f um2 of rows,\
+ fit cap %.0f%%, placement density %.2f" $taps $spare_cells $spare_area [expr {100 * $row_density}] $row_area \
+  [expr {100 * $fit_cap}] $place_density]
+if {$row_density > $fit_cap} {
+  error [format "floorplan: the netlist needs %.1f%% of the rows, over the fit cap of %.0f%%" \
+    [expr {100 * $row_density}] [expr {100 * $fit_cap}]]
 }
 
 # PINS
 # South pins stay east of the macro row, where wires reach the logic without crossing a channel.
 set south_start [expr {$row_east + $macro_halo}]
 odb::dbDoubleProperty_create $block south_pin_start $south_start
+# The keep-out beside the macros, which the spare grid of the placement stage avoids as the rows do
+odb::dbDoubleProperty_create $block macro_keepout_x [expr {$channel / 2}]
 place_ports $south_start
 
 # SCAN FLOPS
 source flow/scan_swap.tcl
 
 # RECORD
-set used 0.0
+# The spare cells are placed after global placement; their area counts here as it will then.
+set used $spare_area
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set utilization [expr {$used / ($core_width * $core_height)}]
-puts [format "flow: %.1f%% of the core used by cells with scan flops, taps and macros" [expr {100 * $utilization}]]
+puts [format "flow: %.1f%% of the core used by cells with scan flops, taps, spares and macros" [expr {100 * $utilization}]]
 set record [open $reports/floorplan.json w]
 puts $record [format {{"die_width_um": %.3f, "die_height_um": %.3f, "core_width_um": %.3f, "core_height_um": %.3f,
  "core_margin_um": %.3f, "utilization": %.3f, "channel_um": %.3f, "macro_halo_um": %.3f, "cell_area_um2": %.1f,
- "macro_area_um2": %.1f, "taps": %d, "row_density": %.4f, "macro_row_east_um": %.3f, "floorplan_utilization": %.4f}} \
+ "macro_area_um2": %.1f, "taps": %d, "spare_cells": %d, "spare_area_um2": %.1f, "row_area_um2": %.1f,
+ "row_density": %.4f, "fit_cap": %.3f, "place_density": %.3f, "macro_row_east_um": %.3f,
+ "floorplan_utilization": %.4f}} \
   $die_width $die_height $core_width $core_height $core_margin $core_utilization $channel $macro_halo $cell_area \
-  $macro_area $taps $row_density $row_east $utilization]
+  $macro_area $taps $spare_cells $spare_area $row_area $row_density $fit_cap $place_density $row_east $utilization]
 close $record
 
 report_stage 1_floorplan

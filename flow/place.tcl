@@ -18,6 +18,9 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 # TIMED PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $place_density
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # ROOT GATES
 # Each root gate and the flop that drives its enable go to the clock port, where the tree starts, one pair a
 # row. The legalizer then finds them sites nearby.

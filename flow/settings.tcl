@@ -1,11 +1,12 @@
 # FLOORPLAN
-# The outline was frozen with the RTL and is never sized again from a netlist. It gives the freeze netlist's
-# cells, scan flops, taps and macros 52% of the core, in a 1.6:1 die of whole sites and row pairs.
-set die_width 177.120            ;# um, 3,240 sites and the margins
-set die_height 110.700           ;# um, 402 rows and the margins
+# Release 2.0's outline, sized once as at the release 1.0 freeze and never again from a netlist: the folded
+# netlist's cells with every flop at its scan flop's size, the ten macros, taps and the spare cells take 65% of
+# the core, in a 1.6:1 die of whole sites and row pairs (doc/specification.rst, section "Outline").
+set die_width 158.976            ;# um, 2,904 sites and the margins
+set die_height 99.360            ;# um, 360 rows and the margins
 set die_aspect 1.6
 set core_margin 1.08             ;# die edge to core on every side, um
-set core_utilization 0.52        ;# cells, taps and macros over the core, at the freeze
+set core_utilization 0.65        ;# cells, taps, spares and macros over the core, at the floorplan
 set macro_master fakeregfile_128x64
 set macro_orientations {MY R0}   ;# west to east, repeated along the row
 set macro_order {u_rank.u_state_mem.* u_head.u_shaper_mem.* u_flowq.u_desc_mem_*}
@@ -37,10 +38,27 @@ set macro_strap_width 0.12
 set macro_strap_pitch 2.16
 
 # PLACEMENT
-set place_density 0.62
+# Budget on rows, not core: the macro row with its channels and halo leaves about 10,980 um2 of rows, which the
+# netlist fills to about 64% at synthesis and 70% (850 MHz) to 73% (1 GHz) after optimization. The placer's
+# target density leaves the legalizer 7 points over the fullest grade after optimization, and the fit cap stops
+# a netlist at the floorplan that leaves optimization less than the 9 points it took at 1 GHz.
+set place_density 0.80
+set fit_cap 0.71
 set signal_layers M2-M7
 set clock_layers M4-M7
 set tap_distance 25
+
+# SPARES
+# One group at each point of a grid over the standard-cell rows, its inputs on the group's own tie cell, placed
+# after global placement and kept by dont_touch, for metal-only ECOs
+set spare_prefix spare_
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_group {
+  INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2xp5_ASAP7_75t_R BUFx2_ASAP7_75t_R
+}
+set spare_columns 8
+set spare_rows 5
 
 # CLOCK TREE
 set clock_wire_layer M5

@@ -5,7 +5,11 @@ import re
 import sys
 
 # TARGETS
-UTILIZATION = 0.52           # floorplan, cells with scan flops, taps and macros over the core
+UTILIZATION = 0.65           # floorplan, cells with scan flops, taps, spares and macros over the core
+DIE_AREA_MAX = 15800.0       # um2, release 2.0's outline goal
+SPARE_GROUPS = (8, 5)        # columns and rows of the spare grid
+SPARE_GATES = 10             # gates of a group, beside its tie cell
+SPARE_REACH = 10.0           # um a group may lie from its grid point after legalization
 UTILIZATION_GROWTH = 0.10    # what scan stitching, port buffers and repair may add by placement
 ASPECT = 1.6                 # die width over height, within a site or a row
 SITE_WIDTH = 0.054
@@ -203,7 +207,9 @@ def check(args):
     die_x1, die_y1, die_x2, die_y2 = design["die"]
     report.item("die", (die_x1, die_y1, die_x2, die_y2) == (0, 0, round(die_width * dbu), round(die_height * dbu)),
                 f"{(die_x2 - die_x1) / dbu:.3f} x {(die_y2 - die_y1) / dbu:.3f} um placed, "
-                f"{die_width:.3f} x {die_height:.3f} um frozen, {(die_x2 - die_x1) / (die_y2 - die_y1):.4f}")
+                f"{die_width:.3f} x {die_height:.3f} um in the settings, {(die_x2 - die_x1) / (die_y2 - die_y1):.4f}")
+    die_area = (die_x2 - die_x1) * (die_y2 - die_y1) / dbu / dbu
+    report.item("die area", die_area <= DIE_AREA_MAX, f"{die_area:.1f} um2, goal at most {DIE_AREA_MAX:.0f} um2")
     margin = round(float(settings["core_margin"]) * dbu)
     core = (die_x1 + margin, die_y1 + margin, die_x2 - margin, die_y2 - margin)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
@@ -218,6 +224,15 @@ def check(args):
                 f"{100 * floorplan['floorplan_utilization']:.1f}% of the core used at the floorplan")
     report.item("utilization", UTILIZATION - 0.01 <= utilization <= planned + UTILIZATION_GROWTH,
                 f"{100 * utilization:.1f}% placed, {100 * planned:.0f}% planned")
+
+    net_of = {}
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            net_of[(inst, pin)] = net
+
+    def outputs(inst):
+        master = masters[components[inst]["master"]]
+        return [pin for pin, info in master["pins"].items() if info["direction"] == "OUTPUT"]
 
     # MACROS
     macros = {name: entry for name, entry in components.items() if masters[entry["master"]]["class"] == "BLOCK"}
@@ -270,6 +285,59 @@ def check(args):
                 intruders.append(f"{cell} by {name}")
     report.item("keep-outs", not intruders, f"{len(intruders)} cells inside" + (f", first {intruders[0]}" if intruders else ""))
 
+    # SPARES
+    # Each group: its tie cell and the settings' gates, every gate input on the tie's net and no output used,
+    # within reach of its point on the grid over the rows, clear of the macros' keep-outs (flow/spares.tcl draws
+    # the same grid)
+    report.item("settings spares", (int(settings["spare_columns"]), int(settings["spare_rows"])) == SPARE_GROUPS
+                and len(tcl_list(settings["spare_group"])) == SPARE_GATES,
+                f"{settings['spare_columns']} x {settings['spare_rows']} groups of "
+                f"{len(tcl_list(settings['spare_group']))} gates")
+    prefix = settings["spare_prefix"]
+    columns, rows = SPARE_GROUPS
+    spare_problems = []
+    groups_found = 0
+    for column in range(columns):
+        x = core[0] + (core[2] - core[0]) * (2 * column + 1) / (2 * columns)
+        bottom = core[1]
+        for x1, y1, x2, y2 in boxes.values():
+            if x1 - channel // 2 <= x <= x2 + channel // 2:
+                bottom = max(bottom, y2 + halo)
+        for row in range(rows):
+            y = bottom + (core[3] - bottom) * (2 * row + 1) / (2 * rows)
+            group = f"{prefix}{column * rows + row + 1}"
+            tie = components.get(f"{group}_tie")
+            gates = [components.get(f"{group}_{index}") for index in range(1, SPARE_GATES + 1)]
+            if tie is None or None in gates or tie["at"] is None:
+                spare_problems.append(f"{group} incomplete")
+                continue
+            groups_found += 1
+            masters_found = [gate["master"] for gate in gates]
+            if masters_found != tcl_list(settings["spare_group"]) or tie["master"] != settings["spare_tie"]:
+                spare_problems.append(f"{group} has masters {tie['master']} {' '.join(masters_found)}")
+            tie_nets = {net_of.get((f"{group}_tie", pin)) for pin in outputs(f"{group}_tie")} - {None}
+            for index in range(1, SPARE_GATES + 1):
+                name = f"{group}_{index}"
+                for pin, info in masters[components[name]["master"]]["pins"].items():
+                    if info["use"] != "SIGNAL":
+                        continue
+                    net = net_of.get((name, pin))
+                    if info["direction"] == "INPUT" and (net is None or net not in tie_nets):
+                        spare_problems.append(f"{name}/{pin} not on its tie")
+                    if info["direction"] == "OUTPUT" and net is not None and len(design["nets"][net]) > 1:
+                        spare_problems.append(f"{name}/{pin} drives {net}")
+            distance = max(abs(entry["at"][0] - x) + abs(entry["at"][1] - y) for entry in [tie] + gates
+                           if entry["at"] is not None) / dbu
+            if distance > SPARE_REACH + SPARE_GATES * 0.5:
+                spare_problems.append(f"{group} {distance:.1f} um from its grid point")
+    extra = [name for name in components if re.fullmatch(rf"{re.escape(prefix)}\d+_(tie|\d+)", name)
+             and int(name[len(prefix):].split("_")[0]) > columns * rows]
+    if extra:
+        spare_problems.append(f"{len(extra)} spare cells beyond the grid, first {extra[0]}")
+    report.item("spares", not spare_problems and groups_found == columns * rows,
+                f"{groups_found} of {columns * rows} groups" +
+                (f", {len(spare_problems)} problems, first {spare_problems[0]}" if spare_problems else ""))
+
     # PINS
     wrong = []
     south_start = floorplan["macro_row_east_um"] * dbu
@@ -317,14 +385,6 @@ def check(args):
                 f"wires on {sorted(layers)}" + (f", {len(stray)} stray, first {stray[0]}" if stray else ""))
 
     # SCAN CHAINS
-    net_of = {}
-    for net, terms in design["nets"].items():
-        for inst, pin in terms:
-            net_of[(inst, pin)] = net
-
-    def outputs(inst):
-        master = masters[components[inst]["master"]]
-        return [pin for pin, info in master["pins"].items() if info["direction"] == "OUTPUT"]
 
     def next_stop(net, seen):
         """The scan inputs and ports that a net reaches, through buffers and inverters."""

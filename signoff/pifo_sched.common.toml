@@ -15,6 +15,13 @@ load_ff = 5
 figure = "bench_min_deq_mpps"
 min = 595
 
+# OUTLINE OF RELEASE 2.0
+# The cost-down derivative's outline: 158.976 x 99.36 um, 65% of the core used at the floorplan. The locked
+# bound of 19,650 um2 stays beside it.
+[[goal]]
+figure = "die_area_um2"
+max = 15800
+
 # MODES
 # The constraints take the grade's period and clock slew limit from PIFO_GRADE
 [[mode]]
@@ -75,93 +82,85 @@ reason = "held while the acknowledge is high, and taken after the acknowledge sy
 
 # POWER
 # The chip's grid lands on the block's M9 straps, which are its supply pins, through straps of its own that
-# cross them. We take one feed point on every strap at each fifth of the core's height (21.7 um apart), so
-# that the drop along the straps between feeds is counted. The macros' power is the limits' own figure.
-# scripts/power_sources.py writes this table from the final DEF.
+# cross them. We take one feed point on every strap at each fifth of the core's height (19.4 um apart on the
+# release 2.0 outline), so that the drop along the straps between feeds is counted. The macros' power is the
+# limits' own figure. Generated: scripts/power_sources.py writes this table from the release 2.0 DEF.
 [power]
 sources.VDD = [
-  ["M9", 5.13, 11.93], ["M9", 5.13, 33.64], ["M9", 5.13, 55.35], ["M9", 5.13, 77.06],
-  ["M9", 5.13, 98.77], ["M9", 10.53, 11.93], ["M9", 10.53, 33.64], ["M9", 10.53, 55.35],
-  ["M9", 10.53, 77.06], ["M9", 10.53, 98.77], ["M9", 15.93, 11.93], ["M9", 15.93, 33.64],
-  ["M9", 15.93, 55.35], ["M9", 15.93, 77.06], ["M9", 15.93, 98.77], ["M9", 21.33, 11.93],
-  ["M9", 21.33, 33.64], ["M9", 21.33, 55.35], ["M9", 21.33, 77.06], ["M9", 21.33, 98.77],
-  ["M9", 26.73, 11.93], ["M9", 26.73, 33.64], ["M9", 26.73, 55.35], ["M9", 26.73, 77.06],
-  ["M9", 26.73, 98.77], ["M9", 32.13, 11.93], ["M9", 32.13, 33.64], ["M9", 32.13, 55.35],
-  ["M9", 32.13, 77.06], ["M9", 32.13, 98.77], ["M9", 37.53, 11.93], ["M9", 37.53, 33.64],
-  ["M9", 37.53, 55.35], ["M9", 37.53, 77.06], ["M9", 37.53, 98.77], ["M9", 42.93, 11.93],
-  ["M9", 42.93, 33.64], ["M9", 42.93, 55.35], ["M9", 42.93, 77.06], ["M9", 42.93, 98.77],
-  ["M9", 48.33, 11.93], ["M9", 48.33, 33.64], ["M9", 48.33, 55.35], ["M9", 48.33, 77.06],
-  ["M9", 48.33, 98.77], ["M9", 53.73, 11.93], ["M9", 53.73, 33.64], ["M9", 53.73, 55.35],
-  ["M9", 53.73, 77.06], ["M9", 53.73, 98.77], ["M9", 59.13, 11.93], ["M9", 59.13, 33.64],
-  ["M9", 59.13, 55.35], ["M9", 59.13, 77.06], ["M9", 59.13, 98.77], ["M9", 64.53, 11.93],
-  ["M9", 64.53, 33.64], ["M9", 64.53, 55.35], ["M9", 64.53, 77.06], ["M9", 64.53, 98.77],
-  ["M9", 69.93, 11.93], ["M9", 69.93, 33.64], ["M9", 69.93, 55.35], ["M9", 69.93, 77.06],
-  ["M9", 69.93, 98.77], ["M9", 75.33, 11.93], ["M9", 75.33, 33.64], ["M9", 75.33, 55.35],
-  ["M9", 75.33, 77.06], ["M9", 75.33, 98.77], ["M9", 80.73, 11.93], ["M9", 80.73, 33.64],
-  ["M9", 80.73, 55.35], ["M9", 80.73, 77.06], ["M9", 80.73, 98.77], ["M9", 86.13, 11.93],
-  ["M9", 86.13, 33.64], ["M9", 86.13, 55.35], ["M9", 86.13, 77.06], ["M9", 86.13, 98.77],
-  ["M9", 91.53, 11.93], ["M9", 91.53, 33.64], ["M9", 91.53, 55.35], ["M9", 91.53, 77.06],
-  ["M9", 91.53, 98.77], ["M9", 96.93, 11.93], ["M9", 96.93, 33.64], ["M9", 96.93, 55.35],
-  ["M9", 96.93, 77.06], ["M9", 96.93, 98.77], ["M9", 102.33, 11.93], ["M9", 102.33, 33.64],
-  ["M9", 102.33, 55.35], ["M9", 102.33, 77.06], ["M9", 102.33, 98.77], ["M9", 107.73, 11.93],
-  ["M9", 107.73, 33.64], ["M9", 107.73, 55.35], ["M9", 107.73, 77.06], ["M9", 107.73, 98.77],
-  ["M9", 113.13, 11.93], ["M9", 113.13, 33.64], ["M9", 113.13, 55.35], ["M9", 113.13, 77.06],
-  ["M9", 113.13, 98.77], ["M9", 118.53, 11.93], ["M9", 118.53, 33.64], ["M9", 118.53, 55.35],
-  ["M9", 118.53, 77.06], ["M9", 118.53, 98.77], ["M9", 123.93, 11.93], ["M9", 123.93, 33.64],
-  ["M9", 123.93, 55.35], ["M9", 123.93, 77.06], ["M9", 123.93, 98.77], ["M9", 129.33, 11.93],
-  ["M9", 129.33, 33.64], ["M9", 129.33, 55.35], ["M9", 129.33, 77.06], ["M9", 129.33, 98.77],
-  ["M9", 134.73, 11.93], ["M9", 134.73, 33.64], ["M9", 134.73, 55.35], ["M9", 134.73, 77.06],
-  ["M9", 134.73, 98.77], ["M9", 140.13, 11.93], ["M9", 140.13, 33.64], ["M9", 140.13, 55.35],
-  ["M9", 140.13, 77.06], ["M9", 140.13, 98.77], ["M9", 145.53, 11.93], ["M9", 145.53, 33.64],
-  ["M9", 145.53, 55.35], ["M9", 145.53, 77.06], ["M9", 145.53, 98.77], ["M9", 150.93, 11.93],
-  ["M9", 150.93, 33.64], ["M9", 150.93, 55.35], ["M9", 150.93, 77.06], ["M9", 150.93, 98.77],
-  ["M9", 156.33, 11.93], ["M9", 156.33, 33.64], ["M9", 156.33, 55.35], ["M9", 156.33, 77.06],
-  ["M9", 156.33, 98.77], ["M9", 161.73, 11.93], ["M9", 161.73, 33.64], ["M9", 161.73, 55.35],
-  ["M9", 161.73, 77.06], ["M9", 161.73, 98.77], ["M9", 167.13, 11.93], ["M9", 167.13, 33.64],
-  ["M9", 167.13, 55.35], ["M9", 167.13, 77.06], ["M9", 167.13, 98.77], ["M9", 172.53, 11.93],
-  ["M9", 172.53, 33.64], ["M9", 172.53, 55.35], ["M9", 172.53, 77.06], ["M9", 172.53, 98.77],
+  ["M9", 5.13, 10.79], ["M9", 5.13, 30.24], ["M9", 5.13, 49.68], ["M9", 5.13, 69.12],
+  ["M9", 5.13, 88.57], ["M9", 10.53, 10.79], ["M9", 10.53, 30.24], ["M9", 10.53, 49.68],
+  ["M9", 10.53, 69.12], ["M9", 10.53, 88.57], ["M9", 15.93, 10.79], ["M9", 15.93, 30.24],
+  ["M9", 15.93, 49.68], ["M9", 15.93, 69.12], ["M9", 15.93, 88.57], ["M9", 21.33, 10.79],
+  ["M9", 21.33, 30.24], ["M9", 21.33, 49.68], ["M9", 21.33, 69.12], ["M9", 21.33, 88.57],
+  ["M9", 26.73, 10.79], ["M9", 26.73, 30.24], ["M9", 26.73, 49.68], ["M9", 26.73, 69.12],
+  ["M9", 26.73, 88.57], ["M9", 32.13, 10.79], ["M9", 32.13, 30.24], ["M9", 32.13, 49.68],
+  ["M9", 32.13, 69.12], ["M9", 32.13, 88.57], ["M9", 37.53, 10.79], ["M9", 37.53, 30.24],
+  ["M9", 37.53, 49.68], ["M9", 37.53, 69.12], ["M9", 37.53, 88.57], ["M9", 42.93, 10.79],
+  ["M9", 42.93, 30.24], ["M9", 42.93, 49.68], ["M9", 42.93, 69.12], ["M9", 42.93, 88.57],
+  ["M9", 48.33, 10.79], ["M9", 48.33, 30.24], ["M9", 48.33, 49.68], ["M9", 48.33, 69.12],
+  ["M9", 48.33, 88.57], ["M9", 53.73, 10.79], ["M9", 53.73, 30.24], ["M9", 53.73, 49.68],
+  ["M9", 53.73, 69.12], ["M9", 53.73, 88.57], ["M9", 59.13, 10.79], ["M9", 59.13, 30.24],
+  ["M9", 59.13, 49.68], ["M9", 59.13, 69.12], ["M9", 59.13, 88.57], ["M9", 64.53, 10.79],
+  ["M9", 64.53, 30.24], ["M9", 64.53, 49.68], ["M9", 64.53, 69.12], ["M9", 64.53, 88.57],
+  ["M9", 69.93, 10.79], ["M9", 69.93, 30.24], ["M9", 69.93, 49.68], ["M9", 69.93, 69.12],
+  ["M9", 69.93, 88.57], ["M9", 75.33, 10.79], ["M9", 75.33, 30.24], ["M9", 75.33, 49.68],
+  ["M9", 75.33, 69.12], ["M9", 75.33, 88.57], ["M9", 80.73, 10.79], ["M9", 80.73, 30.24],
+  ["M9", 80.73, 49.68], ["M9", 80.73, 69.12], ["M9", 80.73, 88.57], ["M9", 86.13, 10.79],
+  ["M9", 86.13, 30.24], ["M9", 86.13, 49.68], ["M9", 86.13, 69.12], ["M9", 86.13, 88.57],
+  ["M9", 91.53, 10.79], ["M9", 91.53, 30.24], ["M9", 91.53, 49.68], ["M9", 91.53, 69.12],
+  ["M9", 91.53, 88.57], ["M9", 96.93, 10.79], ["M9", 96.93, 30.24], ["M9", 96.93, 49.68],
+  ["M9", 96.93, 69.12], ["M9", 96.93, 88.57], ["M9", 102.33, 10.79], ["M9", 102.33, 30.24],
+  ["M9", 102.33, 49.68], ["M9", 102.33, 69.12], ["M9", 102.33, 88.57], ["M9", 107.73, 10.79],
+  ["M9", 107.73, 30.24], ["M9", 107.73, 49.68], ["M9", 107.73, 69.12], ["M9", 107.73, 88.57],
+  ["M9", 113.13, 10.79], ["M9", 113.13, 30.24], ["M9", 113.13, 49.68], ["M9", 113.13, 69.12],
+  ["M9", 113.13, 88.57], ["M9", 118.53, 10.79], ["M9", 118.53, 30.24], ["M9", 118.53, 49.68],
+  ["M9", 118.53, 69.12], ["M9", 118.53, 88.57], ["M9", 123.93, 10.79], ["M9", 123.93, 30.24],
+  ["M9", 123.93, 49.68], ["M9", 123.93, 69.12], ["M9", 123.93, 88.57], ["M9", 129.33, 10.79],
+  ["M9", 129.33, 30.24], ["M9", 129.33, 49.68], ["M9", 129.33, 69.12], ["M9", 129.33, 88.57],
+  ["M9", 134.73, 10.79], ["M9", 134.73, 30.24], ["M9", 134.73, 49.68], ["M9", 134.73, 69.12],
+  ["M9", 134.73, 88.57], ["M9", 140.13, 10.79], ["M9", 140.13, 30.24], ["M9", 140.13, 49.68],
+  ["M9", 140.13, 69.12], ["M9", 140.13, 88.57], ["M9", 145.53, 10.79], ["M9", 145.53, 30.24],
+  ["M9", 145.53, 49.68], ["M9", 145.53, 69.12], ["M9", 145.53, 88.57], ["M9", 150.93, 10.79],
+  ["M9", 150.93, 30.24], ["M9", 150.93, 49.68], ["M9", 150.93, 69.12], ["M9", 150.93, 88.57],
+  ["M9", 156.33, 10.79], ["M9", 156.33, 30.24], ["M9", 156.33, 49.68], ["M9", 156.33, 69.12],
+  ["M9", 156.33, 88.57],
 ]
 sources.VSS = [
-  ["M9", 2.43, 11.93], ["M9", 2.43, 33.65], ["M9", 2.43, 55.37], ["M9", 2.43, 77.08],
-  ["M9", 2.43, 98.80], ["M9", 7.83, 11.93], ["M9", 7.83, 33.65], ["M9", 7.83, 55.37],
-  ["M9", 7.83, 77.08], ["M9", 7.83, 98.80], ["M9", 13.23, 11.93], ["M9", 13.23, 33.65],
-  ["M9", 13.23, 55.37], ["M9", 13.23, 77.08], ["M9", 13.23, 98.80], ["M9", 18.63, 11.93],
-  ["M9", 18.63, 33.65], ["M9", 18.63, 55.37], ["M9", 18.63, 77.08], ["M9", 18.63, 98.80],
-  ["M9", 24.03, 11.93], ["M9", 24.03, 33.65], ["M9", 24.03, 55.37], ["M9", 24.03, 77.08],
-  ["M9", 24.03, 98.80], ["M9", 29.43, 11.93], ["M9", 29.43, 33.65], ["M9", 29.43, 55.37],
-  ["M9", 29.43, 77.08], ["M9", 29.43, 98.80], ["M9", 34.83, 11.93], ["M9", 34.83, 33.65],
-  ["M9", 34.83, 55.37], ["M9", 34.83, 77.08], ["M9", 34.83, 98.80], ["M9", 40.23, 11.93],
-  ["M9", 40.23, 33.65], ["M9", 40.23, 55.37], ["M9", 40.23, 77.08], ["M9", 40.23, 98.80],
-  ["M9", 45.63, 11.93], ["M9", 45.63, 33.65], ["M9", 45.63, 55.37], ["M9", 45.63, 77.08],
-  ["M9", 45.63, 98.80], ["M9", 51.03, 11.93], ["M9", 51.03, 33.65], ["M9", 51.03, 55.37],
-  ["M9", 51.03, 77.08], ["M9", 51.03, 98.80], ["M9", 56.43, 11.93], ["M9", 56.43, 33.65],
-  ["M9", 56.43, 55.37], ["M9", 56.43, 77.08], ["M9", 56.43, 98.80], ["M9", 61.83, 11.93],
-  ["M9", 61.83, 33.65], ["M9", 61.83, 55.37], ["M9", 61.83, 77.08], ["M9", 61.83, 98.80],
-  ["M9", 67.23, 11.93], ["M9", 67.23, 33.65], ["M9", 67.23, 55.37], ["M9", 67.23, 77.08],
-  ["M9", 67.23, 98.80], ["M9", 72.63, 11.93], ["M9", 72.63, 33.65], ["M9", 72.63, 55.37],
-  ["M9", 72.63, 77.08], ["M9", 72.63, 98.80], ["M9", 78.03, 11.93], ["M9", 78.03, 33.65],
-  ["M9", 78.03, 55.37], ["M9", 78.03, 77.08], ["M9", 78.03, 98.80], ["M9", 83.43, 11.93],
-  ["M9", 83.43, 33.65], ["M9", 83.43, 55.37], ["M9", 83.43, 77.08], ["M9", 83.43, 98.80],
-  ["M9", 88.83, 11.93], ["M9", 88.83, 33.65], ["M9", 88.83, 55.37], ["M9", 88.83, 77.08],
-  ["M9", 88.83, 98.80], ["M9", 94.23, 11.93], ["M9", 94.23, 33.65], ["M9", 94.23, 55.37],
-  ["M9", 94.23, 77.08], ["M9", 94.23, 98.80], ["M9", 99.63, 11.93], ["M9", 99.63, 33.65],
-  ["M9", 99.63, 55.37], ["M9", 99.63, 77.08], ["M9", 99.63, 98.80], ["M9", 105.03, 11.93],
-  ["M9", 105.03, 33.65], ["M9", 105.03, 55.37], ["M9", 105.03, 77.08], ["M9", 105.03, 98.80],
-  ["M9", 110.43, 11.93], ["M9", 110.43, 33.65], ["M9", 110.43, 55.37], ["M9", 110.43, 77.08],
-  ["M9", 110.43, 98.80], ["M9", 115.83, 11.93], ["M9", 115.83, 33.65], ["M9", 115.83, 55.37],
-  ["M9", 115.83, 77.08], ["M9", 115.83, 98.80], ["M9", 121.23, 11.93], ["M9", 121.23, 33.65],
-  ["M9", 121.23, 55.37], ["M9", 121.23, 77.08], ["M9", 121.23, 98.80], ["M9", 126.63, 11.93],
-  ["M9", 126.63, 33.65], ["M9", 126.63, 55.37], ["M9", 126.63, 77.08], ["M9", 126.63, 98.80],
-  ["M9", 132.03, 11.93], ["M9", 132.03, 33.65], ["M9", 132.03, 55.37], ["M9", 132.03, 77.08],
-  ["M9", 132.03, 98.80], ["M9", 137.43, 11.93], ["M9", 137.43, 33.65], ["M9", 137.43, 55.37],
-  ["M9", 137.43, 77.08], ["M9", 137.43, 98.80], ["M9", 142.83, 11.93], ["M9", 142.83, 33.65],
-  ["M9", 142.83, 55.37], ["M9", 142.83, 77.08], ["M9", 142.83, 98.80], ["M9", 148.23, 11.93],
-  ["M9", 148.23, 33.65], ["M9", 148.23, 55.37], ["M9", 148.23, 77.08], ["M9", 148.23, 98.80],
-  ["M9", 153.63, 11.93], ["M9", 153.63, 33.65], ["M9", 153.63, 55.37], ["M9", 153.63, 77.08],
-  ["M9", 153.63, 98.80], ["M9", 159.03, 11.93], ["M9", 159.03, 33.65], ["M9", 159.03, 55.37],
-  ["M9", 159.03, 77.08], ["M9", 159.03, 98.80], ["M9", 164.43, 11.93], ["M9", 164.43, 33.65],
-  ["M9", 164.43, 55.37], ["M9", 164.43, 77.08], ["M9", 164.43, 98.80], ["M9", 169.83, 11.93],
-  ["M9", 169.83, 33.65], ["M9", 169.83, 55.37], ["M9", 169.83, 77.08], ["M9", 169.83, 98.80],
-  ["M9", 175.23, 11.93], ["M9", 175.23, 33.65], ["M9", 175.23, 55.37], ["M9", 175.23, 77.08],
-  ["M9", 175.23, 98.80],
+  ["M9", 2.43, 10.80], ["M9", 2.43, 30.25], ["M9", 2.43, 49.70], ["M9", 2.43, 69.15],
+  ["M9", 2.43, 88.60], ["M9", 7.83, 10.80], ["M9", 7.83, 30.25], ["M9", 7.83, 49.70],
+  ["M9", 7.83, 69.15], ["M9", 7.83, 88.60], ["M9", 13.23, 10.80], ["M9", 13.23, 30.25],
+  ["M9", 13.23, 49.70], ["M9", 13.23, 69.15], ["M9", 13.23, 88.60], ["M9", 18.63, 10.80],
+  ["M9", 18.63, 30.25], ["M9", 18.63, 49.70], ["M9", 18.63, 69.15], ["M9", 18.63, 88.60],
+  ["M9", 24.03, 10.80], ["M9", 24.03, 30.25], ["M9", 24.03, 49.70], ["M9", 24.03, 69.15],
+  ["M9", 24.03, 88.60], ["M9", 29.43, 10.80], ["M9", 29.43, 30.25], ["M9", 29.43, 49.70],
+  ["M9", 29.43, 69.15], ["M9", 29.43, 88.60], ["M9", 34.83, 10.80], ["M9", 34.83, 30.25],
+  ["M9", 34.83, 49.70], ["M9", 34.83, 69.15], ["M9", 34.83, 88.60], ["M9", 40.23, 10.80],
+  ["M9", 40.23, 30.25], ["M9", 40.23, 49.70], ["M9", 40.23, 69.15], ["M9", 40.23, 88.60],
+  ["M9", 45.63, 10.80], ["M9", 45.63, 30.25], ["M9", 45.63, 49.70], ["M9", 45.63, 69.15],
+  ["M9", 45.63, 88.60], ["M9", 51.03, 10.80], ["M9", 51.03, 30.25], ["M9", 51.03, 49.70],
+  ["M9", 51.03, 69.15], ["M9", 51.03, 88.60], ["M9", 56.43, 10.80], ["M9", 56.43, 30.25],
+  ["M9", 56.43, 49.70], ["M9", 56.43, 69.15], ["M9", 56.43, 88.60], ["M9", 61.83, 10.80],
+  ["M9", 61.83, 30.25], ["M9", 61.83, 49.70], ["M9", 61.83, 69.15], ["M9", 61.83, 88.60],
+  ["M9", 67.23, 10.80], ["M9", 67.23, 30.25], ["M9", 67.23, 49.70], ["M9", 67.23, 69.15],
+  ["M9", 67.23, 88.60], ["M9", 72.63, 10.80], ["M9", 72.63, 30.25], ["M9", 72.63, 49.70],
+  ["M9", 72.63, 69.15], ["M9", 72.63, 88.60], ["M9", 78.03, 10.80], ["M9", 78.03, 30.25],
+  ["M9", 78.03, 49.70], ["M9", 78.03, 69.15], ["M9", 78.03, 88.60], ["M9", 83.43, 10.80],
+  ["M9", 83.43, 30.25], ["M9", 83.43, 49.70], ["M9", 83.43, 69.15], ["M9", 83.43, 88.60],
+  ["M9", 88.83, 10.80], ["M9", 88.83, 30.25], ["M9", 88.83, 49.70], ["M9", 88.83, 69.15],
+  ["M9", 88.83, 88.60], ["M9", 94.23, 10.80], ["M9", 94.23, 30.25], ["M9", 94.23, 49.70],
+  ["M9", 94.23, 69.15], ["M9", 94.23, 88.60], ["M9", 99.63, 10.80], ["M9", 99.63, 30.25],
+  ["M9", 99.63, 49.70], ["M9", 99.63, 69.15], ["M9", 99.63, 88.60], ["M9", 105.03, 10.80],
+  ["M9", 105.03, 30.25], ["M9", 105.03, 49.70], ["M9", 105.03, 69.15], ["M9", 105.03, 88.60],
+  ["M9", 110.43, 10.80], ["M9", 110.43, 30.25], ["M9", 110.43, 49.70], ["M9", 110.43, 69.15],
+  ["M9", 110.43, 88.60], ["M9", 115.83, 10.80], ["M9", 115.83, 30.25], ["M9", 115.83, 49.70],
+  ["M9", 115.83, 69.15], ["M9", 115.83, 88.60], ["M9", 121.23, 10.80], ["M9", 121.23, 30.25],
+  ["M9", 121.23, 49.70], ["M9", 121.23, 69.15], ["M9", 121.23, 88.60], ["M9", 126.63, 10.80],
+  ["M9", 126.63, 30.25], ["M9", 126.63, 49.70], ["M9", 126.63, 69.15], ["M9", 126.63, 88.60],
+  ["M9", 132.03, 10.80], ["M9", 132.03, 30.25], ["M9", 132.03, 49.70], ["M9", 132.03, 69.15],
+  ["M9", 132.03, 88.60], ["M9", 137.43, 10.80], ["M9", 137.43, 30.25], ["M9", 137.43, 49.70],
+  ["M9", 137.43, 69.15], ["M9", 137.43, 88.60], ["M9", 142.83, 10.80], ["M9", 142.83, 30.25],
+  ["M9", 142.83, 49.70], ["M9", 142.83, 69.15], ["M9", 142.83, 88.60], ["M9", 148.23, 10.80],
+  ["M9", 148.23, 30.25], ["M9", 148.23, 49.70], ["M9", 148.23, 69.15], ["M9", 148.23, 88.60],
+  ["M9", 153.63, 10.80], ["M9", 153.63, 30.25], ["M9", 153.63, 49.70], ["M9", 153.63, 69.15],
+  ["M9", 153.63, 88.60],
 ]

@@ -14,6 +14,7 @@ FLOP = ("SDFHx1_ASAP7_75t_L", 1.35)
 MACRO = "fakeregfile_128x64"
 CHAINS = 16
 FABRIC_FLOPS = 24
+UTILIZATION = 0.65
 
 
 def um(value):
@@ -28,7 +29,63 @@ def macro_size(lef):
     raise SystemExit(f"make_case: no SIZE in {lef}")
 
 
-def write_case(path, macro_orients, macro_width, macro_height, extra_rows=0):
+def setting(text, name):
+    match = re.search(rf"^set {name} (\{{[^}}]*\}}|\S+)", text, re.M)
+    if not match:
+        raise SystemExit(f"make_case: the settings set no {name}")
+    return match.group(1).strip("{}").split()
+
+
+def cell_pins(lef, names):
+    """Input and output pin names of each named cell of a LEF."""
+    pins, cell, pin = {}, None, None
+    for line in open(lef):
+        words = line.replace(";", " ").split()
+        if words[:1] == ["MACRO"]:
+            cell = words[1] if words[1] in names else None
+            if cell:
+                pins[cell] = {"INPUT": [], "OUTPUT": []}
+        elif cell and words[:1] == ["PIN"]:
+            pin = words[1]
+        elif cell and pin and words[:1] == ["DIRECTION"] and words[1] in ("INPUT", "OUTPUT"):
+            pins[cell][words[1]].append(pin)
+    missing = set(names) - set(pins)
+    if missing:
+        raise SystemExit(f"make_case: {lef} has no {', '.join(sorted(missing))}")
+    return pins
+
+
+def spare_cells(spares, macros, macro_width, macro_height, moved=False):
+    """The spare groups on the flow's grid over the rows, each tie and its gates side by side, and their nets;
+    with moved, the first group lies 30 um east of its point."""
+    core_x1, core_y1, core_x2, core_y2 = MARGIN, MARGIN, MARGIN + CORE[0], MARGIN + CORE[1]
+    columns, rows = int(spares["columns"]), int(spares["rows"])
+    cells, nets = [], []
+    group = 0
+    for column in range(columns):
+        x = core_x1 + (core_x2 - core_x1) * (2 * column + 1) / (2 * columns)
+        bottom = core_y1
+        for _, mx, my, _ in macros:
+            if mx - CHANNEL / 2 <= x <= mx + macro_width + CHANNEL / 2:
+                bottom = max(bottom, my + macro_height + HALO)
+        for row in range(rows):
+            y = bottom + (core_y2 - bottom) * (2 * row + 1) / (2 * rows)
+            group += 1
+            name = f"{spares['prefix']}{group}"
+            at = x + (30 if moved and group == 1 else 0)
+            tie = spares["tie"]
+            cells.append((f"{name}_tie", tie, at, y))
+            terms = [(f"{name}_tie", spares["pins"][tie]["OUTPUT"][0])]
+            at += 0.216
+            for index, master in enumerate(spares["group"], 1):
+                cells.append((f"{name}_{index}", master, at, y))
+                terms += [(f"{name}_{index}", pin) for pin in spares["pins"][master]["INPUT"]]
+                at += 0.216
+            nets.append((f"{name}_low", terms))
+    return cells, nets
+
+
+def write_case(path, macro_orients, macro_width, macro_height, spares, extra_rows=0, moved=False):
     die = (CORE[0] + 2 * MARGIN, CORE[1] + 2 * MARGIN + extra_rows * ROW)
     core_x, core_y = MARGIN, MARGIN
     macros = [(f"u_mem_{index}.u_macro", core_x + index * (macro_width + CHANNEL), core_y, orient)
@@ -37,7 +94,7 @@ def write_case(path, macro_orients, macro_width, macro_height, extra_rows=0):
 
     # Flops fill the rows east of the macros and above their keep-out, to the planned utilization
     core_area = CORE[0] * CORE[1]
-    flop_count = int((0.52 * core_area - len(macros) * macro_width * macro_height) / (FLOP[1] * ROW)) + 1
+    flop_count = int((UTILIZATION * core_area - len(macros) * macro_width * macro_height) / (FLOP[1] * ROW)) + 1
     places = []
     rows = int(CORE[1] / ROW)
     for row in range(rows):
@@ -74,11 +131,14 @@ def write_case(path, macro_orients, macro_width, macro_height, extra_rows=0):
         for row in range(rows):
             out.write(f"ROW ROW_{row} asap7sc7p5t {um(core_x)} {um(core_y + row * ROW)} "
                       f"{'FS' if row % 2 else 'N'} DO {int(CORE[0] / 0.054)} BY 1 STEP 54 0 ;\n")
-        out.write(f"COMPONENTS {len(macros) + flop_count} ;\n")
+        spare_list, spare_nets = spare_cells(spares, macros, macro_width, macro_height, moved)
+        out.write(f"COMPONENTS {len(macros) + flop_count + len(spare_list)} ;\n")
         for name, x, y, orient in macros:
             out.write(f"- {name} {MACRO} + FIXED ( {um(x)} {um(y)} ) {orient} ;\n")
         for name, (x, y) in zip(names, places):
             out.write(f"- {name} {FLOP[0]} + PLACED ( {um(x)} {um(y)} ) N ;\n")
+        for name, master, x, y in spare_list:
+            out.write(f"- {name} {master} + PLACED ( {um(x)} {um(y)} ) N ;\n")
         out.write("END COMPONENTS\n")
         out.write(f"PINS {len(pins)} ;\n")
         for name, x, y, layer in pins:
@@ -101,6 +161,7 @@ def write_case(path, macro_orients, macro_width, macro_height, extra_rows=0):
         for name, x, y, layer in pins:
             if not name.startswith("scan"):
                 nets.append((name, [("PIN", name)]))
+        nets.extend(spare_nets)
         out.write(f"NETS {len(nets)} ;\n")
         for name, terms in nets:
             # Port nets carry the port's name, as in a written DEF
@@ -115,21 +176,28 @@ def main():
     parser = argparse.ArgumentParser(description="Write a small good layout and the same one with a macro turned.")
     parser.add_argument("--lef", required=True, help="the macro's LEF")
     parser.add_argument("--settings", required=True, help="the flow's settings, copied with the case's outline")
+    parser.add_argument("--cell-lef", required=True, help="the LEF of the spare cells")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     width, height = macro_size(args.lef)
-    row_east = write_case(os.path.join(args.out, "good.def"), ["FN", "N"], width, height)
-    write_case(os.path.join(args.out, "bad.def"), ["FN", "S"], width, height)
-    # A netlist that grew and was given two more rows
-    write_case(os.path.join(args.out, "resized.def"), ["FN", "N"], width, height, extra_rows=2)
     settings = open(args.settings).read()
+    spares = {"prefix": setting(settings, "spare_prefix")[0], "tie": setting(settings, "spare_tie")[0],
+              "group": setting(settings, "spare_group"), "columns": setting(settings, "spare_columns")[0],
+              "rows": setting(settings, "spare_rows")[0]}
+    spares["pins"] = cell_pins(args.cell_lef, set(spares["group"]) | {spares["tie"]})
+    row_east = write_case(os.path.join(args.out, "good.def"), ["FN", "N"], width, height, spares)
+    write_case(os.path.join(args.out, "bad.def"), ["FN", "S"], width, height, spares)
+    # A netlist that grew and was given two more rows
+    write_case(os.path.join(args.out, "resized.def"), ["FN", "N"], width, height, spares, extra_rows=2)
+    # A spare group far from its point on the grid
+    write_case(os.path.join(args.out, "moved.def"), ["FN", "N"], width, height, spares, moved=True)
     settings = re.sub(r"^set die_width \S+", f"set die_width {CORE[0] + 2 * MARGIN:.3f}", settings, flags=re.M)
     settings = re.sub(r"^set die_height \S+", f"set die_height {CORE[1] + 2 * MARGIN:.3f}", settings, flags=re.M)
     with open(os.path.join(args.out, "settings.tcl"), "w") as out:
         out.write(settings)
     with open(os.path.join(args.out, "floorplan.json"), "w") as out:
-        json.dump({"core_margin_um": MARGIN, "utilization": 0.52, "floorplan_utilization": 0.52,
+        json.dump({"core_margin_um": MARGIN, "utilization": UTILIZATION, "floorplan_utilization": UTILIZATION,
                    "channel_um": CHANNEL, "macro_halo_um": HALO, "macro_row_east_um": row_east}, out)
 
 
