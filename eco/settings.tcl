@@ -1,6 +1,6 @@
-# PATCH
-# Registers whose next state the patch changes, matched against instance names of the patched netlist and of the
-# frozen layout, whose names keep the netlist's escapes
+# RESPONSE REGISTERS
+# The CSR response registers, whose next state releases 1.2 and 1.3 changed: the records time them as a class of
+# their own. Matched against instance names of the netlist and of the layout, whose names keep the escapes.
 set patch_registers {
   {^u_csr\.response_data\\?\[([0-9]|1[01])\\?\]}
   {^u_csr\.response_error}
@@ -12,15 +12,7 @@ set patch_state_masters {DFF* SDF* ICG* DHL* DLL*}
 set patch_prefix eco_
 
 # SPARES
-# One group at each point of a grid over the standard-cell rows, its inputs on the group's own tie cell
-set spare_prefix spare_
-set spare_tie TIELOx1_ASAP7_75t_R
-set spare_group {
-  INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
-  NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2xp5_ASAP7_75t_R BUFx2_ASAP7_75t_R
-}
-set spare_columns 8
-set spare_rows 5
+# The spare grid's settings are the flow's (flow/settings.tcl, SPARES).
 
 # FILL
 set eco_filler_prefix ECO_FILLER_

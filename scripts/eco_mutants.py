@@ -205,7 +205,7 @@ def write_summary(path, args, reference, results, seconds):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--source", required=True, help="the patched sources, with rtl/, tb/ and model/")
+    parser.add_argument("--source", required=True, help="a copy of the sources, with rtl/, tb/ and model/")
     parser.add_argument("--list", required=True, help="the mutant list")
     parser.add_argument("--design", default="design.json", help="names the RTL and bench files")
     parser.add_argument("--work", required=True, help="scratch folder, emptied first")

@@ -43,7 +43,7 @@ proc class_of {pin} {
   }
   foreach pattern $::patch_registers {
     if {[regexp $pattern [get_full_name $inst]]} {
-      return patch
+      return response
     }
   }
   if {[get_property $inst ref_name] eq $::macro_master} {
