@@ -321,6 +321,19 @@ pictures:
 	FLOW_PICTURE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
 	  > $(LAYOUT)/logs/picture.log 2>&1 || { tail -20 $(LAYOUT)/logs/picture.log; exit 1; }
 
+# The global route's congestion map of a stage (global route by default), with its tightest gcells overall,
+# in the macro channels, above the macro row and beside the macro pin columns
+CONGESTION_STAGE ?= 5_1_groute
+.PHONY: congestion
+congestion:
+	@mkdir -p $(LAYOUT)/logs
+	FLOW_PICTURE=$(CONGESTION_STAGE) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/congestion_picture.tcl \
+	  > $(LAYOUT)/logs/congestion.log 2>&1 || { tail -20 $(LAYOUT)/logs/congestion.log; exit 1; }
+	python3 scripts/congestion_map.py --table $(LAYOUT)/pictures/$(CONGESTION_STAGE).congestion.csv \
+	  --def $(LAYOUT)/$(CONGESTION_STAGE).def --macro fakeregfile_128x64 --macro-size $(MACRO_SIZE) \
+	  --out $(LAYOUT)/pictures/$(CONGESTION_STAGE).congestion.png | tee $(LAYOUT)/reports/$(CONGESTION_STAGE).congestion.txt
+MACRO_SIZE = $(shell awk '/^  SIZE/ {print $$2 "," $$4; exit}' $(MACRO_LEF))
+
 # CHECKS
 CHECK_LEFS := $(foreach lef,$(CELL_LEFS) $(MACRO_LEF),--lef $(lef))
 

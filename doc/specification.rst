@@ -512,11 +512,14 @@ macros and flops together (37.8 ps at SS in release 1.0), not a share of the per
 Floorplan
 ---------
 
-The outline was fixed at RTL freeze (9febaaa) from that netlist, and the flow places every later netlist in
-it without sizing it again. The netlist holds 6,974.3 um2 of cells, counting each flop at the size of its scan
-flop, and 2,809.0 um2 of macros. With about 50 um2 of taps that is 9,834 um2, so 52% utilization asks for a
-core of 18,911 um2. A 1.6:1 die with the 1.08 um core margin on every side then has a core height of
-108.31 um, which rounds up to 402 rows (201 row pairs), and a width of 1.6 times the die height.
+Release 2.0 outline
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 builds both grades from the sources that hold releases 1.2 and 1.3, on a new outline sized once
+as at the release 1.0 freeze and never again from a netlist. The folded netlist of the 850 MHz grade holds
+7,016.8 um2 of cells, counting each flop at the size of its scan flop, and 2,809.0 um2 of macros; the taps
+take 42.8 um2 and the 440 spare cells 40.2 um2, 9,908.8 um2 in all. At 65% that asks for a core of about
+15,240 um2. A 1.6:1 die with the 1.08 um core margin on every side, whole sites and whole row pairs, gives:
 
 .. list-table::
    :header-rows: 1
@@ -526,32 +529,72 @@ core of 18,911 um2. A 1.6:1 die with the 1.08 um core margin on every side then 
      - Die
      - Core
    * - Width
-     - 177.120 um
-     - 174.960 um (3,240 sites)
+     - 158.976 um
+     - 156.816 um (2,904 sites)
    * - Height
-     - 110.700 um
-     - 108.540 um (402 rows)
+     - 99.360 um
+     - 97.200 um (360 rows)
    * - Aspect
      - 1.600
-     - 1.612
+     - 1.613
    * - Area
-     - 19,607 um2
-     - 18,990 um2
-   * - Utilization at the freeze
+     - 15,796 um2
+     - 15,243 um2
+   * - Utilization at the floorplan
      -
-     - 51.8%
+     - 65.0% (850 MHz), 65.8% (1 GHz)
 
-The floorplan stage stops when a netlist's cells and taps need more of the rows beside the macros than the
-placement density of 62%. The freeze netlist needs 47.7% of them, and so does the netlist after the
-head-stage change of the closure review (6,969.6 um2 of cells, 51.8% of the core).
+The die area of at most 15,800 um2 is a goal in the project's sign-off configuration (Sign-off configuration
+of the repository, ``[[goal]] die_area_um2``), beside the locked bound of 19,650 um2, and CI's floorplan
+check holds the outline, the 65% figure and the spare grid.
 
-The macros stand in a row along the south
-edge, R0 or MY, with their pins facing a channel: the rank-state and shaper macros at the west end, below
-``u_rank`` and ``u_head``, then the eight descriptor macros as back-to-back pairs toward the east, below
-``u_flowq`` and near ``u_deq``. ``u_sched`` fills the middle with entry 0 toward the south-east, ``u_elig``
-sits west of it, and ``u_ahb`` and ``u_csr`` under the north edge. Enqueue pins are on the west edge,
-dequeue pins on the east, AHB and the fabric clock and reset on the north, and ``clk``, ``rst_n`` and scan
-on the south. Signals use M1 to M7, and the supply M8 and M9 over the M1 and M2 rails.
+Cells go only in rows. The macro row with its channels and halo takes 4,262 um2 of rows, so 10,980.3 um2 of
+rows remain (release 1.x: 14,728 um2 of rows in 18,990 um2 of core). The budget is set on those rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Fill of the rows
+     - 850 MHz
+     - 1 GHz
+   * - synthesis, with scan flops, taps and spares
+     - 64.7%
+     - 65.7%
+   * - after optimization, at global route (trial, run 023)
+     - 69.4%
+     - 70.7%
+
+From these the flow's settings were derived before the trial. The placement density is 0.80: it leaves the
+legalizer seven points over the fullest grade after optimization (about 73% planned). The floorplan stage's
+fit cap is 71%: optimization took up to nine points at 1 GHz in release 1.x, so a netlist that needs more
+than 71% of the rows at the floorplan would leave less than that below the density, and the stage stops. No
+padding or region is set over ``u_sched``: in release 1.x the placer put the sorter in the middle with entry 0
+toward the south-east unaided, a fence at 70% row fill leaves the legalizer no room around it, and the trial
+then showed the insert loop at +69.7 ps (1 GHz) on the global route.
+
+The macro row is drawn from the data flow: the rank-state macro at the west end below ``u_rank``, which
+enqueue feeds from the west edge; the shaper macro next, below ``u_head``; then the eight descriptor macros
+toward the east, below ``u_flowq`` and nearest ``u_deq`` and the dequeue pins on the east edge. Each macro
+faces its pins into a channel that it shares with the next one, R0 or MY. The channel keeps its derived
+width of 6.372 um (210 pins a macro on M4, half of the vertical tracks above it), since the trial's
+tightest global-route spot (109% and 110%) lay above the macro row, not in a channel, and the detailed route
+left no violation at the macro pins (run 023). The row ends at 119.73 um; the south pins stand east of it.
+
+Enqueue pins are on the west edge, dequeue pins on the east, AHB and the fabric clock and ``fab_rst_n`` on
+the north, and ``clk``, ``rst_n`` and scan on the south. Only the edges are fixed: the order along an edge
+follows the first global placement, and the integration notes give each grade's pin positions. Signals use
+M1 to M7, and the supply M8 and M9 over the M1 and M2 rails, fed at the M9 pins.
+
+Release 1.x outline
+~~~~~~~~~~~~~~~~~~~
+
+The outline of releases 1.0 to 1.3 was fixed at RTL freeze (9febaaa) from that netlist. The netlist held
+6,974.3 um2 of cells, counting each flop at the size of its scan flop, and 2,809.0 um2 of macros. With about
+50 um2 of taps that is 9,834 um2, so 52% utilization asked for a core of 18,911 um2: a die of 177.120 x
+110.700 um (19,607 um2), a core of 174.960 x 108.540 um (3,240 sites, 402 rows). The floorplan stage stopped
+when a netlist's cells and taps needed more of the rows beside the macros than the placement density of 62%;
+the freeze netlist needed 47.7% of them.
 
 Engineering changes and spare cells
 -----------------------------------
@@ -564,8 +607,9 @@ master and its place. The cones hold new arithmetic, a 12-bit subtract and the a
 come to 362 cells in the 1 GHz grade and 388 in the 850 MHz grade, so this change needs new base layers and is
 an all-layer ECO.
 
-Release 1.2 also places spare gates, so that a later change of a few gates can be made in the metal layers
-alone. We sized them from the changes that are likely next and that rewiring can make:
+Release 1.2 also placed spare gates, so that a later change of a few gates can be made in the metal layers
+alone, and release 1.3 used 15 of them. From release 2.0 the flow places them (placement stage, after global
+placement), on the same grid over the new core. We sized them from the changes that are likely next and that rewiring can make:
 
 .. list-table::
    :header-rows: 1
@@ -595,11 +639,12 @@ outside them would break full scan. Stitching it into a chain later is not a met
 would save nothing over the all-layer ECO that a new register takes anyway.
 
 The groups stand on a grid of 8 columns and 5 rows over the standard-cell rows: the columns at the centres of
-eighths of the core's width (174.96 um), 21.9 um apart, and the rows at the centres of fifths of the height
-that each column has for standard cells, 21.7 um apart where no macro lies below and about 14.6 um apart above the
-macro row and its halo. Any cell of the core is then within about 15.4 um of a group's centre, half the grid's
-diagonal, and every group has a second one within 22 um, so a change can draw twenty gates from two groups.
-Each group is laid out side by side from its grid point, and the legalizer puts each gate on the nearest free
-sites. The 40 groups
-come to 400 gates and 40 tie cells, 440 cells, under 1% of the 54,147 cells of release 1.1 in the 850 MHz grade
-and the 57,680 in the 1 GHz grade.
+eighths of the core's width (156.816 um in release 2.0), 19.6 um apart, and the rows at the centres of fifths
+of the height that each column has for standard cells, 19.4 um apart where no macro lies below and 12.3 um
+apart above the macro row and its halo. A column counts as over the macro row where it passes over a macro
+or its keep-out, half a channel beside it, where no row runs. Any cell of the core is then within about
+14 um of a group's centre, half the grid's diagonal, and every group has a second one within 20 um, so a
+change can draw twenty gates from two groups. Each group is laid out side by side from its grid point, and
+the legalizer puts each gate on the nearest free sites. The 40 groups come to 400 gates and 40 tie cells,
+440 cells, under 1% of the cells of either grade. (In release 1.x the grid lay over the 174.96 um core,
+21.9 um and 21.7 um apart.)
