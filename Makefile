@@ -311,6 +311,11 @@ views-bad-case: layout-views
 	  echo "views-bad-case: the check failed, but not on: $$fault"; exit 1; }; done < $(VIEW_CASE)/faults.txt
 	@echo "views-bad-case: the views check failed the broken views on each fault, as it must"
 
+# The pin positions of the grade's final layout, which the integration notes give (generated, committed)
+.PHONY: pin-table
+pin-table: $(FINAL).def scripts/pin_table.py
+	python3 scripts/pin_table.py --def $(FINAL).def --out doc/pins-$(GRADE).csv
+
 # A script of one's own in a stage's setting: make layout-script SCRIPT=file.tcl
 layout-script:
 	$(PNR) $(SCRIPT)
@@ -439,8 +444,9 @@ record: worst-paths $(FINAL).png
 	  MARGIN_SDC=$(FUNC_SDC) MARGIN_NEW_CELLS=$(RECORD_OUT)/no_cells.txt MARGIN_OUT=$(RECORD_OUT)/classes_$$1_$$3.txt \
 	  $(PNR) scripts/path_margins.tcl > $(RECORD_OUT)/classes_$$1_$$3.log 2>&1 \
 	  || { tail -20 $(RECORD_OUT)/classes_$$1_$$3.log; exit 1; }; done
-	python3 scripts/eco_margins.py --side "setup at SS" $(RECORD_OUT)/classes_max_SS.txt $(RECORD_OUT)/classes_max_SS.txt \
-	  --side "hold at FF" $(RECORD_OUT)/classes_min_FF.txt $(RECORD_OUT)/classes_min_FF.txt --out $(RECORD_OUT)/classes.txt
+	python3 scripts/eco_margins.py --plain --names final,final --side "setup at SS" $(RECORD_OUT)/classes_max_SS.txt \
+	  $(RECORD_OUT)/classes_max_SS.txt --side "hold at FF" $(RECORD_OUT)/classes_min_FF.txt $(RECORD_OUT)/classes_min_FF.txt \
+	  --out $(RECORD_OUT)/classes.txt
 	cp $(FINAL).png $(RECORD_OUT)/layout.png
 
 # A layout of an earlier release beside this one, worst slack by class of endpoint on each one's own extraction:
@@ -459,8 +465,9 @@ compare:
 	    MARGIN_NEW_CELLS=$(COMPARE_OUT)/no_cells.txt MARGIN_OUT=$(COMPARE_OUT)/$$1_$$4_$$6.txt \
 	    $(PNR) scripts/path_margins.tcl > $(COMPARE_OUT)/$$1_$$4_$$6.log 2>&1 || { tail -20 $(COMPARE_OUT)/$$1_$$4_$$6.log; exit 1; }; \
 	  done; done
-	python3 scripts/eco_margins.py --side "setup at SS" $(COMPARE_OUT)/old_max_SS.txt $(COMPARE_OUT)/new_max_SS.txt \
-	  --side "hold at FF" $(COMPARE_OUT)/old_min_FF.txt $(COMPARE_OUT)/new_min_FF.txt --out $(COMPARE_OUT)/margins.txt
+	python3 scripts/eco_margins.py --plain --names older,this --side "setup at SS" $(COMPARE_OUT)/old_max_SS.txt \
+	  $(COMPARE_OUT)/new_max_SS.txt --side "hold at FF" $(COMPARE_OUT)/old_min_FF.txt $(COMPARE_OUT)/new_min_FF.txt \
+	  --out $(COMPARE_OUT)/margins.txt
 
 ifeq ($(METAL),1)
 # RECORD OF A METAL ECO

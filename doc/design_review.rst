@@ -564,3 +564,85 @@ the rows after them are problems that the ECO runs met.
      - minor
      - Each bound spare's flag is cleared while it is rewired and set again afterwards.
      - ``make METAL=1`` at both grades: 15 spare gates bound
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0 (both ECOs folded into the sources, both grades built with all layers new on a 1.6:1
+outline at 65% utilization, 158.976 x 99.36 um) was reviewed before the fold landed. Rows O-1 to O-8 are that
+review's; the rows after them are problems that the release 2.0 runs met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - O-1
+     - The lock takes the twice-patched bench and model. At commit 3df3b0b the bench is release 1.1's
+       (``ID_VALUE`` 0x5046_0100), so ``make signoff`` there fails sign-off's lock item, and so do
+       ``signoff-all`` and the route to release 1.0. Until the fold lands, main's CI fails the same item.
+     - serious
+     - The fold is the first commit to land (bf99b7c): ``eco/queued.patch`` then ``eco/readonly.patch`` applied
+       to ``rtl/``, ``tb/`` and ``model/`` as they are; the bench and model are byte-identical to the locked
+       ones. Releases 1.1 to 1.3 are rebuilt from 3df3b0b by ``make rebuild-1.x``, which holds their final DEFs
+       to ``releases/released.md5``; their sign-off stands in runs 020 to 022, and a sign-off run at that
+       commit compares the bench and model locked at its time.
+     - ``signoff lock`` (LOCK PASS on bf99b7c); CI's lock item; ``make rebuild-1.x``
+   * - O-2
+     - The plan divided by the core that the macros leave (12,470 um2). Cells go only in rows, and the macro
+       row with channels and halo takes 4,262 um2 of rows: on the new core 10,980 um2 of rows remain, which
+       the netlist fills to 64% at synthesis, over the 62% fit cap, so the floorplan stage stops.
+     - serious
+     - The budget is stated on the flow's row area (specification, Floorplan, Release 2.0 outline): placement
+       density 0.80, fit cap 71%, no padding or region over ``u_sched``, set before the trial. The trial placed
+       and globally routed both grades, 1 GHz first, before any detailed route.
+     - Run 023: rows 10,980.3 um2, fill 65.7% / 64.7% at the floorplan and 70.7% / 69.4% at global route
+   * - O-3
+     - The fallback "released on the smallest outline at which they close" lets the outline goal and CI's
+       utilization constant be edited together, and every locked check passes up to 19,650 um2.
+     - serious
+     - The die-area goal of at most 15,800 um2 stands in the project's sign-off file
+       (``signoff/pifo_sched.common.toml``) whatever the runs give, and CI's floorplan check holds the die
+       area to it as well as the 65% figure.
+     - Sign-off's goals item on ``die_area_um2`` in both grades' release runs; ``make check-layout``
+   * - O-4
+     - Sign-off's feed table held release 1.x's M9 feed points; 35 of 325 lie beyond the new die, so the drop
+       analysis can't place them and fails.
+     - minor
+     - ``scripts/power_sources.py`` wrote the table again from the release 2.0 layout: 74 straps, five feed
+       points each at fifths of the core's height (19.4 um apart); the integration notes' feed contract
+       follows.
+     - Sign-off's ir item on both grades
+   * - O-5
+     - "The same pin order along each edge" is not what the flow does: ports are placed again after the
+       first global placement, so their order follows the cells.
+     - minor
+     - Only the edges are kept. ``make pin-table`` writes each grade's pin positions from its final DEF
+       (``doc/pins-850.csv``, ``doc/pins-1000.csv``), which the integration notes cite.
+     - CI's floorplan check of pin sides
+   * - O-6
+     - "``clk``, resets and scan south" would move ``fab_rst_n``, which the ports table, the pin sides and CI
+       keep north with the AHB.
+     - minor
+     - ``fab_rst_n`` stays north; ``clk``, ``rst_n`` and scan south (``pin_sides`` in the flow's settings,
+       unchanged).
+     - CI's pin-side check
+   * - O-7
+     - 158.8 x 99.2 um is not whole sites or row pairs (2,900.7 sites, 359.4 rows), and the floorplan stage
+       stops on it.
+     - minor
+     - 158.976 x 99.36 um: 2,904 sites, 360 rows, 15,796 um2, 65.0%.
+     - Floorplan stage log; own utilization check
+   * - O-8
+     - Channel width "from the 1.x global route's overflow" has nothing to go on: overflow was 0 in every
+       run, and the pin violations came from M5 vias over the pin column.
+     - minor
+     - The derived 6.372 um channel stays unless the trial's tightest channel spot and the detailed route's
+       violations at the macro pins call for a change. ``make congestion`` reports the tightest gcell in the
+       channels and beside the pin columns.
+     - Run 023: tightest channel gcell 86% at both grades; the global route's tightest spot 109% (1 GHz, in
+       the sorter area) and 110% (850 MHz, just above the macro row); detailed route with 0 violations

@@ -314,8 +314,8 @@ Registers
 ---------
 
 The AHB-Lite slave decodes ``haddr[15:0]`` when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high.
-Only aligned 32-bit accesses (``hsize`` = 2) are taken. In release 1.3 the slave answers each access as
-follows:
+Only aligned 32-bit accesses (``hsize`` = 2) are taken. In releases 1.3 and 2.0 the slave answers each
+access as follows:
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +347,7 @@ read-only register and answer it with OKAY (see Revisions).
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5046_0102 in release 1.3 (see Revisions)
+     - 0x5046_0102 in releases 1.3 and 2.0 (see Revisions)
    * - 0x0004
      - ``STATUS``
      - RO
@@ -430,7 +430,9 @@ Revisions
 ~~~~~~~~~
 
 Software tells the revisions apart by ``ID``. Releases 1.0 and 1.1 are built from the same RTL and read the
-same value. Release 1.1 adds the 1 GHz grade, which no register shows (see Speed grades).
+same value. Release 1.1 adds the 1 GHz grade, which no register shows (see Speed grades). Release 2.0 builds
+release 1.3's function from its sources on a smaller outline: its function, register map and ``ID`` are
+release 1.3's, and software can't tell the two outlines apart, nor does it need to.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +451,7 @@ same value. Release 1.1 adds the 1 GHz grade, which no register shows (see Speed
      - ``QUEUED`` at 0x0028
      - OKAY, ignored (``QUEUED`` too)
    * - 0x5046_0102
-     - 1.3
+     - 1.3, 2.0
      - writes to read-only registers refused
      - ERROR, nothing changes
 

@@ -220,8 +220,11 @@ def check(args):
             used += master["size"][0] * master["size"][1]
     utilization = used / core_area
     planned = floorplan["utilization"]
-    report.item("outline", abs(floorplan["floorplan_utilization"] - UTILIZATION) <= 0.005,
-                f"{100 * floorplan['floorplan_utilization']:.1f}% of the core used at the floorplan")
+    # The outline was sized on the 850 MHz grade's netlist; the 1 GHz grade's, 1.7% more cells, may take up to
+    # one point more of it
+    report.item("outline", UTILIZATION - 0.005 <= floorplan["floorplan_utilization"] <= UTILIZATION + 0.01,
+                f"{100 * floorplan['floorplan_utilization']:.1f}% of the core used at the floorplan, "
+                f"{100 * UTILIZATION:.0f}% planned")
     report.item("utilization", UTILIZATION - 0.01 <= utilization <= planned + UTILIZATION_GROWTH,
                 f"{100 * utilization:.1f}% placed, {100 * planned:.0f}% planned")
 

@@ -23,32 +23,37 @@ def main():
     parser.add_argument("--side", nargs=3, action="append", required=True, metavar=("NAME", "FROZEN", "ECO"),
                         help="a check's name and the class files of both layouts")
     parser.add_argument("--bound", type=float, default=5.0, help="ps of loss that an untouched path may show")
+    parser.add_argument("--names", default="frozen,ECO", help="the two layouts' names, as OLD,NEW")
+    parser.add_argument("--plain", action="store_true",
+                        help="two whole layouts, not an ECO: no touched marks and no bound on losses")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    old_name, new_name = args.names.split(",")
 
     lines = []
     flagged = []
     for name, frozen_path, eco_path in args.side:
         frozen = read(frozen_path)
         eco = read(eco_path)
-        lines.append(f"{name}: worst slack in ps by class, frozen and ECO layout")
-        lines.append(f"  {'class':<9}{'frozen':>9}{'ECO':>9}{'change':>9}  path of the ECO layout")
+        lines.append(f"{name}: worst slack in ps by class, {old_name} and {new_name} layout")
+        lines.append(f"  {'class':<9}{old_name[:8]:>9}{new_name[:8]:>9}{'change':>9}  path of the {new_name} layout")
         for key in sorted(set(frozen) | set(eco)):
             before = frozen.get(key)
             after = eco.get(key)
             if after is None:
-                lines.append(f"  {key:<9}{before[0]:>9.1f}{'-':>9}{'':>9}  no path in the ECO layout")
+                lines.append(f"  {key:<9}{before[0]:>9.1f}{'-':>9}{'':>9}  no path in the {new_name} layout")
                 continue
             change = "" if before is None else f"{after[0] - before[0]:+.1f}"
-            mark = "touched" if after[1] else "untouched"
+            mark = "" if args.plain else ("touched: " if after[1] else "untouched: ")
             lines.append(f"  {key:<9}{'-' if before is None else f'{before[0]:.1f}':>9}{after[0]:>9.1f}{change:>9}  "
-                         f"{mark}: {after[2]} to {after[3]}")
-            if before is not None and not after[1] and before[0] - after[0] > args.bound:
+                         f"{mark}{after[2]} to {after[3]}")
+            if not args.plain and before is not None and not after[1] and before[0] - after[0] > args.bound:
                 flagged.append(f"{name} {key}: {before[0] - after[0]:.1f} ps lost on an untouched path "
                                f"({after[2]} to {after[3]})")
         lines.append("")
     lines.extend(f"EXPLAIN {text}" for text in flagged)
-    lines.append(f"eco_margins: {len(flagged)} losses over {args.bound:g} ps on untouched paths")
+    if not args.plain:
+        lines.append(f"eco_margins: {len(flagged)} losses over {args.bound:g} ps on untouched paths")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -52,8 +52,12 @@ OWN_SCAN_FLUSH = python3 scripts/scan_flush.py --chains $(OWN_CHAINS) --settings
 own-checks:
 	@status=0; for name in $(OWN_NAMES); do $(MAKE) --no-print-directory own-$$name || status=1; done; exit $$status
 
+# The utilization of the layout, then the floorplan check on the same DEF: the outline and its area goal, the
+# 65% of the floorplan record, the macro row, the spare grid, the pin sides and the chains
+OWN_LAYOUT_CHECK = python3 scripts/check_layout.py --settings flow/settings.tcl \
+  --floorplan $(FROZEN_BUILD)/layout/reports/floorplan.json $(foreach lef,$(CELL_LEFS) $(MACRO_LEF),--lef $(lef))
 own-utilization:
-	$(call own-run,utilization,$(OWN_UTILIZATION) --def $(OWN_DEF))
+	$(call own-run,utilization,sh -c '$(OWN_UTILIZATION) --def $(OWN_DEF) && $(OWN_LAYOUT_CHECK) --def $(OWN_DEF)')
 
 own-clock-report:
 	$(call own-run,clock_report,$(OWN_CLOCK_REPORT) $(OWN_CORNERS) --mode func $(FUNC_SDC) --mode shift $(SHIFT_SDC) \
