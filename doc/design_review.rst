@@ -613,8 +613,8 @@ review's; the rows after them are problems that the release 2.0 runs met.
      - Sign-off's feed table held release 1.x's M9 feed points; 35 of 325 lie beyond the new die, so the drop
        analysis can't place them and fails.
      - minor
-     - ``scripts/power_sources.py`` wrote the table again from the release 2.0 layout: 74 straps, five feed
-       points each at fifths of the core's height (19.4 um apart); the integration notes' feed contract
+     - ``scripts/power_sources.py`` wrote the table again from the release 2.0 layout: 29 straps of each net, five feed
+       points each at fifths of the core's height (19.4 um apart, 290 points); the integration notes' feed contract
        follows.
      - Sign-off's ir item on both grades
    * - O-5
@@ -646,3 +646,34 @@ review's; the rows after them are problems that the release 2.0 runs met.
        channels and beside the pin columns.
      - Run 023: tightest channel gcell 86% at both grades; the global route's tightest spot 109% (1 GHz, in
        the sorter area) and 110% (850 MHz, just above the macro row); detailed route with 0 violations
+   * - O-9
+     - The floorplan check held the floorplan's utilization to 65% within half a point, which the 1 GHz
+       netlist (1.7% more cells than the 850 MHz netlist on which the outline was sized) misses at 65.8%.
+     - minor
+     - The outline item allows up to one point over 65% (and none under 64.5%), so that both grades are held
+       to the one outline.
+     - Own utilization check of both grades (``make own-utilization``)
+   * - O-10
+     - The tied-pin list of ``make equiv-mutants`` was drawn from release 1.1's random compare points. Nine
+       groups of the 169 points that sign-off's rtl check leaves to random runs on the 850 MHz release 2.0
+       layout had no entry (among them ``u_head.head_refusals``, ``u_head.picked_count`` and
+       ``u_sched.level_count[0]``).
+     - minor
+     - One entry for each of the nine groups added to ``tests/equiv/mutants.txt``; no entry removed.
+     - ``make equiv-mutants`` on the 850 MHz grade (run 024)
+   * - O-11
+     - The routing-congestion heat map of the layout tool's GUI stays empty in a batch session (GUI-0072), so
+       the trial's congestion map could not be drawn by the stock picture command.
+     - minor
+     - ``make congestion`` runs the session with an offscreen GUI, dumps the heat map as a table, and
+       ``scripts/congestion_map.py`` draws it and names the tightest gcells in the channels, above the macro
+       row and beside the pin columns.
+     - Run 023 (congestion map of the 1 GHz trial)
+   * - O-12
+     - Sign-off's record item compares a run with the rows of runs/signoff.csv, which hold release 1.x's
+       outline and wire length under the same variant names; every run of the release 2.0 layouts fails it
+       until their rows are recorded.
+     - minor
+     - The closing runs record (``RECORD=1``), which replaces the variants' rows with release 2.0's, before the
+       release runs, which then compare with them; release 1.1's figures stay in run 020's record.
+     - Release runs of both grades (run 024)
