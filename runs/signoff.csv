@@ -2,43 +2,43 @@ name,figure,value
 pifo_sched-1000,bench_deq_latency_cycles,4
 pifo_sched-1000,bench_deq_mpps,1000
 pifo_sched-1000,bench_enq_mpps,1000
-pifo_sched-1000,bench_idle_end_ns,6113.5
-pifo_sched-1000,bench_idle_start_ns,3113.5
+pifo_sched-1000,bench_idle_end_ns,6133.5
+pifo_sched-1000,bench_idle_start_ns,3133.5
 pifo_sched-1000,bench_window_end_ns,6455.5
 pifo_sched-1000,bench_window_start_ns,3453.5
-pifo_sched-1000,cell_area_um2,7919.56
-pifo_sched-1000,core_area_um2,18990.2
-pifo_sched-1000,die_area_um2,19607.2
+pifo_sched-1000,cell_area_um2,7900.8
+pifo_sched-1000,core_area_um2,15242.5
+pifo_sched-1000,die_area_um2,15795.9
 pifo_sched-1000,excepted_endpoints,336
 pifo_sched-1000,exceptions,10
-pifo_sched-1000,hold_slack_ns,0.009364
+pifo_sched-1000,hold_slack_ns,0.008783
 pifo_sched-1000,max_delays_ns,1
 pifo_sched-1000,period_ns,1
-pifo_sched-1000,power_mw,76.402
-pifo_sched-1000,setup_slack_ns,0.050124
-pifo_sched-1000,synth_cells,48300
+pifo_sched-1000,power_mw,76.2409
+pifo_sched-1000,setup_slack_ns,0.062943
+pifo_sched-1000,synth_cells,48241
 pifo_sched-1000,timed_endpoints,45154
-pifo_sched-1000,wire_length_um,392593
+pifo_sched-1000,wire_length_um,354773
 pifo_sched-850,bench_deq_latency_cycles,4
 pifo_sched-850,bench_deq_mpps,850.3
 pifo_sched-850,bench_enq_mpps,850.3
-pifo_sched-850,bench_idle_end_ns,7164.8
-pifo_sched-850,bench_idle_start_ns,3636.8
+pifo_sched-850,bench_idle_end_ns,7184.8
+pifo_sched-850,bench_idle_start_ns,3656.8
 pifo_sched-850,bench_window_end_ns,7504.6
 pifo_sched-850,bench_window_start_ns,3974.3
-pifo_sched-850,cell_area_um2,7607.28
-pifo_sched-850,core_area_um2,18990.2
-pifo_sched-850,die_area_um2,19607.2
+pifo_sched-850,cell_area_um2,7700.85
+pifo_sched-850,core_area_um2,15242.5
+pifo_sched-850,die_area_um2,15795.9
 pifo_sched-850,excepted_endpoints,336
 pifo_sched-850,exceptions,10
-pifo_sched-850,hold_slack_ns,0.008987
+pifo_sched-850,hold_slack_ns,0.00796
 pifo_sched-850,max_delays_ns,1.176
 pifo_sched-850,period_ns,1.176
-pifo_sched-850,power_mw,68.9762
-pifo_sched-850,setup_slack_ns,0.075908
-pifo_sched-850,synth_cells,46304
+pifo_sched-850,power_mw,68.8902
+pifo_sched-850,setup_slack_ns,0.065307
+pifo_sched-850,synth_cells,46821
 pifo_sched-850,timed_endpoints,45154
-pifo_sched-850,wire_length_um,367449
+pifo_sched-850,wire_length_um,352562
 pifo_sched-eco1000,bench_deq_latency_cycles,4
 pifo_sched-eco1000,bench_deq_mpps,1000
 pifo_sched-eco1000,bench_enq_mpps,1000
