@@ -659,7 +659,9 @@ review's; the rows after them are problems that the release 2.0 runs met.
        layout had no entry (among them ``u_head.head_refusals``, ``u_head.picked_count`` and
        ``u_sched.level_count[0]``).
      - minor
-     - One entry for each of the nine groups added to ``tests/equiv/mutants.txt``; no entry removed.
+     - One entry for each of the nine groups added to ``tests/equiv/mutants.txt``; no entry removed. Seven
+       are caught; ``u_sched.level_count[0][0]`` and ``[2][0]`` end with no answer, like ``level_count[1][2]``
+       before them, and stand as listed misses.
      - ``make equiv-mutants`` on the 850 MHz grade (run 024)
    * - O-11
      - The routing-congestion heat map of the layout tool's GUI stays empty in a batch session (GUI-0072), so
