@@ -68,11 +68,11 @@ Sorter insert loop     +69.7, 64                       +76.6, 20
 Finish tag             +73.5, 7                        +74.6, 2
 Head stage             +81.8, 24                       +98.5, 1
 ``u_flowq`` other      +88.1, 2                        +73.2, 4
-``u_sched``, ``u_elig``  +93.9, 1                      +97.6, 1
+Other (sched, elig)    +93.9, 1 (sched)                +97.6, 1 (elig)
 =====================  ==============================  ==============================
 
 No endpoint is below zero. The insert loop, the known risk of the smaller outline, has +69.7 ps at 1 GHz
-(release 1.1 at placement: +51.4 ps): the shorter wires helped it more than the fuller rows cost.
+(release 1.1's trial, at placement: +51.4 ps).
 
 The 1 GHz layout at global route:
 
