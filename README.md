@@ -8,113 +8,108 @@ eligible. It is one flat block on ASAP7 with the yield-approved cell list, 128 f
 and ten 1R1W 128x64 register-file macros, configured over AHB-Lite, built in two speed grades from one RTL:
 850 MHz and 1 GHz.
 
-![layout of the 850 MHz grade's release 1.3 layout, the spare gates that the metal ECO uses in cyan, the spare cells left in magenta](runs/022-layout-metal-850.png)
+![layout of the 850 MHz grade's release 2.0 layout, the 40 spare groups in magenta](runs/024-layout-850.png)
 
 The specification is in doc/: the interface (ports, registers, resets, latency), the design behind it with
 its sizing, clock tree and floorplan, the integration notes and the design review. runs/ records every run
 that decided something.
 
-## Status: release 1.3, read-only writes refused, as a metal-only ECO on both grades
+## Status: release 2.0, both ECOs in the sources, both grades on a 15,796 um2 outline
 
-Release 1.3 is commit 3df3b0b (this README's later commit only names it). A write to a read-only register (`ID`,
-`STATUS`, the five counters, `TIME`, `QUEUED`) now gets the two-cycle ERROR response and changes nothing, as
-an access to an unmapped address does, where release 1.2 ignored it with OKAY; `ID` reads 0x5046_0102. The
-change is made in the metal layers alone, on each grade's release 1.2 layout: every cell of release 1.2, fill
-included, keeps its master and place, and only the 28 nets whose pins change are routed again.
+Release 2.0 is commit @COMMIT@. The sources now hold releases 1.2 and 1.3 (`QUEUED`, read-only writes
+refused, `ID` 0x5046_0102): `eco/queued.patch` and `eco/readonly.patch` were applied as they were, in one
+commit (bf99b7c), and the bench and model are the locked ones byte for byte. Both grades are built from them
+with all layers new on a 1.6:1 outline at 65% utilization, 158.976 x 99.36 um (15,796 um2), a fifth smaller
+than release 1.x's 19,607 um2. Function, register map and `ID` are release 1.3's, and software can't tell the
+two outlines apart (doc/interface.rst, Revisions).
 
-- The RTL change is a second patch, `eco/readonly.patch`, which make applies after `eco/queued.patch` to a
-  copy of the sources in `build/GRADE/metal/src`; the copy is synthesized by the same script. Releases 1.1 and
-  1.2 stay as they are, and `make signoff` holds their rebuilt final DEFs to the released ones
-  (`eco/released.md5`: 4fe4d62e and 0a8b92fb, dd969a8f and 9630a501).
-- The new logic is `eco/readonly.fragment`, 15 gates of the spare kinds at each grade. Its inputs are found in
-  the release 1.2 netlist by register and by function (`scripts/metal_fragment.py`), and the rewired netlist
-  is proved equal to the twice-patched RTL before any gate is bound. `eco/metal.tcl` binds each gate to the
-  nearest free spare of its kind, and `eco/metal_route.tcl` routes the changed nets on M2 to M7 in a scratch
-  session in which every other net, the clock nets included, is held as special wiring; the wiring is spliced
-  back (`scripts/def_splice.py`).
+- Floorplan: the die is sized from the folded netlist as at the release 1.0 freeze (doc/specification.rst,
+  Floorplan), the budget set on the rows that the macro row leaves (10,980 um2): placement density 0.80, fit
+  cap 71%, no region over `u_sched`, channel kept at 6.372 um. The macro row keeps its order from the data
+  flow; pins keep their edges, and their positions along an edge are in `doc/pins-850.csv` and
+  `doc/pins-1000.csv`. The flow places 40 spare groups (400 gates and 40 ties) on a grid over the rows, for
+  metal-only ECOs on release 2.0. Sign-off's feed points were taken again from this layout.
+- Trial (runs/023): both grades placed and globally routed on the first floorplan, 1 GHz first: no overflow,
+  the channels at most 86% in the congestion map, every class of path above +50 ps; the detailed route then
+  ended with 0 violations. No second attempt was needed.
 
-**Signed off**: from a clean clone with an empty build folder (commit 459b437, fast-forwarded to b1116ff and
-84fc80f, which only add the record rows that the release runs compare with), `make signoff RELEASE=1` gave `SIGNOFF
-PASS pifo_sched-metal850: 30 passed`, `make signoff GRADE=1000 RECORD=1` gave `SIGNOFF PASS pifo_sched-metal1000: 29 passed`, and the release run of the
-1 GHz grade (`signoff run signoff/pifo_sched_metal.toml -D grade=1000 --release`) gave `SIGNOFF PASS
-pifo_sched-metal1000: 30 passed`. Each `make signoff` also found the rebuilt release 1.1 and 1.2 final DEFs equal to the
-released ones, and every own check and the own equivalence passed on both release 1.3 layouts
-(runs/022-release-1.3.rst). The figures below come from those runs.
+**Signed off**: from a clean clone of e3034f8 with an empty build folder, `make signoff RECORD=1` gave
+`SIGNOFF PASS pifo_sched-850: 28 passed`, `make signoff GRADE=1000 RECORD=1` gave `SIGNOFF PASS pifo_sched-1000: 28 passed`, and the release runs
+(`signoff run signoff/pifo_sched.toml -D grade=850 --release` and `-D grade=1000 --release`) gave `SIGNOFF PASS pifo_sched-850: 29 passed`
+and `SIGNOFF PASS pifo_sched-1000: 29 passed`. Each `make signoff` also ran every own check and the own equivalence (pass). runs/024 is the
+record; the figures below come from those runs.
 
-| target | specification | 850 MHz grade, release 1.3 | 1 GHz grade, release 1.3 |
-|---|---|---|---|
-| core clock | 1,176 ps / 1,000 ps | setup +68.4 ps at SS, 5% OCV (1.2: +68.5) | setup +50.2 ps at SS, 5% OCV (1.2: +50.2) |
-| hold | SS and FF, both modes | +9.0 ps (FF, a scan shift) | +9.4 ps (FF, a scan shift) |
-| hold into the macros | 10 ps at FF, both modes | +22.8 ps | +28.0 ps |
-| changed registers, setup at SS (flow's extraction) | at most one added stage under 100 ps | `response_error` +60.1, `response_data[0]` +246.6, `[1]` +210.2 ps (1.2: +63.3, +380.0, +318.4) | +126.6, +39.4, +75.3 ps (1.2: +127.5, +135.7, +102.5) |
-| enqueue and dequeue rate | 850 / 1,000 Mpps | 850.3 and 850.3 Mpps | 1,000.0 and 1,000.0 Mpps |
-| request to descriptor | 4 cycles (at most 5) | 4 | 4 |
-| one flow, eight credits | 595 Mpps (line rate) | 680.4 Mpps | 800.1 Mpps |
-| read-only writes, `ID` | ERROR, no effect; 0x5046_0102 | twice-patched bench passes at 1.176 and 1.174 ns | passes at 1.000 and 0.998 ns |
-| metal only | no cell added, removed, resized or moved | 0, 0, 0, 0; 28 nets rerouted, all changed | 0, 0, 0, 0; 28 nets rerouted, all changed |
-| spares | used and left by group and kind | 15 used (5 INV, 3 NAND2, 7 NOR2), 385 left | 15 used (5 INV, 3 NAND2, 7 NOR2), 385 left |
-| instances | about 50,000 | 54,902 placed, 46,821 after synthesis | 58,410 placed, 48,241 after synthesis |
-| outline | at most 19,650 um2, 1.6:1 | 19,607 um2, 1.600 (frozen) | 19,607 um2, 1.600 (frozen) |
-| clock slew at every tree pin | 60 ps / 53 ps | 47.8 ps (SS), as release 1.2 | 48.6 ps (SS), as release 1.2 |
-| clock skew, insertion | 40 ps, 300 ps | 31.4 ps, 259.1 ps (SS) | 34.6 ps, 271.9 ps (SS) |
-| cells | approved list, SLVT at most 25% | every master approved, SLVT 4.6% | every master approved, SLVT 18.9% |
-| idle power over full load | at most 15% at TT | 7.2% (11.9% at SS) | 7.1% (14.1% at SS) |
-| static IR drop | 3% / 2.55% per rail | 1.45% VSS, 1.30% VDD | 1.60% VSS, 1.43% VDD |
-| DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | 0 judged markers, LVS and routing pass |
-| coverage | 90% lines and branches | 100% and 99.7% | 100% and 99.7% |
-| mutants | 85% of 30, 70% of 20 | 96.7% and 85% | 96.7% and 85% |
-| scan | 16 chains flushed | 16 of 16 | 16 of 16 |
-| resets | random start, every case | 9 of 9 runs | 9 of 9 runs |
+| target | specification | 850 MHz, release 2.0 | 850 MHz, release 1.3 | 1 GHz, release 2.0 | 1 GHz, release 1.3 |
+|---|---|---|---|---|---|
+| outline | 1.6:1, die at most 15,800 um2 (goal) | 158.976 x 99.36 um, 15,796 um2 | 177.12 x 110.7 um, 19,607 um2 | 15,796 um2 | 19,607 um2 |
+| utilization | 65% at the floorplan | 65.0% (69.2% routed) | 51.8% (55.5% routed) | 65.8% (70.5% routed) | 52.7% (57.1% routed) |
+| core clock | 1,176 ps / 1,000 ps | setup +65.3 ps at SS, 5% OCV | +68.4 ps | +62.9 ps | +50.2 ps |
+| hold | SS and FF, both modes | +8.0 ps (FF) | +9.0 ps | +8.8 ps (FF) | +9.4 ps |
+| hold into the macros | 10 ps at FF, both modes | +23.0 ps | +22.8 ps | +27.4 ps | +28.0 ps |
+| enqueue and dequeue rate | 850 / 1,000 Mpps | 850.3 and 850.3 Mpps | 850.3, 850.3 | 1,000.0 and 1,000.0 Mpps | 1,000.0, 1,000.0 |
+| request to descriptor | at most 5 cycles | 4 | 4 | 4 | 4 |
+| one flow, eight credits | 595 Mpps (line rate) | 680.4 Mpps | 680.4 | 800.1 Mpps | 800.1 |
+| instances | about 50,000 | 55,274 placed, 46,821 after synthesis | 54,902 | 57,508 placed, 48,241 after synthesis | 58,410 |
+| wire length | | 352,562 um | 372,372 um | 354,773 um | 397,049 um |
+| clock slew at every tree pin | 60 ps / 53 ps | 52.1 ps (SS) | 47.8 ps | 47.5 ps (SS) | 48.6 ps |
+| clock skew, insertion | 40 ps, 300 ps | 33.4 ps, 272.2 ps (SS) | 31.4, 259.1 | 27.7 ps, 269.4 ps (SS) | 34.6, 271.9 |
+| cells | approved list, SLVT at most 25% | every master approved, SLVT 4.0% | 4.6% | every master approved, SLVT 13.8% | 18.9% |
+| idle power over full load | at most 15% at TT | 7.1% (11.7% at SS) | 7.2% | 7.4% (13.2% at SS) | 7.1% |
+| static IR drop | 3% / 2.55% per rail | 1.27% VSS, 1.09% VDD | 1.45%, 1.30% | 1.40% VSS, 1.20% VDD | 1.60%, 1.43% |
+| DRC, LVS, routing, antennas | clean | 0 judged markers, LVS and routing pass | clean | 0 judged markers, LVS and routing pass | clean |
+| coverage | 90% lines and branches | 100% and 99.7% | 100%, 99.7% | 100% and 99.7% | 100%, 99.7% |
+| mutants | 85% of 30, 70% of 20 | 96.7% and 85% (80% in the recording run) | 96.7%, 85% | 96.7% and 85% (80% in the recording run) | 96.7%, 85% |
+| own equivalence | every output and macro pin | 1,569 of 1,569 points | 1,569 of 1,569 | 1,569 of 1,569 points | 1,569 of 1,569 |
+| scan | 16 chains flushed | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 |
+| resets | random start, every case | 9 of 9 runs | 9 of 9 | 9 of 9 runs | 9 of 9 |
 
-Sources: sign-off's reports of each closing run, the own checks that ran after it, and `make metal-record`
-(runs/022). The 2.55% bar of the 1 GHz grade is a goal on sign-off's `ir_drop_pct`, as in releases 1.1 and
-1.2, since the locked macro power is the 850 MHz figure.
+Sources: sign-off's reports of each closing run, the own checks that ran after it, and `make compare` (runs/024).
+The 2.55% bar of the 1 GHz grade is a goal on sign-off's `ir_drop_pct`, as in release 1.x, since the locked
+macro power is the 850 MHz figure. Release 1.3's figures are from runs/022.
 
-What is closed: the refusal of read-only writes and the new `ID` on both grades' release 1.3 layouts with every
-target of the grade held, the metal-only change (`[frozen]` against the release 1.2 final DEF with placement,
-base layers, clock tree and the supply-only layers kept, no cell added, removed, resized or moved, nets
-rerouted equal to the changed nets), equivalence of each release 1.3 netlist with the twice-patched synthesis
-(sign-off's `equiv`) and with the twice-patched RTL (sign-off's `rtl`, and the project's own check at both
-grades: 1,569 of 1,569 points), the twice-patched bench at both periods and in the drift runs, the 13
-hand-made mutants of both ECOs' logic (`make METAL=1 hand-mutants`, each failing its test), and review rows
-M-2 to M-11 in doc/design_review.rst (M-1 stays open below).
+What is closed: the fold (review row O-1: the lock item passes on the folded sources, and releases 1.1 to 1.3
+are rebuilt from 3df3b0b by `make rebuild-1.x` with their final DEFs held to `releases/released.md5`), both
+grades on the 65% outline with every target of their grade (rows O-2, O-3, O-7), feed points and pin positions
+taken again (O-4, O-5), pin edges as before (O-6), the channel judged in the channels (O-8), the 13 hand-made
+mutants of both ECOs' logic re-based on the sources (`make hand-mutants`, in CI, each failing its named test),
+and the own equivalence of each grade's final netlist with the folded RTL.
 
 What is open or rests on estimates:
 
-- DRC of every window that either ECO changed (review row M-1): sign-off's draws hardly move with the seed on
-  these layouts, and its own draw with the further draws that add a changed window (`make metal-drc-draw`)
-  checked 17 of the 116 changed windows off the register files at 850 MHz and 12 of 110 at 1 GHz, all with 0
-  judged markers, and none of the 14 and 21 windows that release 1.3's own nets cross. The rest, and the 15
-  and 7 changed windows over the register files that no run of the GDS can check (row M-2), are listed in
-  runs/022; for them the detailed router's own check of the final routing stands in (0 violations in the
-  route of the changed nets, 0 in release 1.2's ECO route), and the deck did not check them.
-- `make METAL=1 equiv-mutants` on the 850 MHz release 1.3 netlist (development build, byte-identical DEF and
-  netlist) caught 26 of its 28 tied pins; the two listed misses (`u_sched.level_count[1][2]` and
-  `u_elig.entry_data[12][35]`) again ended with no answer after about 17 minutes each, so the target fails as
-  the list says it will. It was not run on the 1 GHz netlist.
-- The register-file figures are estimates, as in release 1.1: the kit gives the macros a typical timing view
-  only, no power characterization and no layout (doc/integration.rst, Estimates).
-- Sign-off's rtl check leaves some compare points to 20,000 random cycles (203 of 32,391 at 850 MHz, 283 at
+- `make equiv-mutants` on the 850 MHz release 2.0 netlist: 37 tied pins (28 from release 1.x's list and nine
+  for groups of release 2.0's random points), 33 caught; `u_sched.level_count[1][2]`,
+  `u_elig.entry_data[12][35]`, `u_sched.level_count[0][0]` and `u_sched.level_count[2][0]` ended with no
+  answer after 20 to 27 minutes each, so the target fails as the list says it will (listed misses). It was not
+  run on the 1 GHz netlist.
+- Sign-off's rtl check leaves some compare points to 20,000 random cycles (169 of 32,391 at 850 MHz, 290 at
   1 GHz); the project's own equivalence check proves every output and macro pin but does not pair registers
-  one to one, a standing gap.
-- Mutants 13, 91, 92 and 105 survive in the twice-patched RTL as in release 1.2 (power-only or unobservable).
-  In the development sign-off of the 850 MHz grade, run beside other jobs, mutant 109 (`u_clkctl.reset` held
-  at 0 in a condition of `pifo_head.sv`) survived as well and the control share read 80%; in the closing runs it
-  was caught (85%). It has no test of its own yet.
-- The twice-patched bench does not write read-only registers in its random runs, and checks that a refused
-  write takes as many cycles as before only against the read that follows it; `resets` at 0.998 ns ends at
-  141,293 of its 150,000-cycle watchdog. The `LEVEL_EDF` write enable is not gated by `refused`, which is
-  harmless while no `LEVEL_EDF` write is refused.
+  one to one, a standing gap. The tied-pin list of `make equiv-mutants` gained one entry for each of the nine
+  groups of release 2.0's random points that it did not hold.
+- Mutants 13, 91, 92 and 105 survive in the RTL as in release 1.3 (power-only or unobservable). Mutant 109
+  (`u_clkctl.reset` held at 0 in a condition of `pifo_head.sv`) survived in both recording runs, where the
+  control share reads 80% (bar 70%), and was caught in both release runs (85%) and in the 1 GHz development
+  run: whether the bench kills it varies from run to run. It has no test of its own: the bench is locked for
+  this release.
+- Sign-off's DRC runs the deck on 36 of the die's 160 windows of each layout, which it draws; the router's own
+  check of the whole routing (0 violations) stands for the rest, which the deck did not check.
+- The register-file figures are estimates, as in release 1.x: the kit gives the macros a typical timing view
+  only, no power characterization and no layout (doc/integration.rst, Estimates).
+- The bench does not write read-only registers in its random runs, and checks that a refused write takes as
+  many cycles as before only against the read that follows it. The `LEVEL_EDF` write enable is not gated by
+  `refused`, which is harmless while no `LEVEL_EDF` write is refused.
 - No synchronizer MTBF (the kit gives no resolution time constant); hold repair keeps no setup margin;
-  plain OpenSTA reads about 37 ps more slack on the views' `clk` outputs than the team's timer. These stand
-  as in release 1.1.
+  plain OpenSTA reads more slack on the views' `clk` outputs than the team's timer. These stand as in
+  release 1.1.
+- The metal-ECO targets (`make METAL=1 ...`) were kept for the next ECO on release 2.0 but have not run on it:
+  there is no patch yet. Their last run was release 1.3's, on release 1.2's layout.
 
-How the earlier releases are rebuilt: this commit's `make finish` (and `GRADE=1000`) builds the release 1.1
-layouts, and `make ECO=1 finish` the release 1.2 layouts, which `make signoff` checks against the released
-final DEFs; `make signoff-all` signs off all three layouts of a grade (outside the closing pass), `make
-views-eco` and `make views-frozen` write the views of release 1.2 and 1.1. Release 1.2 itself is commit
-97cbcab and release 1.1 commit fd53c12. How release 1.0 is rebuilt: check out commit a318ca6 (its records;
-design and flow of bf6a5f6), make `build` an empty folder and run `make signoff`.
+How the earlier releases are rebuilt: `make rebuild-1.x` (and `GRADE=1000`) checks out commit 3df3b0b in a
+worktree under `build/releases`, builds release 1.1 (`make finish`), 1.2 (`make ECO=1 finish`) and 1.3
+(`make METAL=1 finish`) there and holds their final DEFs to `releases/released.md5`; their sign-off stands in
+runs/020 to runs/022, and a sign-off run in the worktree compares the bench and model locked at that commit's
+time, not the folded ones, so its lock item fails (review row O-1). Release 1.3 itself is commit 3df3b0b,
+release 1.2 commit 97cbcab and release 1.1 commit fd53c12. Release 1.0 is commit a318ca6 (its records;
+design and flow of bf6a5f6): `make finish` there rebuilds its layout; its sign-off stands in runs/018.
 
 ## Running
 
@@ -122,46 +117,44 @@ The test command, which CI runs:
 
     make ci
 
-It runs sign-off's function checks of the 850 MHz grade (lock, design, bench, coverage, mutants) beside the
-flow to the final layout, the floorplan check and its bad cases, the early sign-off of the placed layout,
-the hand-off views of the frozen layout with their check and its bad case, the resets from random start
-states, the bench at the 1 GHz grade's period and at a period at which the core and fabric clocks drift, for
-both grades, and equivalence of the placed netlist with the RTL. Beside them it runs release 1.3's function
-checks on the twice-patched copies: sign-off's lock, design, bench and coverage for both grades (mutants at
-the 850 MHz grade's period), the drift runs at both grades, the 13 hand-made mutants of both ECOs' logic at
-1.176 ns (`make METAL=1 hand-mutants`), and release 1.2's `eco-bad-case`. Release 1.2's own function checks
-on its patched copies, which release 1.3's cover, moved from CI to `make ci-eco`. The ECO stages need the
-routed databases, so they run under `make signoff` only. `.ci/run`
-passed on a clean clone of 0592b38 with an empty HOME in 14 minutes (runs/022); the commits after it change
-documents and records, which no check of CI judges.
+It runs sign-off's function checks of the sources (lock, design, bench and coverage at both grades' periods,
+mutants at the 850 MHz grade's) and the 13 hand-made mutants of the logic that releases 1.2 and 1.3 added
+(`make hand-mutants`), beside the flow of the 850 MHz grade to placement with the floorplan check and its bad
+cases (outline, die-area goal, 65%, spare grid, a turned macro, a taller die, a moved spare group), the early
+sign-off of the placed layout, the hand-off views with their check and its bad case, the resets from random
+start states, the bench at the 1 GHz grade's period and at periods at which the core and fabric clocks
+drift, for both grades, and equivalence of the placed netlist with the RTL. `.ci/run` passed on a clean clone
+of 35a9d0d with an empty HOME in 20 minutes (1,214 s; runs/024); the commits after it change documents and
+records, which no check of CI judges.
 
-`make signoff` rebuilds every result of the 850 MHz grade from a clean checkout: the release 1.1 layout and
-the release 1.2 layout, whose final DEFs must equal the released ones; then the twice-patched copy, its
-synthesis, the fragment and its proof, the metal ECO on the release 1.2 final database, the release 1.3
-layout's sign-off (`signoff/pifo_sched_metal.toml`), the project's own checks on it (utilization, clock
-skew, insertion and slew, cell census with the spares used and left, idle ratio, hold into the macros, scan
-flush, resets from a random start) and its own equivalence, which must pass; then `make metal-record`, which
-lists the DRC windows that either ECO changed and which of them DRC drew, and puts the worst slack of the
-changed registers and of each class of endpoint of the release 1.2 and 1.3 layouts side by side. `make signoff
-GRADE=1000` does the same for the 1 GHz grade; `RELEASE=1` judges the run by the release bars and `RECORD=1`
-writes its figures to runs/signoff.csv. Whole sign-off runs wait on a lock, so both grades can be built at
-once. `make signoff-all` signs off all three layouts of a grade. `make METAL=1 TARGET` builds any target
-(`finish`, `equiv`, `equiv-mutants`, `own-checks`) on the release 1.3 layout, `make ECO=1 TARGET` on the
-release 1.2 layout, and `make metal-drc-draw SEED=N` runs a further DRC draw. `make own-bad-cases` shows each
-own check failing on a bad input.
+`make signoff` builds the 850 MHz grade's release 2.0 layout from a clean checkout (synthesis, floorplan,
+supply grid, placement with the spare grid, clock tree, global and detailed route, the ECO stage, finish,
+GDS), signs it off (`signoff/pifo_sched.toml`), then runs the project's own checks on it (utilization with
+the floorplan check, clock skew, insertion and slew, cell census with the spares, idle ratio, hold into the
+macros, scan flush, resets from a random start), the own equivalence of the final netlist with the RTL, and
+`make record` (the five worst paths each way and into each macro, the worst slack of each class of endpoint,
+the picture); it fails unless sign-off exits 0 and all of these pass. `make signoff GRADE=1000` does the same
+for the 1 GHz grade; `RELEASE=1` judges the run by the release bars and `RECORD=1` writes its figures to
+runs/signoff.csv. Whole sign-off runs wait on a lock, so both grades can be built at once. Other targets:
+`make groute` and `make congestion` (the trial's stages and congestion map), `make compare OLD=folder` (an
+earlier release's layout beside this one, by class of endpoint), `make equiv-mutants` (tied pins that the own
+equivalence must catch), `make pin-table`, `make own-bad-cases` (each own check failing on a bad input), and
+a metal-only ECO on release 2.0: `make METAL=1 METAL_PATCH=eco/NAME.patch METAL_FRAGMENT=eco/NAME.fragment
+METAL_REGISTERS='cells' finish` (then `signoff`, `metal-record`), with the spare binding, held-wiring route
+and splice of release 1.3.
 
 ## Hand-off views
 
-`make views` (and `make views GRADE=1000`) writes the views of the release 1.3 layout into
-`build/GRADE/metal/views`; `make views-eco` and `make views-frozen` write those of the release 1.2 and 1.1
-layouts: `pifo_sched.gds`, `pifo_sched.lef`, `pifo_sched_SS.lib`, `pifo_sched_TT.lib`, `pifo_sched_FF.lib`,
-`pifo_sched.v`, `pifo_sched.spef`, `pifo_sched.func.sdc` and `pifo_sched.shift.sdc`, and then checks them
-(`scripts/check_views.py`): each view SDC read back with the views' netlist and SPEF gives the final stage's
-slack within 1 ps, every port with a budget is timed when plain OpenSTA reads the view, the LEF's ports and
-supply straps match the design, and the slow Liberty's port arcs fit the periods with their budgets. The views
-of one grade belong to its layout only. For release 1.3 the views of both layouts were written and checked on
-layouts byte-identical to the closing runs' (`PASS check_views: 0 failed` for each, runs/022).
-doc/integration.rst describes the views with the pins, clocks, resets, supply, test and spare cells.
+`make views` (and `make views GRADE=1000`) writes the views of the release 2.0 layout into
+`build/GRADE/views`: `pifo_sched.gds`, `pifo_sched.lef`, `pifo_sched_SS.lib`, `pifo_sched_TT.lib`,
+`pifo_sched_FF.lib`, `pifo_sched.v`, `pifo_sched.spef`, `pifo_sched.func.sdc` and `pifo_sched.shift.sdc`, and
+then checks them (`scripts/check_views.py`): each view SDC read back with the views' netlist and SPEF gives the
+final stage's slack within 1 ps, every port with a budget is timed when plain OpenSTA reads the view, the LEF's
+ports and supply straps match the design, and the slow Liberty's port arcs fit the periods with their budgets.
+The views of one grade belong to its layout only. For release 2.0 the views of both layouts were written and
+checked on layouts byte-identical to the closing runs' (`PASS check_views: 0 failed` for each, every port
+with a budget timed in plain OpenSTA, 232 of 232 in both modes; runs/024). doc/integration.rst describes the
+views with the pins, clocks, resets, supply, test and spare cells.
 
 ## Tools
 
