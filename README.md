@@ -16,9 +16,10 @@ that decided something.
 
 ## Status: release 2.0, both ECOs in the sources, both grades on a 15,796 um2 outline
 
-Release 2.0 is commit @COMMIT@. The sources now hold releases 1.2 and 1.3 (`QUEUED`, read-only writes
-refused, `ID` 0x5046_0102): `eco/queued.patch` and `eco/readonly.patch` were applied as they were, in one
-commit (bf99b7c), and the bench and model are the locked ones byte for byte. Both grades are built from them
+Release 2.0 is commit 0960c3f (this README's later commit only names it). The sources now hold releases 1.2
+and 1.3 (`QUEUED`, read-only writes refused, `ID` 0x5046_0102): `eco/queued.patch` and `eco/readonly.patch`
+were applied as they were, in one commit (bf99b7c), and the bench and model are the locked ones byte for
+byte. Both grades are built from them
 with all layers new on a 1.6:1 outline at 65% utilization, 158.976 x 99.36 um (15,796 um2), a fifth smaller
 than release 1.x's 19,607 um2. Function, register map and `ID` are release 1.3's, and software can't tell the
 two outlines apart (doc/interface.rst, Revisions).
@@ -33,7 +34,9 @@ two outlines apart (doc/interface.rst, Revisions).
   the channels at most 86% in the congestion map, every class of path above +50 ps; the detailed route then
   ended with 0 violations. No second attempt was needed.
 
-**Signed off**: from a clean clone of e3034f8 with an empty build folder, `make signoff RECORD=1` gave
+**Signed off**: from a clean clone of e3034f8 with an empty build folder (its flow, constraints, settings and
+sign-off configuration are those of 0960c3f; the commits between change documents, records, the tied-pin list
+of `make equiv-mutants` and a record script's column width), `make signoff RECORD=1` gave
 `SIGNOFF PASS pifo_sched-850: 28 passed`, `make signoff GRADE=1000 RECORD=1` gave `SIGNOFF PASS pifo_sched-1000: 28 passed`, and the release runs
 (`signoff run signoff/pifo_sched.toml -D grade=850 --release` and `-D grade=1000 --release`) gave `SIGNOFF PASS pifo_sched-850: 29 passed`
 and `SIGNOFF PASS pifo_sched-1000: 29 passed`. Each `make signoff` also ran every own check and the own equivalence (pass). runs/024 is the
