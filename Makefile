@@ -518,7 +518,7 @@ FORCE:
 
 # EARLIER RELEASES
 # Releases 1.1 (the sources' layout), 1.2 (ECO=1) and 1.3 (METAL=1) are rebuilt from commit 3df3b0b in a
-# worktree of their own under build/releases, and their final DEFs held to the released md5 sums in
+# worktree of their own under build/releases, which both grades share, and their final DEFs held to the released md5 sums in
 # releases/released.md5. Their sign-off stands in the run records; a sign-off run in the worktree compares the
 # bench and model locked at that commit's time, not the ones locked now.
 REBUILD_COMMIT := 3df3b0b
@@ -526,8 +526,9 @@ REBUILD_DIR := build/releases/$(REBUILD_COMMIT)
 .PHONY: rebuild-1.x
 rebuild-1.x:
 	@mkdir -p build/releases
-	git worktree remove --force $(REBUILD_DIR) 2>/dev/null || rm -rf $(REBUILD_DIR); git worktree prune
-	git worktree add --detach $(REBUILD_DIR) $(REBUILD_COMMIT)
+	@git worktree prune
+	@if [ "$$(git -C $(REBUILD_DIR) rev-parse --short=7 HEAD 2>/dev/null)" != "$(REBUILD_COMMIT)" ]; then \
+	  rm -rf $(REBUILD_DIR); git worktree prune; git worktree add --detach $(REBUILD_DIR) $(REBUILD_COMMIT); fi
 	$(MAKE) -C $(REBUILD_DIR) --no-print-directory GRADE=$(GRADE) finish
 	$(MAKE) -C $(REBUILD_DIR) --no-print-directory GRADE=$(GRADE) eco-sources metal-sources
 	$(MAKE) -C $(REBUILD_DIR) --no-print-directory GRADE=$(GRADE) ECO=1 finish
