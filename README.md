@@ -71,7 +71,8 @@ The 2.55% bar of the 1 GHz grade is a goal on sign-off's `ir_drop_pct`, as in re
 macro power is the 850 MHz figure. Release 1.3's figures are from runs/022.
 
 What is closed: the fold (review row O-1: the lock item passes on the folded sources, and releases 1.1 to 1.3
-are rebuilt from 3df3b0b by `make rebuild-1.x` with their final DEFs held to `releases/released.md5`), both
+are rebuilt from 3df3b0b by `make rebuild-1.x` with their final DEFs held to `releases/released.md5`: all six
+equal, runs/024), both
 grades on the 65% outline with every target of their grade (rows O-2, O-3, O-7), feed points and pin positions
 taken again (O-4, O-5), pin edges as before (O-6), the channel judged in the channels (O-8), the 13 hand-made
 mutants of both ECOs' logic re-based on the sources (`make hand-mutants`, in CI, each failing its named test),
