@@ -315,6 +315,7 @@ module tb_pifo;
   int          latency_samples;
   int          window_latency;
   int          window_latency_samples;
+  bit          idle_stretch;       // the idle test's stretch with no traffic, for the clock-gate check
 
   // OUTPUT LOG FOR DIRECTED TESTS
   int          output_flows [$];
@@ -2190,6 +2191,7 @@ module tb_pifo;
     // IDLE STRETCH
     start_ns = $realtime;
     figure("idle_start_ns", start_ns);
+    idle_stretch = 1;
     for (int i = 0; i < 3000; i++) begin
       @(negedge clk);
       if (enq_ready !== 1'b1 || deq_valid !== 1'b0) begin
@@ -2198,6 +2200,7 @@ module tb_pifo;
       end
     end
     @(posedge clk);
+    idle_stretch = 0;
     figure("idle_end_ns", $realtime);
 
     // DR-11: an enqueue and a request in the first cycle after the stretch
@@ -5040,6 +5043,7 @@ module tb_pifo;
     fab_judged = 0;
     offer_through_reset = 0;
     junk_mode = 0;
+    idle_stretch = 0;
     probe_requests = 0;
     probe_flow = 9;
     discarded_in_reset = 0;
