@@ -559,6 +559,8 @@ ci-function:
 	$(MAKE) --no-print-directory function-checks CI_CHECKS=$(CI_CHECKS),mutants || status=1; \
 	$(MAKE) --no-print-directory GRADE=1000 function-checks || status=1; \
 	$(MAKE) --no-print-directory hand-mutants || status=1; \
+	$(MAKE) --no-print-directory own-idle-gating-rtl || status=1; \
+	$(MAKE) --no-print-directory GRADE=1000 own-idle-gating-rtl || status=1; \
 	exit $$status
 
 .PHONY: function-checks
@@ -596,4 +598,4 @@ hand-mutants: $(GRADE_DESIGN)
 	cp -r rtl tb model $(HAND_MUTANTS_OUT)/src/
 	python3 scripts/eco_mutants.py --source $(HAND_MUTANTS_OUT)/src --list $(HAND_MUTANTS) --work $(HAND_MUTANTS_OUT)/work \
 	  --period $(BENCH_PERIOD) --jobs 4 --summary $(HAND_MUTANTS_OUT)/summary.txt \
-	  --build '$(MAKE) --no-print-directory GRADE=$(GRADE) {binary} BENCH_DIR={work} BENCH_FILES="{files}"'
+	  --build '$(MAKE) --no-print-directory GRADE=$(GRADE) {binary} BENCH_DIR={work} BENCH_TOP={top} BENCH_FILES="{files}"'

@@ -34,12 +34,17 @@ def parse_list(path):
         keyword, _, value = line.partition(" ")
         value = value.strip()
         if keyword == "mutant":
-            current = {"name": value, "file": None, "catch": [], "original": "", "replacement": "", "where": where}
+            current = {"name": value, "file": None, "catch": [], "original": "", "replacement": "", "where": where,
+                       "top": None, "bench_files": []}
             mutants.append(current)
         elif current is None:
             sys.exit(f"eco_mutants: {where}: '{keyword}' before the first mutant line")
         elif keyword == "file":
             current["file"] = value
+        elif keyword == "top":
+            current["top"] = value
+        elif keyword == "bench-file":
+            current["bench_files"].append(value)
         elif keyword == "catch":
             plusargs, separator, text = value.partition(" | ")
             if not separator or not plusargs.strip() or not text.strip():
@@ -92,10 +97,17 @@ def copy_sources(source, destination, mutant=None):
             handle.write(changed)
 
 
-def bench_files(design, source, models):
+def bench_files(design, source, models, extra):
     rtl = [os.path.join(source, path) for path in design["files"]]
-    bench = [os.path.join(source, path) for path in design["bench"]["files"]]
+    bench = [os.path.join(source, path) for path in design["bench"]["files"] + list(extra)]
     return " ".join(rtl + models + bench)
+
+
+# A mutant may name another top around the bench, with files of its own, such as a checker that probes the design
+def bench_kind(design, mutant):
+    if mutant is None or mutant["top"] is None:
+        return design["bench"]["top"], ()
+    return mutant["top"], tuple(mutant["bench_files"])
 
 
 # BUILD AND RUN
@@ -127,7 +139,7 @@ def test_name(plusargs):
     return plusargs.replace("+", "").replace(" ", ",")
 
 
-def bench_one(args, design, name, mutant, catches):
+def bench_one(args, design, name, mutant, catches, kind=None):
     folder = os.path.join(args.work, name)
     os.makedirs(folder, exist_ok=True)
     source = os.path.join(folder, "src")
@@ -140,8 +152,9 @@ def bench_one(args, design, name, mutant, catches):
         result["error"] = str(problem)
         result["seconds"] = time.time() - started
         return result
-    fields = {"work": build, "files": bench_files(design, source, args.models), "period": args.period,
-              "binary": os.path.join(build, "obj", "V" + design["bench"]["top"])}
+    top, extra = kind if kind is not None else bench_kind(design, mutant)
+    fields = {"work": build, "files": bench_files(design, source, args.models, extra), "period": args.period,
+              "top": top, "binary": os.path.join(build, "obj", "V" + top)}
     build_log = os.path.join(folder, "build.log")
     status = run_command(args.build.format(**fields), args.make_dir, build_log, args.timeout)
     if status != 0 or not os.path.isfile(fields["binary"]):
@@ -170,10 +183,10 @@ def verdict(result):
 
 
 # SUMMARY
-def write_summary(path, args, reference, results, seconds):
+def write_summary(path, args, references, results, seconds):
     lines = [f"Hand-made ECO mutants at {args.period} ns, list {args.list}, source {args.source}", ""]
     lines.append(f"{'mutant':<28} {'file':<18} {'test':<24} {'verdict':<14} {'s':>5}  message")
-    for result in [reference] + results:
+    for result in references + results:
         mutant = result["mutant"]
         where = os.path.basename(mutant["file"]) if mutant else "-"
         label = verdict(result) if mutant else ("passed" if not result["error"] and all(
@@ -259,20 +272,25 @@ def main():
     # Every test that a mutant names must pass on the sources as they are, or a failure would prove nothing. That
     # build runs alone, so that whatever the build command remakes first is made once.
     started = time.time()
-    tests = sorted({plusargs for mutant in mutants for plusargs, _ in mutant["catch"]})
-    reference = bench_one(args, design, "unchanged", None, [(plusargs, "") for plusargs in tests])
+    references = []
+    for kind in sorted({bench_kind(design, mutant) for mutant in mutants}):
+        tests = sorted({plusargs for mutant in mutants if bench_kind(design, mutant) == kind
+                        for plusargs, _ in mutant["catch"]})
+        name = "unchanged" if kind[0] == design["bench"]["top"] else f"unchanged-{kind[0]}"
+        references.append(bench_one(args, design, name, None, [(plusargs, "") for plusargs in tests], kind))
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         jobs = [pool.submit(bench_one, args, design, mutant["name"], mutant, mutant["catch"]) for mutant in mutants]
         results = [job.result() for job in jobs]
-    text = write_summary(args.summary, args, reference, results, time.time() - started)
+    text = write_summary(args.summary, args, references, results, time.time() - started)
     print(text)
 
     problems = []
-    if reference["error"]:
-        problems.append(f"the unchanged sources: {reference['error']}")
-    else:
-        problems += [f"the unchanged sources fail {run['plusargs']}, see {run['log']}"
-                     for run in reference["runs"] if not run["passed"]]
+    for reference in references:
+        if reference["error"]:
+            problems.append(f"the unchanged sources: {reference['error']}")
+        else:
+            problems += [f"the unchanged sources fail {run['plusargs']}, see {run['log']}"
+                         for run in reference["runs"] if not run["passed"]]
     for result in results:
         state = verdict(result)
         if state == "error":

@@ -14,7 +14,7 @@ OWN_CHAINS ?= $(FROZEN_BUILD)/layout/reports/scan_chains.txt
 OWN_FAST_PARASITICS ?= $(SIGNOFF_OUT)/parasitics/FF.spef
 OWN_OUT := $(BUILD)/checks
 OWN_CASES := $(OWN_OUT)/cases
-OWN_NAMES := utilization clock-report census idle-ratio macro-hold scan-flush random-start
+OWN_NAMES := utilization clock-report census idle-ratio idle-gating macro-hold scan-flush random-start
 
 # Corners in one word each: the cells of the slow corner's libraries, with the typical-only macro view
 OWN_SLOW_LIBS = $(SLOW_LIBS) $(MACRO_LIB)
@@ -68,6 +68,17 @@ own-census:
 
 own-idle-ratio:
 	$(call own-run,idle_ratio,$(OWN_IDLE_RATIO) $(OWN_MODELS) --dump '$(OWN_SIM_DUMP)' --work $(OWN_OUT)/idle_ratio)
+
+# The idle run with the clock-gate check at RTL and on the synthesized and the final netlist; CI runs the RTL alone
+OWN_IDLE_GATING = python3 scripts/idle_gating.py --design $(DESIGN_JSON) --period-ns $(BENCH_PERIOD) $(OWN_MODELS)
+OWN_IDLE_RTL = --rtl $(foreach model,$(BENCH_MODELS),--rtl-model $(model))
+own-idle-gating:
+	$(call own-run,idle_gating,$(OWN_IDLE_GATING) $(OWN_IDLE_RTL) --netlist synthesis=$(SYNTH_NETLIST) \
+	  --netlist final=$(OWN_NETLIST) --jobs 3 --work $(OWN_OUT)/idle_gating)
+
+.PHONY: own-idle-gating-rtl
+own-idle-gating-rtl: $(GRADE_DESIGN)
+	$(call own-run,idle_gating_rtl,$(OWN_IDLE_GATING) $(OWN_IDLE_RTL) --work $(OWN_OUT)/idle_gating_rtl)
 
 # Every input pin of the macros but their clocks against the flow's hold margin, at FF in both modes
 own-macro-hold:
@@ -139,6 +150,13 @@ own-bad-idle-ratio-period:
 	$(call own-expect-fail,idle-ratio-period,env PIFO_GRADE=$(OWN_OTHER_GRADE) $(OWN_IDLE_RATIO) \
 	  --activity idle=$(OWN_OUT)/idle_ratio/idle.window.vcd --activity workload=$(OWN_OUT)/idle_ratio/workload.window.vcd \
 	  --work $(OWN_CASES)/idle_ratio_period,FAIL idle_ratio: the clk period in the dumps is more than 1% off the SDC)
+
+# The root gate of the flow queues held open in a copy of the final netlist, so its clock runs through the
+# idle stretch
+own-bad-idle-gating:
+	python3 tests/cases/idle_gating/make_case.py --netlist $(OWN_NETLIST) --unit flowq --out $(OWN_CASES)/idle_gating
+	$(call own-expect-fail,idle-gating,$(OWN_IDLE_GATING) --netlist open_gate=$(OWN_CASES)/idle_gating/open_gate.v \
+	  --work $(OWN_CASES)/idle_gating/work,u_flowq clock rose)
 
 # Functional mode gives the macros' clock pins an ideal latency of 300 ps, the clock's insertion target, as a
 # budget set before the tree would. It replaces the propagated arrival there and makes every macro capture late.

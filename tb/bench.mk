@@ -2,10 +2,10 @@
 # The two-state build takes Verilator's options, as sign-off builds the bench; the tool layer names the compiler
 BENCH_COMPILE ?= verilator
 BENCH_DIR := $(BUILD)/tb
-BENCH_BIN := $(BENCH_DIR)/obj/Vtb_pifo
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 # The core clock's period of the grade that is built
 BENCH_PERIOD := $(PERIOD_NS)
-BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_MODELS := rtl/macro_models/fakeregfile_128x64.sv tb/cells/ICGx2_ASAP7_75t_L.sv
 BENCH_FILES := $(RTL_FILES) $(BENCH_MODELS) \
   $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
