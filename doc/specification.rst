@@ -314,9 +314,20 @@ a scan flop.
 Six root clock gates cover ``u_rank`` (past the port register), the per-flow state and descriptor macros of
 ``u_flowq``, ``u_head``, ``u_sched`` (past its service tags), ``u_elig`` and ``u_deq`` (past the request
 register and counter). Each enable is a flop on the ungated clock, loaded one cycle ahead from the port
-inputs ``enq_valid`` and ``deq_req`` and from the units' occupancy, and forced on in reset. Idle, with
-nothing queued and no request, all six are off; the time counter, synchronizers, AHB slave, port registers
-and the root of the tree keep running. Synthesis adds gates on enabled register groups below these.
+inputs ``enq_valid`` and ``deq_req`` and from the units' occupancy, and forced on in reset. The time
+counter, synchronizers, AHB slave, port registers and the root of the tree keep running. Synthesis adds gates
+on enabled register groups below these.
+
+Idle, with nothing queued and no request, the gates of ``u_rank`` and ``u_deq`` stay off, and the other four
+open only for the scrubber. Its slot, one every 1,024 cycles, makes ``u_head`` busy, and the enables of
+``u_flowq``, ``u_sched`` and ``u_elig`` follow ``u_head``'s busy flag, so each of these four gets six clock
+edges a slot: one loads H0, four carry the slot through H1 to H3 and its write, and one more follows because the
+enable flop lags the busy flag by a cycle. No macro is read or written while idle, except that the scrub reads
+and writes one word of ``u_shaper_mem``. An idle stretch of N cycles therefore allows at most
+(N / 1,024 + 1) x 6 edges on each of the four and two shaper accesses a slot. The idle clock-gate check holds
+the testbench's idle run of 3,000 cycles to this at RTL and on the synthesized and final netlists, and
+requires every gate to run again for the traffic before and after the stretch. A gate enable held on, or a
+macro enable held on, changes no output, so only this check and the idle power show it.
 
 Memories
 --------
