@@ -1025,9 +1025,29 @@ module tb_pifo;
     queued_model.record(edge_ahead);
   endfunction
 
+  // COUNT HISTORY
+  // The bench's own counts after each edge, which bound a status counter read while traffic runs
+  localparam int COUNT_HISTORY   = 1024;
+  localparam int COUNT_LAG_EDGES = 8;   // transfer to its count in the register, with margin
+
+  longint enq_history [COUNT_HISTORY];
+  longint deq_history [COUNT_HISTORY];
+  longint drop_history [COUNT_HISTORY];
+  longint overflow_history [COUNT_HISTORY];
+
+  function automatic void count_cycle();
+    int slot;
+    slot = int'(edge_ahead % COUNT_HISTORY);
+    enq_history[slot] = accepted_count;
+    deq_history[slot] = transferred_count;
+    drop_history[slot] = dropped_count;
+    overflow_history[slot] = overflow_count;
+  endfunction
+
   always @(negedge clk) begin
     port_cycle();
     queued_cycle();
+    count_cycle();
   end
 
   // FABRIC SIDE
@@ -1988,6 +2008,296 @@ module tb_pifo;
       reg_expect(rate_address(f), 32'(flow_rate[f]), $sformatf("%s, FLOW_RATE of flow %0d after the refused writes",
                                                                what, f));
     end
+  endtask
+
+  // READ-ONLY WRITES UNDER TRAFFIC
+  // A refused write crosses to the core as an access to an unmapped address does: it ends no sooner than the
+  // shortest crossing and the ERROR's own cycle, and no later than the longest crossing of the interface note
+  // and REFUSED_EXTRA_EDGES. One presented during the core's initialization completes after it has ended, once
+  // the fabric end has seen the core ready through its synchronizer.
+  localparam int CROSSING_LIMIT_EDGES = 12;    // wait states of an access through the crossing, at most
+  localparam int SYNC_EDGES           = 2;
+  localparam int REFUSED_CHECK_CYCLES = 200;   // a refused write and the four reads after it, with margin
+  localparam int REFUSED_PERCENT      = 15;
+
+  logic [15:0] read_only_deck [$];
+  int          refused_under_traffic [logic [15:0]];
+  int          refused_after_core_reset;
+  int          refused_after_fab_reset;
+  logic [31:0] raise_seen;
+  longint      raise_seen_fall;   // core_fall_edge when RAISE_COUNT was last read
+
+  function automatic string register_name(logic [15:0] address);
+    case (address)
+      REG_ID:           return "ID";
+      REG_STATUS:       return "STATUS";
+      REG_ENQ_COUNT:    return "ENQ_COUNT";
+      REG_DEQ_COUNT:    return "DEQ_COUNT";
+      REG_DROP_COUNT:   return "DROP_COUNT";
+      REG_RAISE_COUNT:  return "RAISE_COUNT";
+      REG_REQ_OVERFLOW: return "REQ_OVERFLOW_COUNT";
+      REG_TIME:         return "TIME";
+      REG_QUEUED:       return "QUEUED";
+      default:          return $sformatf("%h", address);
+    endcase
+  endfunction
+
+  // Read-only addresses in shuffled rounds
+  function automatic logic [15:0] next_read_only();
+    logic [15:0] swap;
+    int index;
+    if (read_only_deck.size() == 0) begin
+      read_only_deck = '{REG_ID, REG_STATUS, REG_ENQ_COUNT, REG_DEQ_COUNT, REG_DROP_COUNT, REG_RAISE_COUNT,
+                         REG_REQ_OVERFLOW, REG_TIME, REG_QUEUED};
+      for (int i = read_only_deck.size() - 1; i > 0; i--) begin
+        index = pick(0, i);
+        swap = read_only_deck[i];
+        read_only_deck[i] = read_only_deck[index];
+        read_only_deck[index] = swap;
+      end
+    end
+    return read_only_deck.pop_front();
+  endfunction
+
+  function automatic longint fab_to_core_edges(int fab_edges);
+    real span_ns;
+    span_ns = fab_edges * fab_period_ns;
+    return longint'($ceil(span_ns / period_ns));
+  endfunction
+
+  // The bench does not follow RAISE_COUNT outside the exact-order tests, so it is held only to never falling and
+  // never passing the descriptors accepted.
+  task automatic check_counter_read(input logic [15:0] address, input string what);
+    logic [31:0] value;
+    longint from;
+    longint low;
+    longint high;
+    int low_slot;
+    int high_slot;
+    reg_read(address, value);
+    if (ahb_error || ahb_cut) begin
+      return;
+    end
+    from = ahb_start_core_edge - COUNT_LAG_EDGES;
+    if (from <= core_fall_edge) begin
+      from = core_fall_edge + 1;
+    end
+    if (edge_ahead - from >= COUNT_HISTORY) begin
+      fail($sformatf("bench: %s, a read over core edges %0d to %0d is longer than the count history", what,
+                     ahb_start_core_edge, ahb_end_core_edge));
+      return;
+    end
+    low_slot = int'(from % COUNT_HISTORY);
+    high_slot = int'(ahb_end_core_edge % COUNT_HISTORY);
+    case (address)
+      REG_ENQ_COUNT: begin
+        low = enq_history[low_slot];
+        high = enq_history[high_slot];
+      end
+      REG_DEQ_COUNT: begin
+        low = deq_history[low_slot];
+        high = deq_history[high_slot];
+      end
+      REG_DROP_COUNT: begin
+        low = drop_history[low_slot];
+        high = drop_history[high_slot];
+      end
+      REG_REQ_OVERFLOW: begin
+        low = overflow_history[low_slot];
+        high = overflow_history[high_slot];
+      end
+      default: begin
+        low = raise_seen_fall == core_fall_edge ? longint'(raise_seen) : 0;
+        high = enq_history[high_slot];
+        raise_seen = value;
+        raise_seen_fall = core_fall_edge;
+      end
+    endcase
+    if (longint'(value) < low || longint'(value) > high) begin
+      fail($sformatf("%s: %s reads %0d, expected %0d to %0d over core edges %0d to %0d", what, register_name(address),
+                     value, low, high, ahb_start_core_edge, ahb_end_core_edge));
+    end
+  endtask
+
+  // A cleared rate frees its flag once the flow has left the head stage and the eligibility sorter, which the
+  // bench knows only when the flow's ring is empty, so STATUS may still count such a flag.
+  task automatic check_status_range(input string what);
+    logic [31:0] status;
+    int low;
+    int high;
+    low = 0;
+    high = 0;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (shaped_flag[f]) begin
+        high++;
+        low += !clear_pending[f];
+      end
+    end
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b1 || int'(status[13:8]) < low || int'(status[13:8]) > high
+        || status[31:14] !== '0 || status[7:1] !== '0) begin
+      fail($sformatf("%s: STATUS %h, expected ready with %0d to %0d shaped flags", what, status, low, high));
+    end
+  endtask
+
+  // Register and the configuration its address would select
+  task automatic check_refused_reads(input logic [15:0] address, input string what, output longint read_span);
+    int flow;
+    case (address)
+      REG_ID: begin
+        reg_expect(REG_ID, ID_VALUE, what);
+      end
+      REG_STATUS: begin
+        check_status_range(what);
+      end
+      REG_TIME: begin
+        check_time(what);
+      end
+      REG_QUEUED: begin
+        check_queued(what);
+      end
+      default: begin
+        check_counter_read(address, what);
+      end
+    endcase
+    read_span = ahb_cut ? -1 : ahb_end_edge - ahb_address_edge;
+    flow = int'(address[9:3]);
+    reg_expect(REG_LEVEL_EDF, 32'(model_state.level_edf), $sformatf("%s, LEVEL_EDF", what));
+    reg_expect(cfg_address(flow), config_word(model_state.formula[flow], model_state.level[flow],
+                                              model_state.factor[flow]),
+               $sformatf("%s, FLOW_CFG of flow %0d", what, flow));
+    reg_expect(rate_address(flow), 32'(flow_rate[flow]), $sformatf("%s, FLOW_RATE of flow %0d", what, flow));
+  endtask
+
+  // Low byte unlike LEVEL_EDF
+  task automatic refused_write(input logic [15:0] address, input string what, output longint span);
+    ahb_run(1'b1, address, {24'($urandom), ~model_state.level_edf}, 3'd2, CHECK_ERROR, what);
+    span = ahb_cut ? -1 : ahb_end_edge - ahb_address_edge;
+  endtask
+
+  task automatic check_refused_span(input string what, input longint span, input int longest);
+    if (span >= 0 && (span < CROSSING_EDGES + 1 || span > longest)) begin
+      fail($sformatf("%s: the refused write took %0d fabric edges from its address phase, expected %0d to %0d", what,
+                     span, CROSSING_EDGES + 1, longest));
+    end else if (debug_level > 1) begin
+      note($sformatf("%s: the refused write took %0d fabric edges", what, span));
+    end
+  endtask
+
+  task automatic check_no_bubble(input string what, input longint bubbles);
+    if (enq_ready_low != bubbles) begin
+      fail($sformatf("%s: enq_ready fell in %0d cycles during the refused write", what, enq_ready_low - bubbles));
+    end
+  endtask
+
+  // Under traffic
+  task automatic refused_write_under_traffic(input string where);
+    logic [15:0] address;
+    string       what;
+    longint      bubbles;
+    longint      span;
+    longint      read_span;
+    address = next_read_only();
+    what = $sformatf("%s, refused write to %h", where, address);
+    bubbles = enq_ready_low;
+    refused_write(address, what, span);
+    check_no_bubble(what, bubbles);
+    check_refused_span(what, span, CROSSING_LIMIT_EDGES + REFUSED_EXTRA_EDGES);
+    check_refused_reads(address, what, read_span);
+    if (span >= 0 && read_span >= 0 && span > read_span + REFUSED_EXTRA_EDGES) begin
+      fail($sformatf("%s: the refused write took %0d fabric edges, the read after it %0d", what, span, read_span));
+    end
+    refused_under_traffic[address]++;
+  endtask
+
+  // First cycle after the core reset
+  task automatic refused_write_after_core_reset(input string where);
+    logic [15:0] address;
+    string       what;
+    longint      span;
+    longint      read_span;
+    longint      ready_edge;
+    longint      latest;
+    address = next_read_only();
+    what = $sformatf("%s, refused write to %h after the core reset", where, address);
+    while (edge_ahead < core_rise_edge + 3) begin
+      @(posedge clk);
+    end
+    refused_write(address, what, span);
+    ready_edge = core_rise_edge + 2 + INIT_CYCLES;
+    latest = ready_edge + READY_MARGIN + fab_to_core_edges(SYNC_EDGES + CROSSING_LIMIT_EDGES + REFUSED_EXTRA_EDGES);
+    if (ahb_address_edge < 0 || ahb_address_core_edge >= ready_edge) begin
+      fail($sformatf("bench: %s, the write was not presented during the initialization", what));
+    end else if (span >= 0 && (ahb_end_core_edge <= ready_edge || ahb_end_core_edge > latest)) begin
+      fail($sformatf("%s: the refused write completed %0d core edges after the pin rose, expected %0d to %0d", what,
+                     ahb_end_core_edge - core_rise_edge, ready_edge + 1 - core_rise_edge, latest - core_rise_edge));
+    end else if (debug_level > 1) begin
+      note($sformatf("%s: the refused write completed %0d core edges after the pin rose", what,
+                     ahb_end_core_edge - core_rise_edge));
+    end
+    wait_core_ready();
+    check_refused_reads(address, what, read_span);
+    refused_after_core_reset++;
+  endtask
+
+  // First cycle after the fabric reset
+  // The fabric end's ready synchronizer starts from reset, so its edges may add to the crossing.
+  task automatic refused_write_after_fab_reset(input string where);
+    logic [15:0] address;
+    string       what;
+    longint      bubbles;
+    longint      span;
+    longint      read_span;
+    address = next_read_only();
+    what = $sformatf("%s, refused write to %h after the fabric reset", where, address);
+    fab_first_cycle();
+    bubbles = enq_ready_low;
+    refused_write(address, what, span);
+    check_fab_first_cycle(what);
+    check_no_bubble(what, bubbles);
+    check_refused_span(what, span, SYNC_EDGES + CROSSING_LIMIT_EDGES + REFUSED_EXTRA_EDGES);
+    check_refused_reads(address, what, read_span);
+    refused_after_fab_reset++;
+  endtask
+
+  // As cycles_reading_queued, with refused writes in place of some reads
+  task automatic cycles_writing_read_only(input int count, input string what);
+    longint last;
+    last = last_core_edge() + count;
+    fab_first_cycle();
+    while (last_core_edge() + QUEUED_READ_CYCLES < last) begin
+      if (last_core_edge() + REFUSED_CHECK_CYCLES < last && chance(REFUSED_PERCENT)) begin
+        refused_write_under_traffic(what);
+      end else begin
+        check_queued(what);
+      end
+    end
+    while (last_core_edge() < last) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic report_refused_writes(input string what);
+    logic [15:0] read_only [$];
+    string counts;
+    string separator;
+    read_only = '{REG_ID, REG_STATUS, REG_ENQ_COUNT, REG_DEQ_COUNT, REG_DROP_COUNT, REG_RAISE_COUNT, REG_REQ_OVERFLOW,
+                  REG_TIME, REG_QUEUED};
+    counts = "";
+    separator = "";
+    foreach (read_only[i]) begin
+      if (!refused_under_traffic.exists(read_only[i])) begin
+        refused_under_traffic[read_only[i]] = 0;
+      end
+      counts = {counts, separator,
+                $sformatf("%s %0d", register_name(read_only[i]), refused_under_traffic[read_only[i]])};
+      separator = ", ";
+      if (refused_under_traffic[read_only[i]] == 0) begin
+        fail($sformatf("%s: no refused write to %s under traffic", what, register_name(read_only[i])));
+      end
+    end
+    note($sformatf("%s: refused writes under traffic: %s; in the first cycle after %0d core and %0d fabric resets",
+                   what, counts, refused_after_core_reset, refused_after_fab_reset));
   endtask
 
   // EXACT ORDER
@@ -4930,7 +5240,7 @@ module tb_pifo;
         note($sformatf("random phase %0d: enqueue %0d%%, requests %0d (%0d%%), ready %0d (%0d%%) for %0d cycles",
                        phase, enq_percent, req_mode, req_percent, ready_mode, ready_percent, duration));
       end
-      cycles_reading_queued(duration, $sformatf("random phase %0d", phase));
+      cycles_writing_read_only(duration, $sformatf("random phase %0d", phase));
       action = pick(0, 9);
       if (debug_level > 0) begin
         note($sformatf("random phase %0d: action %0d", phase, action));
@@ -4963,12 +5273,13 @@ module tb_pifo;
                 req_mode = REQ_OFF;
               end
             join
-            wait_core_ready();
+            refused_write_after_core_reset($sformatf("random phase %0d", phase));
             for (int f = 0; f < 48; f++) begin
               configure_flow(f, 2'(pick(0, 2)), pick(0, 7), pick(0, 2047));
             end
           end else begin
             fab_reset_pin(FAB_RESET_CYCLES + pick(0, 10));
+            refused_write_after_fab_reset($sformatf("random phase %0d", phase));
           end
         end
         default: begin
@@ -4978,6 +5289,7 @@ module tb_pifo;
     ready_mode = READY_HIGH;
     drain("random end");
     check_counters("random end");
+    report_refused_writes("random");
   endtask
 
   // FOUR-STATE CHECK
@@ -5032,6 +5344,10 @@ module tb_pifo;
     model_order = new(model_state);
     queued_model = new();
     queued_reads = 0;
+    refused_after_core_reset = 0;
+    refused_after_fab_reset = 0;
+    raise_seen = '0;
+    raise_seen_fall = -1;
     handle_base = 32'h1000_0000;
     edge_ahead = 0;
     fab_edge_ahead = 0;
