@@ -679,3 +679,53 @@ review's; the rows after them are problems that the release 2.0 runs met.
      - The closing runs record (``RECORD=1``), which replaces the variants' rows with release 2.0's, before the
        release runs, which then compare with them; release 1.1's figures stay in run 020's record.
      - Release runs of both grades (run 024)
+
+Release 2.1
+-----------
+
+Release 2.1 closes the verification holes that release 2.0 left open, on release 2.0's layouts: the
+testbench, the tests and the equivalence scripts change, the RTL, constraints and flow do not. The rows are
+problems that the work met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V-1
+     - Sign-off mutant 109 (the reset of ``u_head.h2_length`` lost) survived both recording runs of release
+       2.0 and was proved equivalent in both release runs. Its proof runs under a CPU-time limit, and in the
+       recording runs, which ran beside the other grade's flow, the prover took 29% (850 MHz) and 67% (1 GHz)
+       longer to reach the same frame and was stopped before it ended. No test can kill it: nothing reads
+       ``h2_length`` but the H3 charge, whose valid bit the reset clears.
+     - minor
+     - Sign-off runs of release 2.1 run alone on the machine. The mutant stands in the README as one that no
+       output shows.
+     - Sign-off's proof logs of the four release 2.0 runs (run 025)
+   * - V-2
+     - Mutants 13, 91 and 105 hold a macro's read enable or a root clock gate on. They change power only,
+       which no port shows, and the testbench may not probe inside the design.
+     - moderate
+     - The idle clock-gate check runs the testbench's idle run under a probe of the six root gates and the
+       ten macros' enables, at RTL and on both netlists, against the idle behaviour that the specification
+       now states. Three hand-made mutants copy the three faults.
+     - ``make own-idle-gating``, ``own-bad-idle-gating``, ``hand-mutants`` (CI)
+   * - V-3
+     - The specification said that all six root gates are off when idle. The scrubber's slot, once every
+       1,024 cycles, opens the gates of ``u_head``, ``u_flowq``, ``u_sched`` and ``u_elig`` for six edges
+       and reads and writes one shaper word, so a check taken from that sentence fails the released RTL.
+     - minor
+     - The specification states the scrubber's wake and the bound that follows from it (Clocks, resets and
+       gating).
+     - Idle clock-gate check at RTL, 18 edges on each of the four in 3,000 idle cycles
+   * - V-4
+     - Mutant 92 (the AHB slave idle while its request waits) is seen only when a master drives ``hready``
+       high while this slave holds ``hreadyout`` low, which AHB-Lite forbids; the testbench's bus returns the
+       slave's own ``hreadyout``.
+     - minor
+     - No test: it stands in the README as one that no specified behaviour shows.
+     - Run 025
