@@ -398,7 +398,13 @@ Unlisted bits read as zero. Counters and ``LEVEL_EDF`` reset to zero with the co
 ``FLOW_RATE`` are held in the two state memories and are cleared by the core's initialization.
 
 Each access crosses to ``clk`` by a four-phase request and acknowledge handshake with held address and data,
-and the slave inserts wait states until the core answers, typically 10 to 12 ``fab_clk`` cycles. A write
+and the slave inserts wait states until the core answers. An access ends 4 to 12 ``fab_clk`` cycles after its
+address phase while the core runs, and one that gets ERROR one or two cycles later, since that response takes
+two cycles.
+A write to a read-only register is refused in the same time, whatever traffic the core carries, and takes no
+enqueue cycle. An access made during a core reset or initialization waits, and ends after initialization,
+once the slave has seen ``core_ready`` through its synchronizer; one made in the first cycles after a fabric
+reset may take two cycles more, while that synchronizer starts. A write
 to ``FLOW_CFG`` applies to descriptors that read the rank-state memory after it; descriptors already in the
 rank pipeline use the old configuration. A write to ``FLOW_RATE`` applies from the flow's next charge.
 Counter reads give the value at the core cycle of the access.
