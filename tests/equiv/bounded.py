@@ -628,9 +628,13 @@ def bounded(args, common, entry, settings, netlist, folder):
         text = handle.read()
     found = re.search(r"Output 0 of miter \S+ was asserted in frame (\d+)", text)
     if status != 0 or not found:
-        reached = re.findall(r"^\s*(\d+) [+-] :", text, re.M)
-        report["verdict"] = (f"NOT DECIDED: no difference within {int(reached[-1]) // 2 if reached else 0} of "
-                             f"{settings['depth']} cycles (search exit {status})")
+        clear = re.search(r"No output asserted in (\d+) frames", text)
+        cycles = int(clear.group(1)) // 2 if clear else 0
+        why = "its time limit" if "Resource limit reached" in text else f"exit {status}"
+        if clear and int(clear.group(1)) >= frames:
+            why = "the bound"
+        report["verdict"] = (f"NOT DECIDED: no difference in the first {cycles} of {settings['depth']} cycles; "
+                             f"the search ended at {why}")
         return report
     frame = int(found.group(1))
     report["frame"] = frame
