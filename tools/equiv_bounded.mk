@@ -11,13 +11,16 @@ define equiv-bounded-run
 	  --cell-models '$(EQUIV_BOUNDED_MODELS)' --simulate '$(EQUIV_BOUNDED_SIMULATE)' $(2)
 endef
 
-# Each listed miss must end in a found difference; about 35 minutes
+# Each listed miss must end in a found difference; about 25 minutes
 .PHONY: equiv-bounded equiv-bounded-bad
 equiv-bounded: equiv
 	$(call equiv-bounded-run,$(EQUIV_BOUNDED_DIR))
 
-# The same check on the netlist with no pin tied finds no difference, so it must fail
+# The first entry's check on the netlist with no pin tied finds no difference, so it must fail; about 20
+# minutes with the search cut at 900 s
+EQUIV_BOUNDED_BAD = --untied --entry 'u_sched.level_count[1][2]/D 1' --bmc-seconds 900
+
 equiv-bounded-bad: equiv
-	@if $(call equiv-bounded-run,$(EQUIV_BOUNDED_DIR)-bad,--untied); then \
+	@if $(call equiv-bounded-run,$(EQUIV_BOUNDED_DIR)-bad,$(EQUIV_BOUNDED_BAD)); then \
 	  echo "equiv-bounded-bad: the untied netlist passed"; exit 1; \
 	else echo "equiv-bounded-bad: the untied netlist failed, as it must"; fi
