@@ -513,6 +513,10 @@ equiv: $(FINAL).def
 equiv-mutants: equiv
 	$(call equiv-mutants-run)
 
+# The tied pins that the equivalence check leaves with no answer get a bounded check from reset each, which must
+# find the difference (make equiv-bounded), and the same check on the netlist with no pin tied must fail
+# (make equiv-bounded-bad)
+include tools/equiv_bounded.mk
 
 FORCE:
 
