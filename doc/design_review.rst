@@ -703,9 +703,11 @@ problems that the work met.
        longer to reach the same frame and was stopped before it ended. No test can kill it: nothing reads
        ``h2_length`` but the H3 charge, whose valid bit the reset clears.
      - minor
-     - Sign-off runs of release 2.1 run alone on the machine. The mutant stands in the README as one that no
-       output shows.
-     - Sign-off's proof logs of the four release 2.0 runs (run 025)
+     - None in the design or the bench. The mutant stands in the README as one that no output shows, and
+       run 025 gives its verdict in each closing run with the load beside it: it was replaced in three of the
+       four release 2.1 runs (once only as set aside) and survived the 1 GHz release run, which ran beside
+       CI and the equivalence runs (control share 80%, bar 70%).
+     - Sign-off's proof logs of the release 2.0 and 2.1 runs (run 025)
    * - V-2
      - Mutants 13, 91 and 105 hold a macro's read enable or a root clock gate on. They change power only,
        which no port shows, and the testbench may not probe inside the design.
@@ -729,3 +731,21 @@ problems that the work met.
      - minor
      - No test: it stands in the README as one that no specified behaviour shows.
      - Run 025
+   * - V-5
+     - The equivalence check leaves four tied pins with no answer at both grades (16 to 27 minutes each),
+       and its mode from reset ended with no answer too (895 s on ``level_count[1][2]``): the faults show
+       only some 150 to 900 cycles after reset, past the initialization, a configuration access and a filled
+       sorter.
+     - moderate
+     - A bounded check from reset of the tied netlist against the reference, with the macros cut at their
+       pins, and a replay of each trace in the simulator from an unknown power-up. The entries stay listed
+       misses of the equivalence check itself.
+     - ``make equiv-bounded`` at both grades, ``equiv-bounded-bad`` (run 025)
+   * - V-6
+     - The interface gave an access's wait states as "typically 10 to 12 cycles", which no check can hold
+       a refused write to.
+     - minor
+     - The interface gives the range that the random runs check: 4 to 12 ``fab_clk`` cycles from the address
+       phase, ERROR one or two later, after initialization when made during a core reset, and two more in the
+       first cycles after a fabric reset.
+     - Random runs at both periods and in the drift runs

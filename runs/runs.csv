@@ -29,3 +29,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 021,2026-12-25,0e70346,signoff 1000 frozen,50.1,,9.4,0,0,10729
 021,2026-12-25,0e70346,eco signoff 850,68.5,,9.0,0,0,10480
 021,2026-12-25,0e70346,eco signoff 1000,50.2,,9.4,0,0,10791
+024,2026-12-26,e3034f8,signoff 850,65.3,,8.0,0,0,10510
+024,2026-12-26,e3034f8,signoff 1000,62.9,,8.8,0,0,10710
+025,2026-12-26,da1d905,signoff 850,65.3,,8.0,0,0,10510
+025,2026-12-26,da1d905,signoff 1000,62.9,,8.8,0,0,10710
