@@ -16,9 +16,9 @@ that decided something.
 
 ## Status: release 2.1, release 2.0's layouts with the verification holes closed
 
-Release 2.1 is commit @COMMIT@. It changes the testbench, the tests, the equivalence scripts and the
-documents; the RTL, constraints, flow and settings are release 2.0's (commit 0960c3f), so both grades' final
-DEFs are byte-identical to release 2.0's (md5 b54c930e at 850 MHz, aa6fc3d5 at 1 GHz, rebuilt from a clean
+Release 2.1 is commit 83ec8fd (this README's later commit only names it). It changes the testbench, the
+tests, the equivalence scripts and the documents; the RTL, constraints, flow and settings are release 2.0's
+(commit 0960c3f), so both grades' final DEFs are byte-identical to release 2.0's (md5 b54c930e at 850 MHz, aa6fc3d5 at 1 GHz, rebuilt from a clean
 clone) and `ID` stays 0x5046_0102. The layouts are release 2.0's: both ECOs folded into the sources, both
 grades on a 1.6:1 outline at 65% utilization, 158.976 x 99.36 um (15,796 um2), with 40 spare groups for
 metal-only ECOs (doc/specification.rst, Floorplan; runs/023 and runs/024).
@@ -41,7 +41,7 @@ metal-only ECOs (doc/specification.rst, Floorplan; runs/023 and runs/024).
   events that sets each depth). On the netlist with no pin tied the check finds nothing and fails, as it must.
 
 **Signed off**: from a clean clone of da1d905 with an empty build folder (its bench, tests, own checks and
-sign-off configuration are those of @COMMIT@; the commits between add the bounded check's make targets,
+sign-off configuration are those of 83ec8fd; the commits between add the bounded check's make targets,
 documents and records), `make signoff RECORD=1` gave `SIGNOFF PASS pifo_sched-850: 28 passed`,
 `make signoff GRADE=1000 RECORD=1` gave `SIGNOFF PASS pifo_sched-1000: 28 passed`, and the release runs
 (`signoff run signoff/pifo_sched.toml -D grade=850 --release` and `-D grade=1000 --release`) gave
