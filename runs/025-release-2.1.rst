@@ -278,11 +278,12 @@ Failed or unchecked
 - The equivalence mutants at 850 MHz were not run again in release 2.1 (run 024's answers, same netlist and
   list). ``make equiv-bounded-bad`` ran at 850 MHz only.
 - The random runs' core resets depend on the seed (one to four a run in the recording runs of both grades); a
-  run without one is possible, and it then writes no read-only register in the first cycle after a core
-  reset. The under-traffic bound of 14 edges is loose against the 7 or 8 measured; counters read under traffic are bounded by the bench's counts eight edges before and at the end of
-  the read, which can't see an error of one; ``RAISE_COUNT`` is held only to never falling and never passing
-  the descriptors accepted. The margin of two edges by which a refused write may outlast the read after it holds
-  only while the core clock is faster than the fabric clock, as in both grades.
+  run without one is possible, and it then writes no read-only register in the first cycle after a core reset.
+  The under-traffic bound of 14 edges is loose against the 7 or 8 measured; counters read under traffic are
+  bounded by the bench's counts eight edges before and at the end of the read, which can't see an error of one;
+  ``RAISE_COUNT`` is held only to never falling and never passing the descriptors accepted. The margin of two
+  edges by which a refused write may outlast the read after it holds only while the core clock is faster than
+  the fabric clock, as in both grades.
 - The hand-off views were written again on development builds of the same layouts (``make views`` and
   ``make views GRADE=1000``, ``PASS check_views: 0 failed`` for each); the pictures were not drawn again.
 - The checker's reset mode ended with no answer on ``level_count[1][2]`` after 895 s and was not tried on the

@@ -18,10 +18,11 @@ that decided something.
 
 Release 2.1 is commit 83ec8fd (this README's later commit only names it). It changes the testbench, the
 tests, the equivalence scripts and the documents; the RTL, constraints, flow and settings are release 2.0's
-(commit 0960c3f), so both grades' final DEFs are byte-identical to release 2.0's (md5 b54c930e at 850 MHz, aa6fc3d5 at 1 GHz, rebuilt from a clean
-clone) and `ID` stays 0x5046_0102. The layouts are release 2.0's: both ECOs folded into the sources, both
-grades on a 1.6:1 outline at 65% utilization, 158.976 x 99.36 um (15,796 um2), with 40 spare groups for
-metal-only ECOs (doc/specification.rst, Floorplan; runs/023 and runs/024).
+(commit 0960c3f), so both grades' final DEFs are byte-identical to release 2.0's (md5 b54c930e at 850 MHz,
+aa6fc3d5 at 1 GHz, rebuilt from a clean clone) and `ID` stays 0x5046_0102. The layouts are release 2.0's:
+both ECOs folded into the sources, both grades on a 1.6:1 outline at 65% utilization, 158.976 x 99.36 um
+(15,796 um2), with 40 spare groups for metal-only ECOs (doc/specification.rst, Floorplan; runs/023 and
+runs/024).
 
 - Testbench: the random runs write every read-only register at random times under traffic (4 to 8 writes of
   each of the nine addresses a run) and in the first cycle after each core and fabric reset, and check the
@@ -139,15 +140,15 @@ The test command, which CI runs:
     make ci
 
 It runs sign-off's function checks of the sources (lock, design, bench and coverage at both grades' periods,
-mutants at the 850 MHz grade's), the 28 hand-made mutants (`make hand-mutants`: the logic that releases 1.2
-and 1.3 added, the refused writes of the random runs and the idle clock gates) and the idle clock-gate check
-at RTL for both grades, beside the flow of the 850 MHz grade to placement with the floorplan check and its bad
-cases (outline, die-area goal, 65%, spare grid, a turned macro, a taller die, a moved spare group), the early
-sign-off of the placed layout, the hand-off views with their check and its bad case, the resets from random
-start states, the bench at the 1 GHz grade's period and at periods at which the core and fabric clocks
-drift, for both grades, and equivalence of the placed netlist with the RTL. `.ci/run` passed on a clean clone of 5423ca0 with an empty HOME in 25 minutes
-(1,512 s, beside a sign-off run and the equivalence runs; runs/025); the commits after it change documents
-and records, which no check of CI judges.
+mutants at the 850 MHz grade's), the 28 hand-made mutants (`make hand-mutants`: the logic that releases 1.2 and
+1.3 added, the refused writes of the random runs and the idle clock gates) and the idle clock-gate check at RTL
+for both grades, beside the flow of the 850 MHz grade to placement with the floorplan check and its bad cases
+(outline, die-area goal, 65%, spare grid, a turned macro, a taller die, a moved spare group), the early sign-off
+of the placed layout, the hand-off views with their check and its bad case, the resets from random start states,
+the bench at the 1 GHz grade's period and at periods at which the core and fabric clocks drift, for both grades,
+and equivalence of the placed netlist with the RTL. `.ci/run` passed on a clean clone of 5423ca0 with an empty
+HOME in 25 minutes (1,512 s, beside a sign-off run and the equivalence runs; runs/025); the commits after it
+change documents and records, which no check of CI judges.
 
 `make signoff` builds the 850 MHz grade's layout from a clean checkout (synthesis, floorplan, supply grid,
 placement with the spare grid, clock tree, global and detailed route, the ECO stage, finish, GDS), signs it
