@@ -37,7 +37,10 @@ left 169 points (850 MHz) and 290 points (1 GHz) to random runs, as before. The 
 
 Busy machine: the 1 GHz grade's ``make equiv-mutants`` (eight threads) ran through all four sign-off runs, the
 bounded checks below beside the 1 GHz recording run and both release runs, and CI (``.ci/run`` on a clean
-clone of 5423ca0, which passed in 1,512 s) beside the 1 GHz release run.
+clone of 5423ca0, which passed in 1,512 s) beside the 1 GHz release run. On a quiet machine ``.ci/run``
+passed on a clean clone of 9816f35 (the release commit with its README naming it) with an empty HOME in 1,050 s:
+``ci: layout checks exit 0, function checks exit 0``, with the 28 hand-made mutants and the idle clock-gate
+check at RTL for both grades among the function checks.
 
 Mutants that the bench does not catch
 -------------------------------------

@@ -146,9 +146,8 @@ for both grades, beside the flow of the 850 MHz grade to placement with the floo
 (outline, die-area goal, 65%, spare grid, a turned macro, a taller die, a moved spare group), the early sign-off
 of the placed layout, the hand-off views with their check and its bad case, the resets from random start states,
 the bench at the 1 GHz grade's period and at periods at which the core and fabric clocks drift, for both grades,
-and equivalence of the placed netlist with the RTL. `.ci/run` passed on a clean clone of 5423ca0 with an empty
-HOME in 25 minutes (1,512 s, beside a sign-off run and the equivalence runs; runs/025); the commits after it
-change documents and records, which no check of CI judges.
+and equivalence of the placed netlist with the RTL. `.ci/run` passed on a clean clone of 9816f35 with an empty
+HOME in 18 minutes (1,050 s; runs/025); the commit after it only rewraps lines of documents.
 
 `make signoff` builds the 850 MHz grade's layout from a clean checkout (synthesis, floorplan, supply grid,
 placement with the spare grid, clock tree, global and detailed route, the ECO stage, finish, GDS), signs it
