@@ -329,6 +329,14 @@ the testbench's idle run of 3,000 cycles to this at RTL and on the synthesized a
 requires every gate to run again for the traffic before and after the stretch. A gate enable held on, or a
 macro enable held on, changes no output, so only this check and the idle power show it.
 
+Every change of the RTL after release 2.1 (commit 83ec8fd) must keep its function. The own equivalence
+proves this before a change lands: the netlist that synthesis makes of the changed RTL is proved equal to
+release 2.1's RTL at every output and every macro pin in every cycle, with scan off, and the final netlists
+are then proved equal to the changed RTL, point for point as before (``make equiv-previous`` and
+``make equiv``). A change that holds a macro's address or write data while the macro is not enabled would
+need the weaker form, in which those pins are compared only in cycles with the macro's enable asserted;
+release 2.2 holds no macro bus, so every pin is compared in every cycle.
+
 Memories
 --------
 
