@@ -7,6 +7,7 @@ module pifo_csr
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   fab_reset,
+  input  logic                   scan_en,
 
   // CROSSING
   input  logic                   cross_request,
@@ -108,14 +109,60 @@ module pifo_csr
     if (reset) begin
       enq_count <= '0;
       deq_count <= '0;
-      drop_count <= '0;
-      raise_count <= '0;
-      overflow_count <= '0;
     end else begin
       enq_count <= enq_count + 32'(event_enqueue);
       deq_count <= deq_count + 32'(event_dequeue);
+    end
+  end
+
+  // RARE EVENT COUNTERS
+  // Drops, raises and request overflows are rare at any load, so each counter is clocked only for its event
+  // and for the core reset that clears it.
+  logic drop_clk;
+  logic raise_clk;
+  logic overflow_clk;
+
+  clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (reset | event_drop),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  clock_gate u_raise_gate (
+    .clk         (clk),
+    .enable      (reset | event_raise),
+    .test_enable (scan_en),
+    .gated_clk   (raise_clk)
+  );
+
+  clock_gate u_overflow_gate (
+    .clk         (clk),
+    .enable      (reset | event_request_overflow),
+    .test_enable (scan_en),
+    .gated_clk   (overflow_clk)
+  );
+
+  always_ff @(posedge drop_clk) begin
+    if (reset) begin
+      drop_count <= '0;
+    end else begin
       drop_count <= drop_count + 32'(event_drop);
+    end
+  end
+
+  always_ff @(posedge raise_clk) begin
+    if (reset) begin
+      raise_count <= '0;
+    end else begin
       raise_count <= raise_count + 32'(event_raise);
+    end
+  end
+
+  always_ff @(posedge overflow_clk) begin
+    if (reset) begin
+      overflow_count <= '0;
+    end else begin
       overflow_count <= overflow_count + 32'(event_request_overflow);
     end
   end

@@ -7,6 +7,7 @@ module pifo_flowq
   input  logic                   clk,
   input  logic                   gclk,
   input  logic                   reset,
+  input  logic                   scan_en,
 
   // ENQUEUE
   input  logic [FLOW_BITS-1:0]   e1_flow,
@@ -202,9 +203,27 @@ module pifo_flowq
   assign flag_select = flow_select(cfg_flag_valid, cfg_flag_flow);
   assign shaped_drop = clear_shaped & ~in_head & ~in_elig;
 
-  // RING STATE
-  always_ff @(posedge gclk) begin
-    for (int f = 0; f < N_FLOWS; f++) begin
+  // FLOW CLOCK GATES
+  // A flow's ring state, eligibility flag and shaped flags change only in a cycle in which a flop names the flow:
+  // the E4 stage, the two take candidates, the head stage's result, the eligibility sorter's move or a flag
+  // write, or when its cleared flag drops. The gate's enable is the union of these, so it never misses a load.
+  logic [N_FLOWS-1:0] flow_enable;
+  logic [N_FLOWS-1:0] flow_clk;
+
+  assign flow_enable = {N_FLOWS{reset}} | e4_select | flow_select(1'b1, insert_flow) | flow_select(1'b1, first_flow)
+                       | flow_select(1'b1, head_done_flow) | flow_select(1'b1, move_done_flow) | flag_select
+                       | shaped_drop;
+
+  for (genvar f = 0; f < N_FLOWS; f++) begin : g_flow
+    clock_gate u_gate (
+      .clk         (gclk),
+      .enable      (flow_enable[f]),
+      .test_enable (scan_en),
+      .gated_clk   (flow_clk[f])
+    );
+
+    // RING STATE
+    always_ff @(posedge flow_clk[f]) begin
       if (reset) begin
         head[f] <= '0;
         count[f] <= '0;
@@ -217,6 +236,21 @@ module pifo_flowq
         if (take_select[f]) begin
           head[f] <= taken_head + SLOT_BITS'(1);
         end
+      end
+    end
+
+    // ELIGIBILITY AND SHAPED FLAGS
+    // A cleared flag stays set until the flow has left the head stage and the eligibility sorter.
+    always_ff @(posedge flow_clk[f]) begin
+      if (reset) begin
+        in_elig[f] <= 1'b0;
+        shaped[f] <= 1'b0;
+        clear_shaped[f] <= 1'b0;
+      end else begin
+        in_elig[f] <= (in_elig[f] & ~move_done_select[f]) | (head_done_select[f] & head_done_to_elig);
+        shaped[f] <= (shaped[f] & ~shaped_drop[f]) | (flag_select[f] & cfg_flag_set);
+        clear_shaped[f] <= ((clear_shaped[f] & ~shaped_drop[f]) | (flag_select[f] & ~cfg_flag_set))
+                           & ~(flag_select[f] & cfg_flag_set);
       end
     end
   end
@@ -245,26 +279,11 @@ module pifo_flowq
     if (reset) begin
       pending <= '0;
       in_head <= '0;
-      in_elig <= '0;
     end else begin
       pending <= (pending & ~head_take_select)
                  | (new_select & {N_FLOWS{backlog_full}})
                  | (take_select & {N_FLOWS{taken_shaped & taken_keeps}});
       in_head <= (in_head & ~head_done_select) | (new_select & {N_FLOWS{~backlog_full}}) | head_take_select;
-      in_elig <= (in_elig & ~move_done_select) | (head_done_select & {N_FLOWS{head_done_to_elig}});
-    end
-  end
-
-  // SHAPED FLAGS
-  // A cleared flag stays set until the flow has left the head stage and the eligibility sorter.
-  always_ff @(posedge gclk) begin
-    if (reset) begin
-      shaped <= '0;
-      clear_shaped <= '0;
-    end else begin
-      shaped <= (shaped & ~shaped_drop) | (flag_select & {N_FLOWS{cfg_flag_set}});
-      clear_shaped <= ((clear_shaped & ~shaped_drop) | (flag_select & {N_FLOWS{~cfg_flag_set}}))
-                      & ~(flag_select & {N_FLOWS{cfg_flag_set}});
     end
   end
 
