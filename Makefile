@@ -518,6 +518,10 @@ equiv-mutants: equiv
 # (make equiv-bounded-bad)
 include tools/equiv_bounded.mk
 
+# Every RTL change after release 2.1 is proved equal to release 2.1's RTL (make equiv-previous), and the same
+# proof against release 1.3's RTL must fail (make equiv-previous-bad)
+include tools/equiv_previous.mk
+
 FORCE:
 
 # EARLIER RELEASES
