@@ -206,7 +206,17 @@ module pifo_csr
   assign engine_busy = decode_pending | cfg_rank_request | cfg_rate_request;
   assign start = request_seen & ~acknowledge & ~engine_busy & core_ready;
 
-  always_ff @(posedge clk) begin
+  // The held access and the response load once an access, so each has its own gate
+  logic access_clk;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (start) begin
       access_address <= cross_address[15:2];
       access_write <= cross_write;
@@ -321,7 +331,16 @@ module pifo_csr
   logic [31:0] response_data;
   logic        response_error;
 
-  always_ff @(posedge clk) begin
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (decode_pending | cfg_rank_done | cfg_rate_done),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (decode_pending) begin
       response_data <= register_data;
       response_error <= refused;

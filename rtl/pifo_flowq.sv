@@ -204,15 +204,16 @@ module pifo_flowq
   assign shaped_drop = clear_shaped & ~in_head & ~in_elig;
 
   // FLOW CLOCK GATES
-  // A flow's ring state, eligibility flag and shaped flags change only in a cycle in which a flop names the flow:
-  // the E4 stage, the two take candidates, the head stage's result, the eligibility sorter's move or a flag
-  // write, or when its cleared flag drops. The gate's enable is the union of these, so it never misses a load.
+  // A flow's ring state, next rank, eligibility flag and shaped flags change only in a cycle in which a flop names
+  // the flow: the E4 stage, the two take candidates, the last take, the head stage's result, the eligibility
+  // sorter's move or a flag write, or when its cleared flag drops. The gate's enable is the union of these, so it
+  // never misses a load. Synthesis may still gate the next rank behind it.
   logic [N_FLOWS-1:0] flow_enable;
   logic [N_FLOWS-1:0] flow_clk;
 
   assign flow_enable = {N_FLOWS{reset}} | e4_select | flow_select(1'b1, insert_flow) | flow_select(1'b1, first_flow)
-                       | flow_select(1'b1, head_done_flow) | flow_select(1'b1, move_done_flow) | flag_select
-                       | shaped_drop;
+                       | flow_select(1'b1, pop_q_flow) | flow_select(1'b1, head_done_flow)
+                       | flow_select(1'b1, move_done_flow) | flag_select | shaped_drop;
 
   for (genvar f = 0; f < N_FLOWS; f++) begin : g_flow
     clock_gate u_gate (
@@ -239,6 +240,15 @@ module pifo_flowq
       end
     end
 
+    // NEXT RANK
+    always_ff @(posedge flow_clk[f]) begin
+      if (e4_rank_select[f]) begin
+        stored_rank[f] <= e4_rank;
+      end else if (refresh_select[f]) begin
+        stored_rank[f] <= refresh_rank;
+      end
+    end
+
     // ELIGIBILITY AND SHAPED FLAGS
     // A cleared flag stays set until the flow has left the head stage and the eligibility sorter.
     always_ff @(posedge flow_clk[f]) begin
@@ -251,16 +261,6 @@ module pifo_flowq
         shaped[f] <= (shaped[f] & ~shaped_drop[f]) | (flag_select[f] & cfg_flag_set);
         clear_shaped[f] <= ((clear_shaped[f] & ~shaped_drop[f]) | (flag_select[f] & ~cfg_flag_set))
                            & ~(flag_select[f] & cfg_flag_set);
-      end
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    for (int f = 0; f < N_FLOWS; f++) begin
-      if (e4_rank_select[f]) begin
-        stored_rank[f] <= e4_rank;
-      end else if (refresh_select[f]) begin
-        stored_rank[f] <= refresh_rank;
       end
     end
   end
