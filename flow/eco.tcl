@@ -30,6 +30,19 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # The smallest hold cells cannot drive a data bus shared by two macros, so slews are mended once more
 repair_design -slew_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# POWER RECOVERY
+# Data paths with slack are downsized and moved to a higher threshold voltage. The clock network, registers and
+# hold cells keep their masters, so slew, skew and insertion stay as built; hold is repaired behind it.
+set kept [get_cells -quiet -filter "ref_name =~ SDFH* || ref_name =~ ICG* || ref_name =~ DLL*"]
+foreach pattern {clkbuf_* hold*} {
+  set kept [concat $kept [get_cells -quiet $pattern]]
+}
+set_dont_touch $kept
+repair_timing -recover_power 100 -setup_margin $power_setup_margin
+unset_dont_touch $kept
+repair_design -slew_margin $eco_slew_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -66,6 +66,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_sink_cluster 24        ;# clock pins a leaf buffer drives
 set clock_sink_diameter 20       ;# um
+# Gates with a DC master take 6.2 fF at the clock pin against 2.3 fF, more than the flops behind most gates
+set clock_gate_dont_use {ICGx*DC_ASAP7_75t_*}
 set macro_clock_pins {rclk wclk}
 # Both clock pins of a macro take 50 fF, which only the largest buffer drives within the slew limit
 set macro_clock_buffer BUFx24_ASAP7_75t_L
@@ -96,3 +98,4 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 # ECO
 set eco_hold_margin 4            ;# ps, on extracted wires
 set eco_slew_margin 10           ;# percent of the slew limits
+set power_setup_margin 40        ;# ps of setup slack at SS that power recovery leaves on every path
