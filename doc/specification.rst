@@ -332,9 +332,9 @@ macro enable held on, changes no output, so only this check and the idle power s
 Gates below the root gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis gates enabled groups of eight or more flops. Release 2.2 adds 131 gates in the RTL on groups that
-synthesis leaves clocked every cycle although they seldom load: each flow's ring state and flags in
-``u_flowq``, and the three counters of rare events in ``u_csr``. Each is a ``clock_gate`` (``ICGx2``) with
+Synthesis gates enabled groups of eight or more flops. Release 2.2 adds 133 gates in the RTL on groups that
+synthesis leaves clocked every cycle although they seldom load: each flow's ring state, next rank and flags in
+``u_flowq``, the three counters of rare events in ``u_csr``, and the core end's held access and response. Each is a ``clock_gate`` (``ICGx2``) with
 ``scan_en`` on its test enable, so it is transparent in shift mode. Each enable is the union of every
 condition under which a register behind the gate can change, so the registers keep their release 2.1
 function. Every term is a flop or the AND of two flops, known in the cycle before the edge; none passes
@@ -347,9 +347,11 @@ through the scheduling sorter's insert compare or the rank unit's forwarding.
      - Registers behind it
      - Enable before the edge
    * - ``u_flowq.g_flow[f].u_gate`` (f = 0 to 127)
-     - ``head[f]``, ``count[f]``, ``in_elig[f]``, ``shaped[f]``, ``clear_shaped[f]`` (10 flops)
-     - core reset; E4 valid for flow f; ``insert_flow``, ``first_flow``, ``head_done_flow`` or
-       ``move_done_flow`` equal to f; a flag write to flow f (``cfg_flag_valid``); ``shaped_drop[f]``
+     - ``head[f]``, ``count[f]``, ``in_elig[f]``, ``shaped[f]``, ``clear_shaped[f]`` (10 flops), and
+       ``stored_rank[f]`` (16 flops) behind its own synthesis gate
+     - core reset; E4 valid for flow f; ``insert_flow``, ``first_flow``, ``pop_q_flow``,
+       ``head_done_flow`` or ``move_done_flow`` equal to f; a flag write to flow f (``cfg_flag_valid``);
+       ``shaped_drop[f]``
    * - ``u_csr.u_drop_gate``
      - ``drop_count`` (32 flops)
      - core reset; ``event_drop``
@@ -359,19 +361,28 @@ through the scheduling sorter's insert compare or the rank unit's forwarding.
    * - ``u_csr.u_overflow_gate``
      - ``overflow_count`` (32 flops)
      - core reset; ``event_request_overflow``
+   * - ``u_csr.u_access_gate``
+     - ``access_address``, ``access_write``, ``access_data`` (43 flops, no reset)
+     - ``start``
+   * - ``u_csr.u_response_gate``
+     - ``response_data``, ``response_error`` (33 flops, no reset)
+     - ``decode_pending``, ``cfg_rank_done`` or ``cfg_rate_done``
 
 The flow terms are the E4 stage (``e4_valid``, ``e4_flow``), the two take candidates (the insert register's
-flow and entry 0's flow of ``u_sched``), the head stage's result flow, the eligibility sorter's move flow, and
+flow and entry 0's flow of ``u_sched``), the last take's flow (whose refresh loads the next rank), the head
+stage's result flow, the eligibility sorter's move flow, and
 the flag write's flow (``cfg_flag_flow``). A take, an E4 write, a head-stage result and a move each change
 only the flow that these name, and ``shaped_drop[f]`` (``clear_shaped[f]`` with ``in_head[f]`` and
 ``in_elig[f]`` clear) drops a cleared flag. ``pending`` and ``in_head`` stay on the root gate's clock, because
 the head stage's take comes from its 128-way pick, which is neither a flop nor short.
 
-Every reset is synchronous, so each gate is held open by the core reset that clears its registers. The reset
+Every reset is synchronous, so each gate is held open by the core reset that clears its registers (the
+access and response registers have no reset and need no such term). The reset
 term is combinational, so a gate below a root gate opens on the same edge as the root gate, and the counters'
 gates, on the free-running clock, on the first edge of the reset. No enable depends on how many flows are
 backlogged or how many sorter entries are in use: at full load three to six flow gates open a cycle, whatever
-the occupancy.
+the occupancy. The synthesis gates of the next ranks sit behind the flow gates, so their clock pins see an
+edge only when their flow's gate opens.
 
 At full load a flop that is clocked every cycle takes 1.0 fJ of internal energy an edge at TT, and its clock pin
 and wire about as much again in the tree. The flow gates move 1,280 flops behind 128 gates that open on about
