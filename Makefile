@@ -543,6 +543,22 @@ rebuild-1.x:
 	$(MAKE) -C $(REBUILD_DIR) --no-print-directory GRADE=$(GRADE) METAL=1 finish
 	cd build/releases && grep ' $(REBUILD_COMMIT)/build/$(GRADE)/' $(CURDIR)/releases/released.md5 | md5sum -c
 
+# Releases 2.0 (commit 0960c3f) and 2.1 (commit 83ec8fd, release 2.0's layouts with its verification holes
+# closed) are rebuilt the same way, each in a worktree of its own, and both grades' final DEFs held to the same
+# released md5 sums
+REBUILD_2_COMMITS := 0960c3f 83ec8fd
+.PHONY: rebuild-2.x
+rebuild-2.x:
+	@mkdir -p build/releases
+	@git worktree prune
+	@for commit in $(REBUILD_2_COMMITS); do \
+	  dir=build/releases/$$commit; \
+	  if [ "$$(git -C $$dir rev-parse --short=7 HEAD 2>/dev/null)" != "$$commit" ]; then \
+	    rm -rf $$dir; git worktree prune; git worktree add --detach $$dir $$commit || exit 1; fi; \
+	  $(MAKE) -C $$dir --no-print-directory GRADE=$(GRADE) finish || exit 1; \
+	  ( cd build/releases && grep " $$commit/build/$(GRADE)/" $(CURDIR)/releases/released.md5 | md5sum -c ) || exit 1; \
+	done
+
 # CONTINUOUS INTEGRATION
 # Every landing: sign-off's function checks of the sources (mutants at the 850 MHz grade's period, the rest at
 # both grades'), and beside them the flow with the floorplan check and its bad case, the early sign-off of the
