@@ -190,3 +190,6 @@ own-bad-random-start:
 	$(call own-expect-fail,random-start,$(MAKE) --no-print-directory bench-random-start FOUR_STATE_SEEDS=1 \
 	  RANDOM_START_ORDERS=both FOUR_STATE_DIR=$(OWN_RESET_CASE)/run \
 	  RTL_FILES="$(subst rtl/,$(OWN_RESET_CASE)/rtl/,$(RTL_FILES))",pifo_flowq: empty flow)
+
+# The power breakdown reads the same layout and the idle ratio's dumps, but is no own check
+include scripts/power_breakdown.mk

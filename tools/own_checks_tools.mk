@@ -5,6 +5,6 @@ OWN_CELL_MODELS = gatesyn models $(addprefix --lib ,$(SLOW_LIBS)) -o {out}
 OWN_SIMULATE = poppy sim --threads $(OWN_THREADS) --timescale 1ns/1ps -f {files} --top {top} {args}
 OWN_SIM_DUMP = -vcd {vcd}
 
-# The clock report and the idle ratio run their Tcl sessions in the layout tool, one thread each, since the
-# scripts run up to OWN_THREADS sessions side by side
+# The clock report, the idle ratio and the power breakdown run their Tcl sessions in the layout tool, one thread
+# each, since the scripts run up to OWN_THREADS sessions side by side
 OWN_SESSION = laypnr -no_splash -threads 1 -exit
