@@ -3,7 +3,7 @@
 
 Release 2.2 is to cut the standard cells' power at full load by 15%. This run gives the breakdown it starts
 from. The figures are from ``make power-breakdown`` (``scripts/power_breakdown.py`` driving
-``scripts/power_breakdown.tcl``, commits fa6e6e7 to d616f26 of branch ``power-breakdown``). It ran on release
+``scripts/power_breakdown.tcl``, commits e85ab35 to 8bd1000). It ran on release
 2.1's layouts (commit 83ec8fd; the DEFs are byte-identical to release 2.0's, md5 b54c930e at 850 MHz and
 aa6fc3d5 at 1 GHz, checked again here) with the netlist, the SPEF, the windowed dumps and the log of the idle
 ratio, all copied into ``/var/cache/pifo/r21/850`` and ``/var/cache/pifo/r21/1000``::
