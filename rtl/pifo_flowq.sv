@@ -223,29 +223,38 @@ module pifo_flowq
       .gated_clk   (flow_clk[f])
     );
 
-    // RING STATE
+    // RING STATE AND NEXT RANK
+    // Each flow's registers are its own, because an array written on 128 clocks reads as a memory that the
+    // sign-off's RTL reader cannot map.
+    logic [SLOT_BITS-1:0]  flow_head;
+    logic [COUNT_BITS-1:0] flow_count;
+    logic [RANK_BITS-1:0]  flow_rank;
+
+    assign head[f] = flow_head;
+    assign count[f] = flow_count;
+    assign stored_rank[f] = flow_rank;
+
     always_ff @(posedge flow_clk[f]) begin
       if (reset) begin
-        head[f] <= '0;
-        count[f] <= '0;
+        flow_head <= '0;
+        flow_count <= '0;
       end else begin
         if (e4_select[f]) begin
-          count[f] <= e4_count_next;
+          flow_count <= e4_count_next;
         end else if (take_select[f]) begin
-          count[f] <= taken_count - COUNT_BITS'(1);
+          flow_count <= taken_count - COUNT_BITS'(1);
         end
         if (take_select[f]) begin
-          head[f] <= taken_head + SLOT_BITS'(1);
+          flow_head <= taken_head + SLOT_BITS'(1);
         end
       end
     end
 
-    // NEXT RANK
     always_ff @(posedge flow_clk[f]) begin
       if (e4_rank_select[f]) begin
-        stored_rank[f] <= e4_rank;
+        flow_rank <= e4_rank;
       end else if (refresh_select[f]) begin
-        stored_rank[f] <= refresh_rank;
+        flow_rank <= refresh_rank;
       end
     end
 
