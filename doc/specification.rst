@@ -347,8 +347,9 @@ through the scheduling sorter's insert compare or the rank unit's forwarding.
      - Registers behind it
      - Enable before the edge
    * - ``u_flowq.g_flow[f].u_gate`` (f = 0 to 127)
-     - ``head[f]``, ``count[f]``, ``in_elig[f]``, ``shaped[f]``, ``clear_shaped[f]`` (10 flops), and
-       ``stored_rank[f]`` (16 flops) behind its own synthesis gate
+     - the flow's ring head and count (``g_flow[f].flow_head``, ``flow_count``), ``in_elig[f]``,
+       ``shaped[f]``, ``clear_shaped[f]`` (10 flops), and its next rank (``flow_rank``, 16 flops) behind its
+       own synthesis gate
      - core reset; E4 valid for flow f; ``insert_flow``, ``first_flow``, ``pop_q_flow``,
        ``head_done_flow`` or ``move_done_flow`` equal to f; a flag write to flow f (``cfg_flag_valid``);
        ``shaped_drop[f]``
@@ -382,7 +383,9 @@ term is combinational, so a gate below a root gate opens on the same edge as the
 gates, on the free-running clock, on the first edge of the reset. No enable depends on how many flows are
 backlogged or how many sorter entries are in use: at full load three to six flow gates open a cycle, whatever
 the occupancy. The synthesis gates of the next ranks sit behind the flow gates, so their clock pins see an
-edge only when their flow's gate opens.
+edge only when their flow's gate opens. Each flow's head, count and next rank are registers of the flow's own
+generate block, read through the arrays ``head``, ``count`` and ``stored_rank``: an array written on 128
+clocks would read as a memory, which the sign-off RTL reader does not map.
 
 At full load a flop that is clocked every cycle takes 1.0 fJ of internal energy an edge at TT, and its clock pin
 and wire about as much again in the tree. The flow gates move 1,280 flops behind 128 gates that open on about
