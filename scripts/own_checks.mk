@@ -14,7 +14,7 @@ OWN_CHAINS ?= $(FROZEN_BUILD)/layout/reports/scan_chains.txt
 OWN_FAST_PARASITICS ?= $(SIGNOFF_OUT)/parasitics/FF.spef
 OWN_OUT := $(BUILD)/checks
 OWN_CASES := $(OWN_OUT)/cases
-OWN_NAMES := utilization clock-report census idle-ratio idle-gating macro-hold scan-flush random-start
+OWN_NAMES := utilization clock-report census idle-ratio idle-gating gate-pulses macro-hold scan-flush random-start
 
 # Corners in one word each: the cells of the slow corner's libraries, with the typical-only macro view
 OWN_SLOW_LIBS = $(SLOW_LIBS) $(MACRO_LIB)
@@ -170,6 +170,18 @@ own-bad-idle-gating:
 	python3 tests/cases/idle_gating/make_case.py --netlist $(OWN_NETLIST) --unit flowq --out $(OWN_CASES)/idle_gating
 	$(call own-expect-fail,idle-gating,$(OWN_IDLE_GATING) --netlist open_gate=$(OWN_CASES)/idle_gating/open_gate.v \
 	  --work $(OWN_CASES)/idle_gating/work,u_flowq clock rose)
+
+# In copies of the final netlist, the gate of flow 37, which the workload sends on, held open, and the raise
+# counter's gate held shut
+own-bad-gate-pulses:
+	python3 tests/cases/gate_pulses/make_case.py --netlist $(OWN_NETLIST) --gate 'u_flowq.g_flow[37].u_gate' \
+	  --held open --out $(OWN_CASES)/gate_pulses
+	$(call own-expect-fail,gate-pulses,$(OWN_GATE_PULSES) --netlist open_gate=$(OWN_CASES)/gate_pulses/open_gate.v \
+	  --work $(OWN_CASES)/gate_pulses/open,u_flowq.g_flow[37].u_gate pulsed on)
+	python3 tests/cases/gate_pulses/make_case.py --netlist $(OWN_NETLIST) --gate u_csr.u_raise_gate --held shut \
+	  --out $(OWN_CASES)/gate_pulses
+	$(call own-expect-fail,gate-pulses-shut,$(OWN_GATE_PULSES) --netlist shut_gate=$(OWN_CASES)/gate_pulses/shut_gate.v \
+	  --work $(OWN_CASES)/gate_pulses/shut,u_csr.u_raise_gate stayed shut on)
 
 # Functional mode gives the macros' clock pins an ideal latency of 300 ps, the clock's insertion target, as a
 # budget set before the tree would. It replaces the propagated arrival there and makes every macro capture late.
