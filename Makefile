@@ -563,9 +563,9 @@ rebuild-2.x:
 # Every landing: sign-off's function checks of the sources (mutants at the 850 MHz grade's period, the rest at
 # both grades'), and beside them the flow with the floorplan check and its bad case, the early sign-off of the
 # placed layout, the hand-off views with their check and its bad case, the resets from random start states,
-# the bench at both grades' periods and in the drift runs, the hand-made mutants of the logic that releases
-# 1.2 and 1.3 added, and equivalence of the placed netlist with the RTL. All parts always run to the end, and
-# any one failing fails the whole.
+# the bench at both grades' periods and in the drift runs, the hand-made mutants, the idle clock-gate check and
+# the gate pulse check at RTL at both grades, and equivalence of the placed netlist with the RTL. All parts
+# always run to the end, and any one failing fails the whole.
 CI_OUT := $(BUILD)/signoff/ci
 CI_FUNCTION_LOG := $(BUILD)/ci-function.log
 CI_CHECKS := lock,design,bench,coverage
@@ -585,6 +585,8 @@ ci-function:
 	$(MAKE) --no-print-directory hand-mutants || status=1; \
 	$(MAKE) --no-print-directory own-idle-gating-rtl || status=1; \
 	$(MAKE) --no-print-directory GRADE=1000 own-idle-gating-rtl || status=1; \
+	$(MAKE) --no-print-directory own-gate-pulses-rtl || status=1; \
+	$(MAKE) --no-print-directory GRADE=1000 own-gate-pulses-rtl || status=1; \
 	exit $$status
 
 .PHONY: function-checks
