@@ -117,12 +117,12 @@ def sources(args, level, netlist, work):
     return listing
 
 
-def check_level(args, level, netlist):
-    work = os.path.join(args.work, level)
+def check_level(args, level, netlist, test):
+    work = os.path.join(args.work, level, test)
     os.makedirs(work, exist_ok=True)
     listing = sources(args, level, netlist, work)
-    log = os.path.join(work, "workload.log")
-    plusargs = f"{args.start} +test=workload +period_ns={args.period_ns:g}"
+    log = os.path.join(work, f"{test}.log")
+    plusargs = f"{args.start} +test={test} +period_ns={args.period_ns:g}"
     run(expand(args.simulate, files=listing, top=TOP, args=plusargs), log, args.timeout, cwd=work)
     with open(log, errors="replace") as handle:
         lines = [line.rstrip() for line in handle]
@@ -131,7 +131,7 @@ def check_level(args, level, netlist):
     if not any(name == "flow gates" for name, _ in counts):
         raise Failed(f"{level}: the run printed no gate counts, see {log}")
     passed = "BENCH PASS" in lines and "GATE PULSES PASS" in lines and not failures
-    return level, passed, failures, counts, log
+    return f"{level} {test}", passed, failures, counts, log
 
 
 def main():
@@ -147,6 +147,9 @@ def main():
     parser.add_argument("--simulate", required=True, help="simulator command with {files}, {top} and {args}")
     parser.add_argument("--start", required=True,
                         help="simulator options that start every flop of the design from a known state")
+    parser.add_argument("--test", action="append", default=[],
+                        help="a bench run to check, by default the workload; the registers and review runs drop and "
+                             "overflow, which the workload never does")
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=2)
@@ -173,14 +176,16 @@ def main():
     if args.gate_model:
         args.gate_model = os.path.abspath(args.gate_model)
     os.makedirs(args.work, exist_ok=True)
+    tests = args.test or ["workload"]
+    runs = [(name, path, test) for name, path in levels for test in tests]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(check_level, args, name, path) for name, path in levels]
+        futures = [pool.submit(check_level, args, name, path, test) for name, path, test in runs]
         results = []
-        for (name, _), future in zip(levels, futures):
+        for (name, _, test), future in zip(runs, futures):
             try:
                 results.append(future.result())
             except (Failed, OSError) as error:
-                results.append((name, False, [f"could not run: {error}"], [], None))
+                results.append((f"{name} {test}", False, [f"could not run: {error}"], [], None))
 
     # REPORT
     failed = 0

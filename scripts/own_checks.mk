@@ -81,17 +81,20 @@ own-idle-gating-rtl: $(GRADE_DESIGN)
 	$(call own-run,idle_gating_rtl,$(OWN_IDLE_GATING) $(OWN_IDLE_RTL) --work $(OWN_OUT)/idle_gating_rtl)
 
 # The workload run with the pulse check of the 133 gates below the root gates, at RTL and on the synthesized and
-# the final netlist; CI runs the RTL alone
+# the final netlist; CI runs the RTL alone. The workload never drops a descriptor or overflows the requests, so
+# the registers and review runs go with it for the drop and overflow gates.
+OWN_PULSE_TESTS = --test workload --test registers --test review
 OWN_GATE_PULSES = python3 scripts/gate_pulses.py --design $(DESIGN_JSON) --period-ns $(BENCH_PERIOD) $(OWN_MODELS) \
   --start '$(OWN_KNOWN_START)'
 OWN_PULSES_RTL = --rtl $(foreach model,$(BENCH_MODELS),--rtl-model $(model))
 own-gate-pulses:
-	$(call own-run,gate_pulses,$(OWN_GATE_PULSES) $(OWN_PULSES_RTL) --netlist synthesis=$(SYNTH_NETLIST) \
-	  --netlist final=$(OWN_NETLIST) --jobs 3 --work $(OWN_OUT)/gate_pulses)
+	$(call own-run,gate_pulses,$(OWN_GATE_PULSES) $(OWN_PULSE_TESTS) $(OWN_PULSES_RTL) \
+	  --netlist synthesis=$(SYNTH_NETLIST) --netlist final=$(OWN_NETLIST) --jobs 3 --work $(OWN_OUT)/gate_pulses)
 
 .PHONY: own-gate-pulses-rtl
 own-gate-pulses-rtl: $(GRADE_DESIGN)
-	$(call own-run,gate_pulses_rtl,$(OWN_GATE_PULSES) $(OWN_PULSES_RTL) --work $(OWN_OUT)/gate_pulses_rtl)
+	$(call own-run,gate_pulses_rtl,$(OWN_GATE_PULSES) $(OWN_PULSE_TESTS) $(OWN_PULSES_RTL) --jobs 3 \
+	  --work $(OWN_OUT)/gate_pulses_rtl)
 
 # Every input pin of the macros but their clocks against the flow's hold margin, at FF in both modes
 own-macro-hold:
