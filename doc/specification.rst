@@ -334,11 +334,14 @@ Gates below the root gates
 
 Synthesis gates enabled groups of eight or more flops. Release 2.2 adds 133 gates in the RTL on groups that
 synthesis leaves clocked every cycle although they seldom load: each flow's ring state, next rank and flags in
-``u_flowq``, the three counters of rare events in ``u_csr``, and the core end's held access and response. Each is a ``clock_gate`` (``ICGx2``) with
+``u_flowq``, the three event counters that seldom move in ``u_csr``, and the core end's held access and
+response. Each is a ``clock_gate`` (``ICGx2``) with
 ``scan_en`` on its test enable, so it is transparent in shift mode. Each enable is the union of every
 condition under which a register behind the gate can change, so the registers keep their release 2.1
-function. Every term is a flop or the AND of two flops, known in the cycle before the edge; none passes
-through the scheduling sorter's insert compare or the rank unit's forwarding.
+function. Every term is known in the cycle before the edge. Most are a flop or the AND of two flops; three are
+short functions of flops (the request overflow, which takes the dequeue path's take condition, the crossing's
+``start`` and the rank unit's ``cfg_done``). None passes through the scheduling sorter's insert compare or the
+rank unit's forwarding.
 
 .. list-table::
    :header-rows: 1
@@ -381,8 +384,10 @@ Every reset is synchronous, so each gate is held open by the core reset that cle
 access and response registers have no reset and need no such term). The reset
 term is combinational, so a gate below a root gate opens on the same edge as the root gate, and the counters'
 gates, on the free-running clock, on the first edge of the reset. No enable depends on how many flows are
-backlogged or how many sorter entries are in use: at full load three to six flow gates open a cycle, whatever
-the occupancy. The synthesis gates of the next ranks sit behind the flow gates, so their clock pins see an
+backlogged or how many sorter entries are in use: at full load three to seven flow gates open a cycle, whatever
+the occupancy, so the power at full load is the same with every such enable held on. The flow numbers are not
+qualified by their valid bits, so a flow whose number stays in an idle register keeps its gate open (flow 98 on
+40% of the edges in the workload run). The raise counter's gate opens on one edge in six at full load. The synthesis gates of the next ranks sit behind the flow gates, so their clock pins see an
 edge only when their flow's gate opens. Each flow's head, count and next rank are registers of the flow's own
 generate block, read through the arrays ``head``, ``count`` and ``stored_rank``: an array written on 128
 clocks would read as a memory, which the sign-off RTL reader does not map.
