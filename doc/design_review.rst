@@ -749,3 +749,100 @@ problems that the work met.
        phase, ERROR one or two later, after initialization when made during a core reset, and two more in the
        first cycles after a fabric reset.
      - Random runs at both periods and in the drift runs
+
+Release 2.2
+-----------
+
+Release 2.2 cuts the standard cells' power at full load by 15% at both grades on release 2.0's outline. The
+first nine rows are the review of its plan, each with the test or run that covers it; the rows after them are
+problems that the work met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P-1
+     - Every reset is synchronous. A new gate whose enable stays low through a core reset leaves the
+       registers behind it at their power-up value, and an enable flop forced in reset behind the root gate
+       opens one edge late, past the minimum reset length.
+     - serious
+     - Every new gate's enable has the core reset as a combinational term, so a gate below a root gate opens
+       on the root gate's edge and the counters' gates on the first edge of the reset. The held access and
+       response have no reset and need none.
+     - Four-state check and random-start resets on the release 2.2 netlists of both grades (sign-off's own
+       checks and ``own-random-start`` in ``make signoff``)
+   * - P-2
+     - The workload leaves entries of both sorters empty, so a gate that closes on an empty entry would count
+       toward the 15% at a load that a full NIC exceeds.
+     - serious
+     - No new enable depends on occupancy: the flow gates open on the flows that six flops name, at any
+       occupancy, and the other gates on events and register accesses. The target figure is therefore the
+       run with every enable working, and the specification says so.
+     - Run 027 (attempts) and run 028 (closing figures)
+   * - P-3
+     - Holding macro buses while not enabled breaks an equivalence that compares every macro pin in every
+       cycle, and holding ``deq_desc`` would show at a port.
+     - serious
+     - The equivalence is stated before the first RTL change (Clocks, resets and gating). No bus was held,
+       so every output and every macro pin is compared in every cycle.
+     - ``make equiv-previous`` at both grades, 1,569 of 1,569 points; ``equiv-previous-bad``
+   * - P-4
+     - A new gate's enable held on changes nothing at a port or at idle, so neither the bench nor the idle
+       check kills it.
+     - serious
+     - The gate pulse check holds every new gate's pulses in the workload run to the edges on which its
+       specified enable holds, at RTL and on both netlists. Each enable held on is a hand-made mutant that it
+       kills, each held off one that the bench kills.
+     - ``make own-gate-pulses``, ``own-bad-gate-pulses``, ``hand-mutants`` (CI)
+   * - P-5
+     - A tree with the fewest and smallest buffers sits at the slew limit on estimated wiring, and a sizing
+       stage that weakens a clock gate pushes its net over the limit.
+     - serious
+     - The post-route recovery holds every register, clock gate, clock buffer and hold cell. The tree keeps
+       release 2.0's targets; the only change to it is the dont-use of the ``DC`` gates.
+     - Sign-off's clocks check and the own clock report at every corner on the final layouts (run 028)
+   * - P-6
+     - 11.363 x 0.85 is 9.659 mW, so 9.66 mW is a cut of 14.99%.
+     - minor
+     - The 850 MHz target is 9.65 mW.
+     - Run 028
+   * - P-7
+     - A gate with its own enable flop over a 1-bit flag costs more than it saves.
+     - minor
+     - No new gate has an enable flop. Each group is at least 26 flops (a flow's state and next rank) or a
+       register of 32 or more, and the per-flow figures in run 027 show the saving after the gates' own
+       clocking.
+     - Runs 026 and 027
+   * - P-8
+     - Skew spent by the tree adds hold buffers on scan hops, which switch with the data.
+     - minor
+     - Judged by total power: hold repair added 1,446 and 1,832 buffers, which draw 0.14 and 0.16 mW, within
+       0.03 mW of release 2.1's hold buffers. Chains were not stitched again by clock branch.
+     - Run 027
+   * - P-9
+     - The macros' figure is their Liberty power plus the estimate, with the switching of the nets that they
+       drive in it.
+     - minor
+     - The breakdown splits it into modelled internal power, driven-net switching, leakage and the estimate.
+     - Run 026
+   * - P-10
+     - Every clock gate's clock pin is 2.27 fF, or 6.17 fF for a ``DC`` master, against 0.49 fF for a scan
+       flop. The tree builder sized 96 of the first 128 flow gates to ``ICGx8DC``, which loaded the tree more
+       than the flops behind them, and the clock tree's power fell by 0.16 mW where the registers' fell by
+       1.32 mW.
+     - moderate
+     - The ``DC`` gates are on the layout's dont-use list, and the next ranks' synthesis gates sit behind
+       the flow gates.
+     - Run 027, attempt 2
+   * - P-11
+     - In four states the flow gates' enables are unknown until the sorter's flow fields, which have no reset,
+       are first loaded, so a probe of gate pulses from an unknown start reads unknown edges.
+     - minor
+     - None in the design, whose four-state checks pass with the gates in place. The gate pulse check runs
+       from a random known start of every flop.
+     - ``make own-gate-pulses``; four-state checks in ``make signoff``

@@ -384,7 +384,7 @@ Every reset is synchronous, so each gate is held open by the core reset that cle
 access and response registers have no reset and need no such term). The reset
 term is combinational, so a gate below a root gate opens on the same edge as the root gate, and the counters'
 gates, on the free-running clock, on the first edge of the reset. No enable depends on how many flows are
-backlogged or how many sorter entries are in use: at full load three to seven flow gates open a cycle, whatever
+backlogged or how many sorter entries are in use: at full load about five flow gates open a cycle (4% of 128), whatever
 the occupancy, so the power at full load is the same with every such enable held on. The flow numbers are not
 qualified by their valid bits, so a flow whose number stays in an idle register keeps its gate open (flow 98 on
 40% of the edges in the workload run). The raise counter's gate opens on one edge in six at full load. The synthesis gates of the next ranks sit behind the flow gates, so their clock pins see an
