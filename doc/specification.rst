@@ -334,14 +334,13 @@ Gates below the root gates
 
 Synthesis gates enabled groups of eight or more flops. Release 2.2 adds 133 gates in the RTL on groups that
 synthesis leaves clocked every cycle although they seldom load: each flow's ring state, next rank and flags in
-``u_flowq``, the three event counters that seldom move in ``u_csr``, and the core end's held access and
-response. Each is a ``clock_gate`` (``ICGx2``) with
-``scan_en`` on its test enable, so it is transparent in shift mode. Each enable is the union of every
-condition under which a register behind the gate can change, so the registers keep their release 2.1
-function. Every term is known in the cycle before the edge. Most are a flop or the AND of two flops; three are
-short functions of flops (the request overflow, which takes the dequeue path's take condition, the crossing's
-``start`` and the rank unit's ``cfg_done``). None passes through the scheduling sorter's insert compare or the
-rank unit's forwarding.
+``u_flowq``, the three event counters that seldom move in ``u_csr``, and the core end's held access and response.
+Each is a ``clock_gate`` (``ICGx2``) with ``scan_en`` on its test enable, so it is transparent in shift mode.
+Each enable is the union of every condition under which a register behind the gate can change, so the registers
+keep their release 2.1 function. Every term is known in the cycle before the edge. Most are a flop or the AND of
+two flops; three are short functions of flops (the request overflow, which takes the dequeue path's take
+condition, the crossing's ``start`` and the rank unit's ``cfg_done``). None passes through the scheduling
+sorter's insert compare or the rank unit's forwarding.
 
 .. list-table::
    :header-rows: 1
@@ -372,31 +371,33 @@ rank unit's forwarding.
      - ``response_data``, ``response_error`` (33 flops, no reset)
      - ``decode_pending``, ``cfg_rank_done`` or ``cfg_rate_done``
 
-The flow terms are the E4 stage (``e4_valid``, ``e4_flow``), the two take candidates (the insert register's
-flow and entry 0's flow of ``u_sched``), the last take's flow (whose refresh loads the next rank), the head
-stage's result flow, the eligibility sorter's move flow, and
-the flag write's flow (``cfg_flag_flow``). A take, an E4 write, a head-stage result and a move each change
-only the flow that these name, and ``shaped_drop[f]`` (``clear_shaped[f]`` with ``in_head[f]`` and
-``in_elig[f]`` clear) drops a cleared flag. ``pending`` and ``in_head`` stay on the root gate's clock, because
-the head stage's take comes from its 128-way pick, which is neither a flop nor short.
+The flow terms are the E4 stage (``e4_valid``, ``e4_flow``), the two take candidates (the insert register's flow
+and entry 0's flow of ``u_sched``), the last take's flow (whose refresh loads the next rank), the head stage's
+result flow, the eligibility sorter's move flow, and the flag write's flow (``cfg_flag_flow``). A take, an E4
+write, a head-stage result and a move each change only the flow that these name, and ``shaped_drop[f]``
+(``clear_shaped[f]`` with ``in_head[f]`` and ``in_elig[f]`` clear) drops a cleared flag. ``pending`` and
+``in_head`` stay on the root gate's clock, because the head stage's take comes from its 128-way pick, which is
+neither a flop nor short.
 
-Every reset is synchronous, so each gate is held open by the core reset that clears its registers (the
-access and response registers have no reset and need no such term). The reset
-term is combinational, so a gate below a root gate opens on the same edge as the root gate, and the counters'
-gates, on the free-running clock, on the first edge of the reset. No enable depends on how many flows are
-backlogged or how many sorter entries are in use: at full load about five flow gates open a cycle (4% of 128), whatever
-the occupancy, so the power at full load is the same with every such enable held on. The flow numbers are not
-qualified by their valid bits, so a flow whose number stays in an idle register keeps its gate open (flow 98 on
-40% of the edges in the workload run). The raise counter's gate opens on one edge in six at full load. The synthesis gates of the next ranks sit behind the flow gates, so their clock pins see an
-edge only when their flow's gate opens. Each flow's head, count and next rank are registers of the flow's own
-generate block, read through the arrays ``head``, ``count`` and ``stored_rank``: an array written on 128
-clocks would read as a memory, which the sign-off RTL reader does not map.
+Every reset is synchronous, so each gate is held open by the core reset that clears its registers (the access and
+response registers have no reset and need no such term). The reset term is combinational, so a gate below a root
+gate opens on the same edge as the root gate, and the counters' gates, on the free-running clock, on the first
+edge of the reset. No enable depends on how many flows are backlogged or how many sorter entries are in use: at
+full load about five flow gates open a cycle (4% of 128), whatever the occupancy, so the power at full load is
+the same with every such enable held on. The flow numbers are not qualified by their valid bits, so a flow whose
+number stays in an idle register keeps its gate open (flow 98 on 40% of the edges in the workload run). The raise
+counter's gate opens on one edge in six at full load. The synthesis gates of the next ranks sit behind the flow
+gates, so their clock pins see an edge only when their flow's gate opens. Each flow's head, count and next rank
+are registers of the flow's own generate block, read through the arrays ``head``, ``count`` and ``stored_rank``:
+an array written on 128 clocks would read as a memory, which the sign-off RTL reader does not map.
 
-At full load a flop that is clocked every cycle takes 1.0 fJ of internal energy an edge at TT, and its clock pin
-and wire about as much again in the tree. The flow gates move 1,280 flops behind 128 gates that open on about
-4% of the edges, and each gate costs the clocking of one ``ICGx2``. The gate check holds every gate's pulses in
-the workload run to the cycles in which its enable holds, at RTL and on both netlists (``make
-own-gate-pulses``).
+A flop clocked on every edge takes 1.2 fJ of internal energy an edge at TT (1.02 uW at 850 MHz for the ring
+state of release 2.1, run 026), and its 0.49 fF clock pin loads the tree. A gate's clock pin takes 2.27 fF, and
+6.17 fF for the ``DC`` masters, which the layout therefore does not use. The flow gates move 1,280 flops and 128
+synthesis gates off the free leaf nets behind 128 gates that open on about 4% of the edges. At 850 MHz the
+registers gave back 1.39 mW and the clock tree 0.74 mW, against 0.07 mW for the new gates themselves (run 027).
+The gate pulse check holds every gate's pulses to the edges on which its enable holds, in the workload,
+registers and review runs, at RTL and on both netlists (``make own-gate-pulses``).
 
 Every change of the RTL after release 2.1 (commit 83ec8fd) must keep its function. The own equivalence
 proves this before a change lands: the netlist that synthesis makes of the changed RTL is proved equal to
