@@ -80,9 +80,9 @@ logic           0.901    0.895    -0.006   1.241    1.262    +0.021
 
 The tree has more buffers (743 against 324 at 850 MHz) because the smaller gates get buffers behind them,
 and still draws 0.74 mW less. Hold repair added 1,446 buffers at 850 MHz and 1,832 at 1 GHz, which switch with
-the data and cost 0.02 mW at most. At 1 GHz the power recovery changed nothing: the flow's worst setup slack
-after repair was 29.5 ps, under the 40 ps that the recovery keeps, at the enable of flow 74's gate, and the
-recovery then gives nothing back. The 1 GHz grade meets its target by the gates alone.
+the data and cost 0.02 mW at most. At 1 GHz the power recovery resized no cell: its table shows seven endpoints
+under the 40 ps that it keeps (the worst 29.5 ps, at the enable of flow 74's gate), and it ended without
+giving slack back. The 1 GHz grade met its target by the gates alone.
 
 The flow's own setup slack fell from +50.6 ps to +27.7 ps at 850 MHz and from +47.4 ps to +28.8 ps at 1 GHz.
 The worst paths are the take loop (``u_sched.entries[0]`` to the insert register through the flow queue's
@@ -111,8 +111,9 @@ idle at TT, ratio              0.643 mW, 6.9%  0.791 mW, 7.0%
 flow's setup, hold             +38.3, +9.5 ps  +38.5, +9.7 ps
 =============================  ==============  ==============
 
-The placement moved with the register names, and at 1 GHz the flow's setup slack stayed above the recovery's
-40 ps long enough for it to downsize (SLVT share 11.6% against 17.7% in attempt 2). These layouts are the
+The placement moved with the register names. The recovery resized 4,871 cells at 850 MHz (2,104 down, 2,536
+to a higher threshold voltage) and 4,346 at 1 GHz (2,281 down, 1,828), where attempt 2 had resized none, so the
+1 GHz grade's SLVT share fell to 11.6% from 17.7%. These layouts are the
 release's; run 028 gives their sign-off.
 
 Not tried: a tree built to lower slew targets with fewer buffers, and scan chains stitched by clock branch.
