@@ -39,7 +39,8 @@ WIDTH = 118                  # the report's lines
 # By instance name, first match; the first three are the clock network, which the tool's clock group holds
 CLASSES = (
     ("root gates", re.compile(r"u_clkctl\.u_gate_\w+\.u_icg$")),
-    ("clock gates", re.compile(r"clockgate\$")),
+    # Synthesis gates, and the RTL's gates below the root gates since release 2.2
+    ("clock gates", re.compile(r"clockgate\$|u_flowq\.g_flow\[\d+\]\.u_gate\.u_icg$|u_csr\.u_\w+_gate\.u_icg$")),
     ("tree buffers", re.compile(r"clkbuf_")),
     ("hold buffers", re.compile(r"hold\d+$")),
     ("rebuffers", re.compile(r"rebuffer\d+$")),
@@ -832,7 +833,7 @@ def breakdown(args):
     out += table.text()
     names_of = {"hold buffers": "hold*", "rebuffers": "rebuffer*", "remaps": "remap*", "input buffers": "input*",
                 "output buffers": "output*", "load-slew buffers": "load_slew*", "synthesis logic": "_N_",
-                "spare cells": "spare_*", "tree buffers": "clkbuf_*", "clock gates": "clockgate$*",
+                "spare cells": "spare_*", "tree buffers": "clkbuf_*", "clock gates": "clockgate$*, u_flowq.g_flow[*].u_gate.u_icg, u_csr.u_*_gate.u_icg",
                 "root gates": "u_clkctl.u_gate_*.u_icg", "register": "the flops by their RTL names"}
     note("buf: the share of buffer and inverter masters. Names: "
          + "; ".join(f"{class_name} {names_of[class_name]}" for class_name in order if class_name in names_of)
