@@ -126,11 +126,12 @@ def normalized(text):
     return " ".join(text.split())
 
 
-# The bench's own verdict, as the make rules read it: no BENCH FAIL line and a line that is exactly BENCH PASS
+# The bench's own verdict, as the make rules read it: no BENCH FAIL line and a line that is exactly BENCH PASS.
+# A failed assertion of the design stops the run before the bench prints a verdict, so it counts as a failure.
 def judge(log):
     with open(log, errors="replace") as handle:
         lines = handle.read().splitlines()
-    failures = [line for line in lines if "BENCH FAIL" in line]
+    failures = [line for line in lines if "BENCH FAIL" in line or "Assertion failed" in line]
     passed = not failures and "BENCH PASS" in lines
     return passed, failures
 
