@@ -66,8 +66,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_sink_cluster 24        ;# clock pins a leaf buffer drives
 set clock_sink_diameter 20       ;# um
-# Gates with a DC master take 6.2 fF at the clock pin against 2.3 fF, more than the flops behind most gates
-set clock_gate_dont_use {ICGx*DC_ASAP7_75t_*}
+set clock_slew_aim 0.8           ;# share of the clock slew limit that the tree builder aims at
 set macro_clock_pins {rclk wclk}
 # Both clock pins of a macro take 50 fF, which only the largest buffer drives within the slew limit
 set macro_clock_buffer BUFx24_ASAP7_75t_L
@@ -76,7 +75,7 @@ set macro_buffer_delay 75        ;# ps, first guess of the delay through both at
 set macro_feed_weight 0.1        ;# ps a um between the clock pins and the driver of the feed
 set macro_feed_share 3           ;# feed buffers on one net of the tree
 set macro_feed_passes 3          ;# measure and choose again
-set macro_feed_slew_margin 10     ;# ps under the clock slew limit, at placement's estimate
+set macro_feed_slew_margin 20     ;# ps under the clock slew limit, at placement's estimate
 set root_gates {u_clkctl.u_gate_*}
 # Skew and latest insertion delay at the registers and macros, in ps, at every corner with derates
 set clock_targets {

@@ -52,7 +52,6 @@ proc constrain {} {
   # The platform prices clock wires at a mean of all layers; the tree is routed on the upper ones
   set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use [dont_use_cells]
-  set_dont_use [get_lib_cells -quiet */$::clock_gate_dont_use]
   hook timing
 }
 
