@@ -392,12 +392,12 @@ are registers of the flow's own generate block, read through the arrays ``head``
 an array written on 128 clocks would read as a memory, which the sign-off RTL reader does not map.
 
 A flop clocked on every edge takes 1.2 fJ of internal energy an edge at TT (1.02 uW at 850 MHz for the ring
-state of release 2.1, run 026), and its 0.49 fF clock pin loads the tree. A gate's clock pin takes 2.27 fF, and
-6.17 fF for the ``DC`` masters, which the layout therefore does not use. The flow gates move 1,280 flops and 128
-synthesis gates off the free leaf nets behind 128 gates that open on about 4% of the edges. At 850 MHz the
-registers gave back 1.39 mW and the clock tree 0.74 mW, against 0.07 mW for the new gates themselves (run 027).
-The gate pulse check holds every gate's pulses to the edges on which its enable holds, in the workload,
-registers and review runs, at RTL and on both netlists (``make own-gate-pulses``).
+state of release 2.1, run 026), and its 0.49 fF clock pin loads the tree. A gate's clock pin takes 2.27 fF, or
+6.17 fF for the ``DC`` masters that the tree builder picks for gates whose flops lie far apart. The flow gates
+move 1,280 flops and 128 synthesis gates off the free leaf nets behind 128 gates that open on about 4% of the
+edges. At 850 MHz the registers gave back 1.39 mW and the clock tree 0.42 mW, against 0.15 mW for the new gates
+themselves (runs 027 and 028). The gate pulse check holds every gate's pulses to the edges on which its enable
+holds, in the workload, registers and review runs, at RTL and on both netlists (``make own-gate-pulses``).
 
 Every change of the RTL after release 2.1 (commit 83ec8fd) must keep its function. The own equivalence
 proves this before a change lands: the netlist that synthesis makes of the changed RTL is proved equal to
@@ -588,7 +588,12 @@ driver of its feed, so the tree's own nets carry no long branch to the macro row
 gated clock's tree that brings the macro nearest to the mean arrival of its domain's flops. The tree's levels
 lie about 40 ps apart, so the feed buffer then takes the size of clock buffer (BUFx4 to BUFx12f) that brings
 its macro nearest, as measured, where a size smaller than BUFx12f must keep the estimated slew at the
-macro's BUFx24 10 ps under the limit.
+macro's BUFx24 20 ps under the limit.
+
+Since release 2.2 the tree builder aims its slew at 80% of the grade's limit (48 ps and 42.4 ps), because the
+``DC`` gates that it picks for the flow gates load their leaf nets with 6.17 fF a pin, and routing added up to 8
+ps to its estimate there. Without the ``DC`` gates the flow gates' branches grow a buffer level deeper, and
+skew at SS reached 40.4 ps and 43.5 ps (run 027).
 
 The clock report measures, at every corner and in both modes, the latest arrival of the rising edge at every
 register and macro, derates included. Its targets are 40 ps of skew and 300 ps of insertion delay for
