@@ -591,8 +591,8 @@ its macro nearest, as measured, where a size smaller than BUFx12f must keep the 
 macro's BUFx24 20 ps under the limit.
 
 Since release 2.2 the tree builder aims its slew at 80% of the grade's limit (48 ps and 42.4 ps), because the
-``DC`` gates that it picks for the flow gates load their leaf nets with 6.17 fF a pin, and routing added up to 8
-ps to its estimate there. Without the ``DC`` gates the flow gates' branches grow a buffer level deeper, and
+``DC`` gates that it picks for the flow gates load their leaf nets with 6.17 fF a pin, and routing adds to its
+estimate there. Without the ``DC`` gates the flow gates' branches grow a buffer level deeper, and
 skew at SS reached 40.4 ps and 43.5 ps (run 027).
 
 The clock report measures, at every corner and in both modes, the latest arrival of the rising edge at every
