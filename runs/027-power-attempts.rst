@@ -113,8 +113,52 @@ flow's setup, hold             +38.3, +9.5 ps  +38.5, +9.7 ps
 
 The placement moved with the register names. The recovery resized 4,871 cells at 850 MHz (2,104 down, 2,536
 to a higher threshold voltage) and 4,346 at 1 GHz (2,281 down, 1,828), where attempt 2 had resized none, so the
-1 GHz grade's SLVT share fell to 11.6% from 17.7%. These layouts are the
-release's; run 028 gives their sign-off.
+1 GHz grade's SLVT share fell to 11.6% from 17.7%.
+
+Attempt 3: the clock tree
+-------------------------
+
+The first closing run of these layouts (a clean clone of ec06a9e) gave ``SIGNOFF PASS pifo_sched-850: 28
+passed``, but the own clock report failed on skew at SS: 40.4 ps at 850 MHz (latest
+``u_flowq.in_head[99]``) and 43.5 ps at 1 GHz (latest ``u_flowq.g_flow[99].flow_count[1]``), against 40 ps.
+The late arrivals by unit showed why. The flow queue's domain arrives 10 to 15 ps after the others at the
+median and spreads over 30 ps by itself (256 to 288 ps at 1 GHz), where ``u_head`` and ``u_elig`` start at
+245 to 250 ps. Without the ``DC`` masters, the builder puts a buffer level behind many flow gates, whose ten
+flops lie apart. The builder's own report agreed (``The tree of clk has a skew of 23.5 ps, and routing may add
+25.9 ps``).
+
+Each change below was a whole flow of both grades, or of the 1 GHz grade, judged by the own clock report:
+
+==========================================  ============  ============  ==================================
+change                                      skew at SS    insertion     result
+==========================================  ============  ============  ==================================
+``-max_skew`` 30 and 25 ps                  34.4, 43.2    313, 310      no effect on the tree's 17 ps;
+                                                                        insertion over 300 ps
+``-may_skew 0``, ``-useful_skew 0``         40.4, 43.5                  the same layouts: nothing is spent
+                                                                        on purpose
+``DC`` gates allowed                        35.6, 35.7    270, 274      slew 63.8 ps at a macro feed
+                                                                        (60), 54.0 ps at a flow gate (53)
+the same, ``-load_ratio 0.5``               35.6, 35.7                  the same layouts
+``DC`` gates, slew aim 80% of the limit,    35.7, 31.0    270.8, 277.8  slew 58.6 and 52.3 ps: every
+feeds 20 ps under it (commit 6f199a5)                                   target met
+==========================================  ============  ============  ==================================
+
+The ``DC`` gates cost power, so the cut fell (idle-ratio runs on the last layouts):
+
+=============================  ==============  ==============
+6f199a5                        850 MHz         1 GHz
+=============================  ==============  ==============
+full load at TT                9.640 mW        11.215 mW
+cut from release 2.1           15.2%           18.4%
+target                         9.65 mW         11.68 mW
+at SS                          8.330 mW        9.871 mW
+idle at TT, ratio              0.632 mW, 6.6%  0.830 mW, 7.4%
+flow's setup, hold             +45.1, +9.7 ps  +38.0, +8.3 ps
+=============================  ==============  ==============
+
+At 850 MHz the clock tree drew 0.13 mW and the new gates 0.08 mW more than with the ban, and the logic 0.09 mW
+more. The 850 MHz grade meets its target by 0.01 mW. These layouts are the release's; run 028 gives their
+sign-off.
 
 Not tried: a tree built to lower slew targets with fewer buffers, and scan chains stitched by clock branch.
 The target was met without them, and the hold buffers that the tree's skew adds cost under 1% of the figure.
