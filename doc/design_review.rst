@@ -803,8 +803,9 @@ problems that the work met.
      - A tree with the fewest and smallest buffers sits at the slew limit on estimated wiring, and a sizing
        stage that weakens a clock gate pushes its net over the limit.
      - serious
-     - The post-route recovery holds every register, clock gate, clock buffer and hold cell. The tree keeps
-       release 2.0's targets; the only change to it is the dont-use of the ``DC`` gates.
+     - The post-route recovery holds every register, clock gate, clock buffer and hold cell. The tree builder
+       aims its slew at 80% of the grade's limit and the macro feeds keep 20 ps under it, at placement's
+       estimate.
      - Sign-off's clocks check and the own clock report at every corner on the final layouts (run 028)
    * - P-6
      - 11.363 x 0.85 is 9.659 mW, so 9.66 mW is a cut of 14.99%.
@@ -836,9 +837,9 @@ problems that the work met.
        than the flops behind them, and the clock tree's power fell by 0.16 mW where the registers' fell by
        1.32 mW.
      - moderate
-     - The ``DC`` gates are on the layout's dont-use list, and the next ranks' synthesis gates sit behind
-       the flow gates.
-     - Run 027, attempt 2
+     - The next ranks' synthesis gates sit behind the flow gates. The ``DC`` gates were put on the layout's
+       dont-use list in attempt 2 and allowed again in attempt 3 (row P-12).
+     - Run 027, attempts 2 and 3
    * - P-11
      - In four states the flow gates' enables are unknown until the sorter's flow fields, which have no reset,
        are first loaded, so a probe of gate pulses from an unknown start reads unknown edges.
@@ -846,3 +847,13 @@ problems that the work met.
      - None in the design, whose four-state checks pass with the gates in place. The gate pulse check runs
        from a random known start of every flop.
      - ``make own-gate-pulses``; four-state checks in ``make signoff``
+   * - P-12
+     - Without the ``DC`` gates, the builder put a buffer level behind many flow gates, whose flops lie apart,
+       and the own clock report read 40.4 ps and 43.5 ps of skew at SS against 40 ps, after sign-off had
+       passed the 850 MHz layout. Tighter ``-max_skew`` did not bind the builder's 17 to 23 ps and raised
+       insertion over 300 ps.
+     - serious
+     - The ``DC`` gates are allowed again, the builder aims its slew at 80% of the limit, and the macro feeds
+       keep 20 ps under it: skew 35.7 and 31.0 ps, insertion 270.8 and 277.8 ps, slew 58.6 and 52.3 ps at SS.
+       The gates cost 0.36 mW at 850 MHz, which leaves that grade 0.01 mW under its target.
+     - Own clock report in ``make signoff`` (runs 027 and 028)
