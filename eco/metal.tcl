@@ -157,7 +157,12 @@ proc move_pin {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set changed [$old getName] 1
+    # From release 2.0 the flow also marks each group's tie net dont-touch, which bars taking a pin off it, so
+    # the mark is lifted for the move and put back
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $held
   }
   $iterm connect $net
   dict set changed [$net getName] 1
