@@ -298,6 +298,11 @@ def check(args):
                 f"{len(tcl_list(settings['spare_group']))} gates")
     prefix = settings["spare_prefix"]
     columns, rows = SPARE_GROUPS
+    # A metal ECO takes the spares that it binds off their ties
+    bound = set()
+    if args.bound_spares:
+        with open(args.bound_spares) as handle:
+            bound = {line.split("\t")[2] for line in list(handle)[1:] if line.strip()}
     spare_problems = []
     groups_found = 0
     for column in range(columns):
@@ -321,6 +326,8 @@ def check(args):
             tie_nets = {net_of.get((f"{group}_tie", pin)) for pin in outputs(f"{group}_tie")} - {None}
             for index in range(1, SPARE_GATES + 1):
                 name = f"{group}_{index}"
+                if name in bound:
+                    continue
                 for pin, info in masters[components[name]["master"]]["pins"].items():
                     if info["use"] != "SIGNAL":
                         continue
@@ -337,8 +344,13 @@ def check(args):
              and int(name[len(prefix):].split("_")[0]) > columns * rows]
     if extra:
         spare_problems.append(f"{len(extra)} spare cells beyond the grid, first {extra[0]}")
+    unknown = sorted(name for name in bound if not re.fullmatch(rf"{re.escape(prefix)}\d+_\d+", name)
+                     or name not in components)
+    if unknown:
+        spare_problems.append(f"{len(unknown)} bound cells are no spares, first {unknown[0]}")
     report.item("spares", not spare_problems and groups_found == columns * rows,
                 f"{groups_found} of {columns * rows} groups" +
+                (f", {len(bound)} spares bound by the ECO" if bound else "") +
                 (f", {len(spare_problems)} problems, first {spare_problems[0]}" if spare_problems else ""))
 
     # PINS
@@ -462,6 +474,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="the floorplan stage's record (JSON)")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF files")
+    parser.add_argument("--bound-spares", help="a metal ECO's binding report, whose third column names the spares used")
     args = parser.parse_args()
     try:
         report = check(args)

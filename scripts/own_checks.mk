@@ -56,6 +56,9 @@ own-checks:
 # 65% of the floorplan record, the macro row, the spare grid, the pin sides and the chains
 OWN_LAYOUT_CHECK = python3 scripts/check_layout.py --settings flow/settings.tcl \
   --floorplan $(FROZEN_BUILD)/layout/reports/floorplan.json $(foreach lef,$(CELL_LEFS) $(MACRO_LEF),--lef $(lef))
+ifeq ($(METAL),1)
+OWN_LAYOUT_CHECK += --bound-spares $(LAYOUT)/reports/metal_binding.txt
+endif
 own-utilization:
 	$(call own-run,utilization,sh -c '$(OWN_UTILIZATION) --def $(OWN_DEF) && $(OWN_LAYOUT_CHECK) --def $(OWN_DEF)')
 
