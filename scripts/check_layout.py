@@ -220,9 +220,9 @@ def check(args):
             used += master["size"][0] * master["size"][1]
     utilization = used / core_area
     planned = floorplan["utilization"]
-    # The outline was sized on the 850 MHz grade's netlist; the 1 GHz grade's, 1.7% more cells, may take up to
-    # one point more of it
-    report.item("outline", UTILIZATION - 0.005 <= floorplan["floorplan_utilization"] <= UTILIZATION + 0.01,
+    # The outline was sized on release 2.0's 850 MHz netlist; the 1 GHz grade's, 1.7% more cells, may take up to
+    # one point more of it, and release 2.2's clock gates with their enables, on the same outline, one more
+    report.item("outline", UTILIZATION - 0.005 <= floorplan["floorplan_utilization"] <= UTILIZATION + 0.02,
                 f"{100 * floorplan['floorplan_utilization']:.1f}% of the core used at the floorplan, "
                 f"{100 * UTILIZATION:.0f}% planned")
     report.item("utilization", UTILIZATION - 0.01 <= utilization <= planned + UTILIZATION_GROWTH,
