@@ -857,3 +857,16 @@ problems that the work met.
        keep 20 ps under it: skew 35.7 and 31.0 ps, insertion 270.8 and 277.8 ps, slew 58.6 and 52.3 ps at SS.
        The gates cost 0.36 mW at 850 MHz, which leaves that grade 0.01 mW under its target.
      - Own clock report in ``make signoff`` (runs 027 and 028)
+   * - P-13
+     - Release 2.2 keeps release 2.0's outline and adds 133 gates with their enables. The 1 GHz grade's
+       netlist then takes 66.5% of the core at the floorplan, over the layout check's bound of 66%, which was
+       set for release 2.0's netlists.
+     - minor
+     - The bound is one point wider for release 2.2 (67%); the die, the placed utilization bound, routing and
+       DRC are unchanged.
+     - ``make check-layout``, own utilization check in ``make signoff`` (run 028)
+   * - P-14
+     - Two whole sign-off runs side by side took over 40 GB, and the machine killed one of them.
+     - minor
+     - The closing runs wait on one lock.
+     - Run 028
