@@ -14,12 +14,12 @@ PERIOD_NS := $(PERIOD_NS_$(GRADE))
 export PIFO_GRADE := $(GRADE)
 
 # RELEASES
-# Release 2.0 builds each grade's layout in build/GRADE from the sources, which hold the function of releases
-# 1.2 and 1.3. Releases 1.0 to 1.3 are rebuilt from their own commits: make rebuild-1.x (RELEASES, below).
-# A metal-only ECO on the release 2.0 layout takes a patch and a fragment by name:
+# Release 2.2 builds each grade's layout in build/GRADE from the sources, which hold the function of releases
+# 1.2 to 2.1. Releases 1.0 to 2.1 are rebuilt from their own commits: make rebuild-1.x and rebuild-2.x
+# (EARLIER RELEASES, below). A metal-only ECO on the release layout takes a patch and a fragment by name:
 #   make METAL=1 METAL_PATCH=eco/NAME.patch METAL_FRAGMENT=eco/NAME.fragment METAL_REGISTERS='cells' finish
 # where the registers are those whose next state the fragment changes, as cell names of the netlist.
-# builds the patched copy's results in build/GRADE/metal, from the release 2.0 final database.
+# builds the patched copy's results in build/GRADE/metal, from the release's final database.
 FROZEN_BUILD := build/$(GRADE)
 METAL_BUILD := $(FROZEN_BUILD)/metal
 METAL ?= 0

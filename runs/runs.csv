@@ -33,3 +33,13 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 024,2026-12-26,e3034f8,signoff 1000,62.9,,8.8,0,0,10710
 025,2026-12-26,da1d905,signoff 850,65.3,,8.0,0,0,10510
 025,2026-12-26,da1d905,signoff 1000,62.9,,8.8,0,0,10710
+027,2026-12-26,f629f26,attempt 1 final 850,50.5,0.0,8.7,,,
+027,2026-12-26,f629f26,attempt 1 final 1000,46.4,0.0,9.6,,,
+027,2026-12-26,48ff370,attempt 2 final 850,27.7,0.0,8.9,,,
+027,2026-12-26,48ff370,attempt 2 final 1000,28.8,0.0,8.7,,,
+027,2026-12-26,39b1a88,release RTL final 850,38.3,0.0,9.5,,,
+027,2026-12-26,39b1a88,release RTL final 1000,38.5,0.0,9.7,,,
+027,2026-12-26,6f199a5,attempt 3 final 850,45.1,0.0,9.7,,,
+027,2026-12-26,6f199a5,attempt 3 final 1000,38.0,0.0,8.3,,,
+028,2026-12-26,b210e0b,signoff 850,65.25,,9.6,0,0,10862
+028,2026-12-26,b210e0b,signoff 1000,50.1,,8.0,0,0,11003
