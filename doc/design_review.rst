@@ -870,3 +870,12 @@ problems that the work met.
      - minor
      - The closing runs wait on one lock.
      - Run 028
+   * - P-15
+     - Commit 39b1a88 moved each flow's head, count and next rank into registers of the flow's generate block,
+       so that sign-off's RTL reader maps no memory. The equivalence with release 2.1's RTL, which had passed on
+       commit 353ec68 (1,569 of 1,569 points), then ends with no answer at both grades: the checker finds no
+       relation between the registers, whose names and grouping changed.
+     - moderate
+     - None yet: the step stays open in the README. The logic behind the registers is attempt 2's, the bench
+       and sign-off's function checks pass, and the final netlists are proved equal to the release RTL.
+     - ``make equiv-previous`` (no answer), run 028

@@ -19,8 +19,8 @@ recording runs one after another on one lock, each with ``-j 8``:
       SIGNOFF PASS pifo_sched-1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 - ``signoff run signoff/pifo_sched.toml -D grade=850 --release`` (18:27 to 19:04, beside the 1 GHz grade's
-  recording run and own checks; mutants 86.7% and control 80% (survivor 110 as well)), each release run into
-  a folder of its own, with the release bars set and the record compared with the new rows of
+  recording run and own checks; mutants 86.7% and control 80% (survivor 110 as well)), each release run into a
+  folder of its own, with the release bars set and the record compared with the new rows of
   ``runs/signoff.csv``::
 
       SIGNOFF PASS pifo_sched-850: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -57,12 +57,12 @@ ps        +62.9 ps         +50.1 ps hold at FF (sign-off)                     +8
 +8.0 ps hold into the macros at FF                +23.0 ps         +26.2 ps         +27.4 ps +29.7 ps clock skew,
 insertion at SS               33.4, 272.2 ps   35.7, 270.8 ps   27.7, 269.4 ps   31.0, 277.8 ps clock slew at SS
 (limit)                  52.1 ps (60)     58.6 ps (60)     47.5 ps (53)     52.3 ps (53) cells placed, after
-synthesis             55,274, 46,821   59,488, 48,778   57,508, 48,241   61,168, 49,245 cell area
-7,700.9 um2      8,053.0 um2      7,900.8 um2      8,194.3 um2 SLVT share 4.0%             6.0%             13.8%
-12.7% wire length                               352,562 um 371,804 um       354,773 um       402,830 um static
-drop, VSS and VDD                  1.27%, 1.09%     1.27%, 1.09%     1.40%, 1.20%     1.40%, 1.20% mutants, all
-and control (recording)      96.7%, 85%       86.7%, 85% 96.7%, 85%       86.7%, 80% rtl check points left to
-random cycles    169              220              290 253
+synthesis             55,274, 46,821   59,488, 48,778   57,508, 48,241   61,168, 49,245 cell area 7,700.9 um2
+8,053.0 um2      7,900.8 um2      8,194.3 um2 SLVT share 4.0%             6.0%             13.8% 12.7% wire
+length                               352,562 um 371,804 um       354,773 um       402,830 um static drop, VSS and
+VDD                  1.27%, 1.09%     1.27%, 1.09%     1.40%, 1.20%     1.40%, 1.20% mutants, all and control
+(recording)      96.7%, 85%       86.7%, 85% 96.7%, 85%       86.7%, 80% rtl check points left to random cycles
+169              220              290 253
 ========================================  ===============  ===============  ===============  ===============
 
 The release 2.1 figures are runs 024 and 025's. Setup at 1 GHz fell by 12.8 ps: the worst paths are the take loop
@@ -104,6 +104,11 @@ synthesis, root and new gates 0.697 to 0.720 and 0.787 to 0.761; all other cells
 What was not run or stays open
 ------------------------------
 
+- ``make equiv-previous`` on the release RTL (19:35, both grades) ended with no answer: ``verdict INCONCLUSIVE
+  (not_checked): no proof and no difference was found: no relation between the registers was found``, 0 of 1,569
+  points. It had proved 1,569 of 1,569 points on commit 353ec68's RTL, before commit 39b1a88 moved each flow's
+  registers into its generate block (review row P-15). ``make equiv-previous-bad`` failed at ``ahb_hrdata[1]``,
+  as it must. The synthesized netlists of these runs are byte-identical to the closing runs'.
 - ``make equiv-mutants`` and ``make equiv-bounded`` were not run on release 2.2's netlists: their tied pins name
   release 2.1's netlists.
 - The metal-only ECO demonstration (run 029) ran on the layouts of run 027's attempt 2 (md5 96817daf and

@@ -76,10 +76,14 @@ the recorded rows.
 
 Verification of the change:
 
-- Equivalence: `make equiv-previous` proves the synthesized netlist of release 2.2's RTL equal to release 2.1's
-  RTL at every output and every macro pin in every cycle (1,569 of 1,569 points at both grades), and `make
-  equiv-previous-bad` fails the same proof against release 1.3's RTL, as it must. The own equivalence of each
-  final netlist with release 2.2's RTL, in `make signoff`, proves 1,968 of 1,968 points.
+- Equivalence: `make equiv-previous` proved the synthesized netlist of commit 353ec68's RTL (attempt 2's gates)
+  equal to release 2.1's RTL at every output and every macro pin in every cycle, 1,569 of 1,569 points at both
+  grades. On the release RTL, in which commit 39b1a88 holds each flow's head, count and next rank in registers of
+  the flow's generate block with the same logic, the same check ends with no answer at both grades (no relation
+  found between the registers, 0 of 1,569 points compared), so that step stays open (see below). `make
+  equiv-previous-bad` fails against release 1.3's RTL, as it must (a difference at `ahb_hrdata[1]`). The own
+  equivalence of each final netlist with release 2.2's RTL, in `make signoff`, proves 1,968 of 1,968 points, and
+  sign-off's rtl check passes.
 - Gate pulses: `make own-gate-pulses` runs the workload, registers and review runs under a probe that holds each
   of the 133 gates to the edges on which its specified enable holds, at RTL and on the synthesized and final
   netlists; the flow gates open on 4.0% of the root clock's edges at full load. Its bad cases (a flow gate held
@@ -99,8 +103,8 @@ pulse check and the idle clock-gate check. Control survivors 91, 92, 106 and 110
 explained (power only, an AHB-Lite protocol violation, a reset that no output shows).
 
 What is closed: the standard-cell power targets of both grades, with every other target of release 2.0 held on
-its outline, pins and macro places; review rows P-1 to P-14; the equivalence of the changed RTL with release
-2.1's; the gate pulse check with its bad cases and mutants; releases 2.0 and 2.1 rebuilt from their commits.
+its outline, pins and macro places; review rows P-1, P-2 and P-4 to P-14, and P-3 up to commit 353ec68 (row
+P-15); the gate pulse check with its bad cases and mutants; releases 2.0 and 2.1 rebuilt from their commits.
 
 What is open or rests on estimates:
 
@@ -110,6 +114,10 @@ What is open or rests on estimates:
 - The levers that the plan ranked below the gates were taken only in part: the tree was not rebuilt with fewer
   buffers, and scan chains were not stitched again by clock branch (hold buffers 4,350 and 4,115, against 2,726
   and 2,508 in release 2.1, drawing 0.16 and 0.17 mW); no bus into the macros is held.
+- The equivalence of the release RTL with release 2.1's RTL is not proved: the check ends with no answer once the
+  registers of each flow moved into its generate block (commit 39b1a88), and was proved only for the RTL before
+  that move (353ec68). The bench, sign-off's function checks and the own equivalence of the netlists with the
+  release RTL pass.
 - `make equiv-mutants` and `make equiv-bounded` were not run on release 2.2's netlists: the tied pins of
   tests/equiv/mutants.txt name release 2.1's netlists.
 - The metal-only ECO targets were run (runs/029, an ID demonstration through seven spare gates) on the layouts of
