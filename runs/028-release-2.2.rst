@@ -111,7 +111,7 @@ What was not run or stays open
   as it must. The synthesized netlists of these runs are byte-identical to the closing runs'.
 - ``make equiv-mutants`` and ``make equiv-bounded`` were not run on release 2.2's netlists: their tied pins name
   release 2.1's netlists.
-- The metal-only ECO demonstration (run 029) ran on the layouts of run 027's attempt 2 (md5 96817daf and
-  1a3a4f3e), not on these; the released layouts' spare grid is the same (40 of 40 groups, 400 gates on their
-  ties).
+- The metal-only ECO demonstration (run 029) ran on the layouts of commit 39b1a88, before attempt 3 changed the
+  clock tree (md5 96817daf and 1a3a4f3e), not on these; the released layouts' spare grid is the same (40 of 40
+  groups, 400 gates on their ties).
 - The 850 MHz grade meets its power target by 0.01 mW.

@@ -121,9 +121,9 @@ What is open or rests on estimates:
 - `make equiv-mutants` and `make equiv-bounded` were not run on release 2.2's netlists: the tied pins of
   tests/equiv/mutants.txt name release 2.1's netlists.
 - The metal-only ECO targets were run (runs/029, an ID demonstration through seven spare gates) on the layouts of
-  the second attempt, not on the released ones, with a whole sign-off at 1 GHz only (29 passed; `record` failed
-  against release 1.3's rows) and a subset at 850 MHz. `make METAL=1 finish` in a fresh build folder needs the
-  patched copy's design description made first.
+  commit 39b1a88 (before attempt 3 changed the clock tree), not on the released ones, with a whole sign-off at 1
+  GHz only (29 passed; `record` failed against release 1.3's rows) and a subset at 850 MHz. `make METAL=1 finish`
+  in a fresh build folder needs the patched copy's design description made first.
 - The gate pulse check runs from a random known start, so it does not see unknown values through the gates; the
   four-state checks do.
 - Sign-off's rtl check leaves some compare points to 20,000 random cycles (220 of 32,391 at 850 MHz, 253 at 1
