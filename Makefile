@@ -508,10 +508,12 @@ equiv: $(FINAL).def
 	$(call equiv-run,$(FINAL).v)
 
 # Each tied pin of tests/equiv/mutants.txt, one for each group of points that sign-off's rtl check leaves to
-# random cycles, must fail the equivalence check; about 2.5 hours on 4 threads, so it runs at a release
+# random cycles, must fail the equivalence check; about 3.7 hours one at a time on 8 threads (release 2.1, 1 GHz), so it runs
+# at a release, EQUIV_MUTANTS_JOBS checks at once
+EQUIV_MUTANTS_JOBS ?= 2
 .PHONY: equiv-mutants
 equiv-mutants: equiv
-	$(call equiv-mutants-run)
+	$(call equiv-mutants-run) --jobs $(EQUIV_MUTANTS_JOBS)
 
 # The tied pins that the equivalence check leaves with no answer get a bounded check from reset each, which must
 # find the difference (make equiv-bounded), and the same check on the netlist with no pin tied must fail

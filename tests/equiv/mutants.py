@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import os
 import re
 import shutil
@@ -92,6 +93,7 @@ def main():
     parser.add_argument("--work", required=True, help="an own folder, emptied first")
     parser.add_argument("--run", required=True, help="the check's command line, run in each mutant's folder")
     parser.add_argument("--differs", type=int, required=True, help="the exit code of a found difference")
+    parser.add_argument("--jobs", type=int, default=1, help="checks that run at once")
     args = parser.parse_args()
 
     try:
@@ -108,11 +110,12 @@ def main():
         return 1
 
     # ONE FOLDER EACH
-    # The checker takes no link in a path, so the inputs are hard links beside a new netlist.
+    # The checker takes no link in a path, so the inputs are hard links beside a new netlist. With --jobs N, N
+    # checks run at once; each entry's folder, command and verdict are the same as in a run of one at a time.
     shutil.rmtree(args.work, ignore_errors=True)
     os.makedirs(args.work)
-    missed = 0
-    for number, ((instance, pin, value), text) in enumerate(zip(mutants, edited), 1):
+
+    def check(number, instance, pin, value, text):
         folder = os.path.join(os.path.realpath(args.work), f"m{number:02d}")
         link_tree(os.path.join(args.job, "in"), os.path.join(folder, "in"))
         os.remove(os.path.join(folder, "in", "netlist.v"))
@@ -127,9 +130,14 @@ def main():
             verdict = "caught"
         else:
             verdict = "MISSED" if status == 0 else f"NOT DECIDED (exit {status})"
-            missed += 1
         print(f"m{number:02d} {instance}/{pin} = {value}: {verdict} in {seconds:.0f} s", flush=True)
         shutil.rmtree(os.path.join(folder, "in"))
+        return verdict == "caught"
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(check, number, instance, pin, value, text)
+                   for number, ((instance, pin, value), text) in enumerate(zip(mutants, edited), 1)]
+        missed = sum(1 for future in futures if not future.result())
 
     print(f"{len(mutants) - missed} of {len(mutants)} mutants rejected")
     if missed:
