@@ -520,9 +520,22 @@ equiv-mutants: equiv
 # (make equiv-bounded-bad)
 include tools/equiv_bounded.mk
 
-# Every RTL change after release 2.1 is proved equal to release 2.1's RTL (make equiv-previous), and the same
-# proof against release 1.3's RTL must fail (make equiv-previous-bad)
+# The release RTL is proved equal to release 2.1's RTL through a copy of the synthesized netlist renamed to
+# release 2.1's register names (make equiv-previous), and the same proof must find a difference against release
+# 1.3's RTL and against a copy of the release RTL with one flow's count changed (make equiv-previous-bad)
 include tools/equiv_previous.mk
+
+# The renaming refuses each bad rule list of tests/equiv/rename_bad (two registers to one name, a name that is
+# taken, a count not met, a cell that is no flip-flop) and a copy in which two connections traded places
+RENAME_BAD_RULES := $(sort $(wildcard tests/equiv/rename_bad/*.txt))
+.PHONY: rename-bad
+rename-bad: $(SYNTH_NETLIST)
+	@test -n "$(RENAME_BAD_RULES)" || { echo "rename-bad: no bad case in tests/equiv/rename_bad"; exit 1; }
+	@mkdir -p $(BUILD)/cases/rename-bad
+	@for case in $(RENAME_BAD_RULES) fault; do \
+	  if [ $$case = fault ]; then options="--rules $(PREVIOUS_NAMES) --fault connection"; else options="--rules $$case"; fi; \
+	  if python3 scripts/rename_registers.py --netlist $(SYNTH_NETLIST) $$options --out $(BUILD)/cases/rename-bad/copy.v; \
+	  then echo "rename-bad: $$case passed"; exit 1; else echo "rename-bad: $$case refused, as it must"; fi; done
 
 FORCE:
 
@@ -561,13 +574,30 @@ rebuild-2.x:
 	  ( cd build/releases && grep " $$commit/build/$(GRADE)/" $(CURDIR)/releases/released.md5 | md5sum -c ) || exit 1; \
 	done
 
+# DOCUMENTS
+# Every reStructuredText file of doc/, runs/ and tools/ parses with docutils with no warning or error, and no row of
+# a simple table holds two rows joined by a rewrap (make check-docs). Each bad case of tests/rst, a malformed table
+# and two joined rows, must fail the same check (make check-docs-bad).
+DOC_FILES := $(sort $(wildcard doc/*.rst runs/*.rst tools/*.rst))
+DOC_BAD_CASES := $(sort $(wildcard tests/rst/*.rst))
+.PHONY: check-docs check-docs-bad
+check-docs:
+	python3 scripts/check_rst.py $(DOC_FILES)
+
+check-docs-bad:
+	@test -n "$(DOC_BAD_CASES)" || { echo "check-docs-bad: no bad case in tests/rst"; exit 1; }
+	@for case in $(DOC_BAD_CASES); do \
+	  if python3 scripts/check_rst.py $$case; then echo "check-docs-bad: $$case passed"; exit 1; \
+	  else echo "check-docs-bad: $$case failed, as it must"; fi; done
+
 # CONTINUOUS INTEGRATION
-# Every landing: sign-off's function checks of the sources (mutants at the 850 MHz grade's period, the rest at
-# both grades'), and beside them the flow with the floorplan check and its bad case, the early sign-off of the
-# placed layout, the hand-off views with their check and its bad case, the resets from random start states,
-# the bench at both grades' periods and in the drift runs, the hand-made mutants, the idle clock-gate check and
-# the gate pulse check at RTL at both grades, and equivalence of the placed netlist with the RTL. All parts
-# always run to the end, and any one failing fails the whole.
+# Every landing: the document check and its bad cases, the register renaming's bad cases, sign-off's function
+# checks of the sources (mutants at the 850 MHz grade's period, the rest at both grades'), and beside them the
+# flow with the floorplan check and its bad case, the early sign-off of the placed layout, the hand-off views with
+# their check and its bad case, the resets from random start states, the bench at both grades' periods and in the
+# drift runs, the hand-made mutants, the idle clock-gate check and the gate pulse check at RTL at both grades, and
+# equivalence of the placed netlist with the RTL. All parts always run to the end, and any one failing fails the
+# whole.
 CI_OUT := $(BUILD)/signoff/ci
 CI_FUNCTION_LOG := $(BUILD)/ci-function.log
 CI_CHECKS := lock,design,bench,coverage
@@ -595,7 +625,7 @@ ci-function:
 function-checks: $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 4 --out $(CI_OUT)
 
-ci-layout: check-layout check-bad-case early views-bad-case bench-random-start ci-bench
+ci-layout: check-docs check-docs-bad rename-bad check-layout check-bad-case early views-bad-case bench-random-start ci-bench
 	$(call equiv-run,$(LAYOUT)/3_place.v)
 
 # Every RTL change lands only when the locked bench passes at the period of each grade, and at a period that

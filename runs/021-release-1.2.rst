@@ -75,15 +75,15 @@ cells after the ECO (flow's count, fill aside)      54,902           58,410
 Sign-off's ``[frozen]`` check of each ECO layout against its frozen final DEF passed on all 11 items (ports,
 pins, pin order, outline, clock tree, placement, and the layers V7, M8, V8 and M9):
 
-==================================  ===============  ===============
-``[frozen]`` figure                 850 MHz grade    1 GHz grade
-==================================  ===============  ===============
-cells_added (patch, repair, spares) 836              815
-cells_removed (swept, all excepted) 81               85
-cells_resized                       0                0
-cells_moved                         0                0
-nets_rerouted                       1,037            960
-==================================  ===============  ===============
+=====================================  ===============  ===============
+``[frozen]`` figure                    850 MHz grade    1 GHz grade
+=====================================  ===============  ===============
+cells_added (patch, repair, spares)    836              815
+cells_removed (swept, all excepted)    81               85
+cells_resized                          0                0
+cells_moved                            0                0
+nets_rerouted                          1,037            960
+=====================================  ===============  ===============
 
 Of the cells added, 440 are spares (the census counts them as their own group: 440 RVT cells, no register,
 clock gate or SLVT cell) and the rest the patch with its repair cells. The router reroutes more nets than the

@@ -64,19 +64,19 @@ idle at TT, ratio              0.623 mW, 6.8%  0.829 mW, 7.3%
 By class, from a per-instance report of each final layout with the workload's activity at TT (the session of
 run 026; classes by instance name and master, sums equal to the idle-ratio figures), in mW:
 
-==============  =======  =======  =======  =======  =======  =======
-class           850 2.1  850 2.2  change   1G 2.1   1G 2.2   change
-==============  =======  =======  =======  =======  =======  =======
-registers       4.245    2.854    -1.392   4.969    3.335    -1.634
-clock tree      3.588    2.851    -0.737   4.464    3.681    -0.783
-synthesis gates 0.683    0.557    -0.126   0.770    0.658    -0.113
-new gates       0        0.071    +0.071   0        0.075    +0.075
-root gates      0.014    0.015    0        0.017    0.017    0
-hold buffers    0.119    0.142    +0.023   0.162    0.158    -0.004
-repair buffers  1.535    1.442    -0.093   1.757    1.795    +0.039
-other buffers   0.277    0.283    +0.006   0.362    0.389    +0.026
-logic           0.901    0.895    -0.006   1.241    1.262    +0.021
-==============  =======  =======  =======  =======  =======  =======
+===============  =======  =======  =======  =======  =======  =======
+class            850 2.1  850 2.2  change   1G 2.1   1G 2.2   change
+===============  =======  =======  =======  =======  =======  =======
+registers        4.245    2.854    -1.392   4.969    3.335    -1.634
+clock tree       3.588    2.851    -0.737   4.464    3.681    -0.783
+synthesis gates  0.683    0.557    -0.126   0.770    0.658    -0.113
+new gates        0        0.071    +0.071   0        0.075    +0.075
+root gates       0.014    0.015    0        0.017    0.017    0
+hold buffers     0.119    0.142    +0.023   0.162    0.158    -0.004
+repair buffers   1.535    1.442    -0.093   1.757    1.795    +0.039
+other buffers    0.277    0.283    +0.006   0.362    0.389    +0.026
+logic            0.901    0.895    -0.006   1.241    1.262    +0.021
+===============  =======  =======  =======  =======  =======  =======
 
 The tree has more buffers (743 against 324 at 850 MHz) because the smaller gates get buffers behind them,
 and still draws 0.74 mW less. Hold repair added 1,446 buffers at 850 MHz and 1,832 at 1 GHz, which switch with

@@ -46,24 +46,26 @@ the recording runs waited on one lock.
 Release 2.1 against release 2.2
 -------------------------------
 
-========================================  ===============  ===============  ===============  ===============
-figure                                    850 MHz 2.1      850 MHz 2.2      1 GHz 2.1        1 GHz 2.2
-========================================  ===============  ===============  ===============  ===============
-standard cells at full load, TT           11.363 mW        9.640 mW         13.742 mW        11.215 mW the same
-at SS                            9.634 mW         8.330 mW         11.884 mW        9.871 mW idle at TT, ratio
-0.809 mW, 7.1%   0.632 mW, 6.6%   1.013 mW, 7.4%   0.830 mW, 7.4% sign-off's power (macros' estimate in)    68.89
-mW         67.66 mW         76.24 mW         74.42 mW setup at SS (sign-off)                    +65.3 ps +65.25
-ps        +62.9 ps         +50.1 ps hold at FF (sign-off)                     +8.0 ps          +9.6 ps +8.8 ps
-+8.0 ps hold into the macros at FF                +23.0 ps         +26.2 ps         +27.4 ps +29.7 ps clock skew,
-insertion at SS               33.4, 272.2 ps   35.7, 270.8 ps   27.7, 269.4 ps   31.0, 277.8 ps clock slew at SS
-(limit)                  52.1 ps (60)     58.6 ps (60)     47.5 ps (53)     52.3 ps (53) cells placed, after
-synthesis             55,274, 46,821   59,488, 48,778   57,508, 48,241   61,168, 49,245 cell area 7,700.9 um2
-8,053.0 um2      7,900.8 um2      8,194.3 um2 SLVT share 4.0%             6.0%             13.8% 12.7% wire
-length                               352,562 um 371,804 um       354,773 um       402,830 um static drop, VSS and
-VDD                  1.27%, 1.09%     1.27%, 1.09%     1.40%, 1.20%     1.40%, 1.20% mutants, all and control
-(recording)      96.7%, 85%       86.7%, 85% 96.7%, 85%       86.7%, 80% rtl check points left to random cycles
-169              220              290 253
-========================================  ===============  ===============  ===============  ===============
+======================================  ==============  ==============  ==============  ==============
+figure                                  850 MHz 2.1     850 MHz 2.2     1 GHz 2.1       1 GHz 2.2
+======================================  ==============  ==============  ==============  ==============
+standard cells at full load, TT         11.363 mW       9.640 mW        13.742 mW       11.215 mW
+the same at SS                          9.634 mW        8.330 mW        11.884 mW       9.871 mW
+idle at TT, ratio                       0.809 mW, 7.1%  0.632 mW, 6.6%  1.013 mW, 7.4%  0.830 mW, 7.4%
+sign-off's power (macros' estimate in)  68.89 mW        67.66 mW        76.24 mW        74.42 mW
+setup at SS (sign-off)                  +65.3 ps        +65.25 ps       +62.9 ps        +50.1 ps
+hold at FF (sign-off)                   +8.0 ps         +9.6 ps         +8.8 ps         +8.0 ps
+hold into the macros at FF              +23.0 ps        +26.2 ps        +27.4 ps        +29.7 ps
+clock skew, insertion at SS             33.4, 272.2 ps  35.7, 270.8 ps  27.7, 269.4 ps  31.0, 277.8 ps
+clock slew at SS (limit)                52.1 ps (60)    58.6 ps (60)    47.5 ps (53)    52.3 ps (53)
+cells placed, after synthesis           55,274, 46,821  59,488, 48,778  57,508, 48,241  61,168, 49,245
+cell area                               7,700.9 um2     8,053.0 um2     7,900.8 um2     8,194.3 um2
+SLVT share                              4.0%            6.0%            13.8%           12.7%
+wire length                             352,562 um      371,804 um      354,773 um      402,830 um
+static drop, VSS and VDD                1.27%, 1.09%    1.27%, 1.09%    1.40%, 1.20%    1.40%, 1.20%
+mutants, all and control (recording)    96.7%, 85%      86.7%, 85%      96.7%, 85%      86.7%, 80%
+rtl check points left to random cycles  169             220             290             253
+======================================  ==============  ==============  ==============  ==============
 
 The release 2.1 figures are runs 024 and 025's. Setup at 1 GHz fell by 12.8 ps: the worst paths are the take loop
 (``u_sched.entries[0]`` to the insert register, 50.0 ps in the team's timer), whose candidate lookup reads count
@@ -88,13 +90,15 @@ mW and from 4.008 to 2.366 mW at TT. The report's first lines at 850 MHz::
 
 Setup at SS and hold at FF by class of endpoint, worst slack in ps (``make record``, the team's timer):
 
-=========  ===========  ===========  ===========  ===========
-class      850 setup    850 hold     1G setup     1G hold
-=========  ===========  ===========  ===========  ===========
-macro      79.3         26.2         52.5         29.7 u_flowq    101.0        9.7          61.9         10.2
-u_head     61.8         9.8          50.8         9.9 u_rank     71.2         9.7          66.8         7.9
-u_sched    74.2         10.0         50.0         8.8
-=========  ===========  ===========  ===========  ===========
+=======  =========  ========  ========  =======
+class    850 setup  850 hold  1G setup  1G hold
+=======  =========  ========  ========  =======
+macro    79.3       26.2      52.5      29.7
+u_flowq  101.0      9.7       61.9      10.2
+u_head   61.8       9.8       50.8      9.9
+u_rank   71.2       9.7       66.8      7.9
+u_sched  74.2       10.0      50.0      8.8
+=======  =========  ========  ========  =======
 
 Power by class at TT full load (the per-instance session of run 026 on the same layouts and dumps, mW): registers
 4.245 to 2.854 (850 MHz) and 4.969 to 3.336 (1 GHz); clock tree buffers 3.588 to 3.168 and 4.464 to 3.571;
