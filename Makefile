@@ -379,6 +379,16 @@ $(METAL_BUILD)/design.json: design.json $(METAL_PATCH) $(METAL_SOURCES) scripts/
 	python3 scripts/eco_copy.py --design design.json --patch $(METAL_PATCH) --clock clk --period-ns $(PERIOD_NS) \
 	  --out $(METAL_BUILD)
 
+ifeq ($(METAL),1)
+# The patched copy's file list is read from its description when the Makefile is read. So that an empty build
+# folder needs no step by hand, the Makefile includes a file that make makes after the copy and its description,
+# and make then reads the Makefile again with the copy in place. The file holds comments only.
+$(METAL_BUILD)/design.mk: $(METAL_BUILD)/design.json
+	@echo "# Made by make after the patched copy and its description; included so that make makes them before" > $@
+	@echo "# it reads the copy's file list. It holds nothing else." >> $@
+include $(METAL_BUILD)/design.mk
+endif
+
 EARLY_OUT := $(BUILD)/signoff/early
 early: $(PLACE_DB) $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/3_place.def --out $(EARLY_OUT)

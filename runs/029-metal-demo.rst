@@ -5,7 +5,8 @@ Release 2.2 keeps release 2.0's spare grid (40 groups of ten gates, each group o
 patch has yet been made for its layouts. To show that ``make METAL=1`` still works on them, we made a small
 change that needs spare gates and took it through the metal targets at both grades. The change sets the
 ``ID`` register to 0x5046_0103 (``eco/demo_id.patch``, RTL and bench, and ``eco/demo_id.fragment``). It is a
-test of the targets and no release change. ``rtl/`` on the branch is main's, and the patch applies only to
+test of the targets and no release change. The patch and fragment are held in commit 938dc57; release 2.3 took
+them out of ``eco/``, which holds ECO scripts only (run 030). ``rtl/`` on the branch is main's, and the patch applies only to
 the copy of the sources in ``build/GRADE/metal/src``.
 
 Synthesis folds the ID constant into the response's read multiplexer, so no tie or constant net is left to
@@ -174,7 +175,7 @@ Problems
 - ``make METAL=1 finish`` in a fresh build folder needs ``build/GRADE/metal/design.json`` first, since the
   RTL file list is read from it when the Makefile is parsed. It was made with ``make METAL=1 ...
   build/GRADE/metal/design.json``. Release 1.3 had a ``metal-sources`` target for this, which the current
-  Makefile lacks.
+  Makefile lacks. Release 2.3 mends it: make makes the copy and its description first (run 030).
 - The first whole sign-off of the 850 MHz grade ended with exit 143 (SIGTERM) at 15:07, four minutes in, from
   outside this run. Other sign-off runs on the machine then held the lock until 15:48. The second ended with
   exit 137 at 16:52, killed for memory, and a third could not finish by 17:30, so the 850 MHz grade has no

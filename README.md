@@ -180,7 +180,8 @@ idle ratio's dumps), `make own-gate-pulses`, `make groute` and `make congestion`
 (each own check failing on a bad input), `make rebuild-2.x` and `make rebuild-1.x`, and a metal-only ECO on the
 release layout: `make METAL=1 METAL_PATCH=eco/NAME.patch METAL_FRAGMENT=eco/NAME.fragment METAL_REGISTERS='cells'
 finish` (then `signoff`, `metal-record`), with the spare binding, held-wiring route and splice of release 1.3
-(runs/029 runs it with `eco/demo_id.patch`).
+(runs/029 ran it with a demonstration patch, held in commit 938dc57; run 030 ran it again from a patch kept outside
+the repository).
 
 ## Hand-off views
 
