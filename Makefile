@@ -14,8 +14,9 @@ PERIOD_NS := $(PERIOD_NS_$(GRADE))
 export PIFO_GRADE := $(GRADE)
 
 # RELEASES
-# Release 2.2 builds each grade's layout in build/GRADE from the sources, which hold the function of releases
-# 1.2 to 2.1. Releases 1.0 to 2.1 are rebuilt from their own commits: make rebuild-1.x and rebuild-2.x
+# Release 2.3 builds each grade's layout in build/GRADE from the sources, release 2.2's layouts byte for byte,
+# which hold the function of releases 1.2 to 2.1. Releases 1.0 to 2.2 are rebuilt from their own commits:
+# make rebuild-1.x and rebuild-2.x
 # (EARLIER RELEASES, below). A metal-only ECO on the release layout takes a patch and a fragment by name:
 #   make METAL=1 METAL_PATCH=eco/NAME.patch METAL_FRAGMENT=eco/NAME.fragment METAL_REGISTERS='cells' finish
 # where the registers are those whose next state the fragment changes, as cell names of the netlist.
@@ -568,10 +569,10 @@ rebuild-1.x:
 	$(MAKE) -C $(REBUILD_DIR) --no-print-directory GRADE=$(GRADE) METAL=1 finish
 	cd build/releases && grep ' $(REBUILD_COMMIT)/build/$(GRADE)/' $(CURDIR)/releases/released.md5 | md5sum -c
 
-# Releases 2.0 (commit 0960c3f) and 2.1 (commit 83ec8fd, release 2.0's layouts with its verification holes
-# closed) are rebuilt the same way, each in a worktree of its own, and both grades' final DEFs held to the same
-# released md5 sums
-REBUILD_2_COMMITS := 0960c3f 83ec8fd
+# Releases 2.0 (commit 0960c3f), 2.1 (commit 83ec8fd, release 2.0's layouts with its verification holes closed)
+# and 2.2 (commit b210e0b, the clock gates below the root gates) are rebuilt the same way, each in a worktree of
+# its own, and both grades' final DEFs held to the same released md5 sums
+REBUILD_2_COMMITS := 0960c3f 83ec8fd b210e0b
 .PHONY: rebuild-2.x
 rebuild-2.x:
 	@mkdir -p build/releases
