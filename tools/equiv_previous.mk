@@ -36,14 +36,15 @@ equiv-previous: $(SYNTH_NETLIST)
 # Bad cases, each of which must end in a found difference (eqcheck's exit 1) at step 3:
 #   - release 1.3's RTL, which reads another ID;
 #   - a copy of the release RTL in which flow 5's count falls by two on a take (tests/equiv/previous_bad_count.patch),
-#     synthesized into a build folder of its own.
+#     synthesized into a build folder of its own. The recipe is expanded before that folder is made, so its paths
+#     are relative.
 PREVIOUS_BAD_BUILD = $(BUILD)/previous-bad
 PREVIOUS_BAD_PATCH := tests/equiv/previous_bad_count.patch
 
 equiv-previous-bad: $(SYNTH_NETLIST)
 	@if $(MAKE) --no-print-directory equiv-previous PREVIOUS_COMMIT=3df3b0b; then \
 	  echo "equiv-previous-bad: the netlist passed against release 1.3's RTL"; exit 1; fi; \
-	test "$$(cat $(realpath $(BUILD))/equiv-previous-3df3b0b/status)" = 1 \
+	test "$$(cat $(BUILD)/equiv-previous-3df3b0b/status)" = 1 \
 	  || { echo "equiv-previous-bad: against release 1.3's RTL the check failed with no difference found"; exit 1; }; \
 	echo "equiv-previous-bad: the netlist failed against release 1.3's RTL, as it must"
 	@rm -rf $(PREVIOUS_BAD_BUILD) && mkdir -p $(PREVIOUS_BAD_BUILD)/src && cp -r rtl $(PREVIOUS_BAD_BUILD)/src/
@@ -51,6 +52,6 @@ equiv-previous-bad: $(SYNTH_NETLIST)
 	@if $(MAKE) --no-print-directory BUILD=$(PREVIOUS_BAD_BUILD) \
 	  RTL_FILES="$(addprefix $(PREVIOUS_BAD_BUILD)/src/,$(RTL_FILES))" equiv-previous; then \
 	  echo "equiv-previous-bad: the changed count passed against release 2.1's RTL"; exit 1; fi; \
-	test "$$(cat $(realpath $(PREVIOUS_BAD_BUILD))/equiv-previous-$(PREVIOUS_COMMIT)/status)" = 1 \
+	test "$$(cat $(PREVIOUS_BAD_BUILD)/equiv-previous-$(PREVIOUS_COMMIT)/status)" = 1 \
 	  || { echo "equiv-previous-bad: for the changed count the check failed with no difference found"; exit 1; }; \
 	echo "equiv-previous-bad: the changed count failed against release 2.1's RTL, as it must"
