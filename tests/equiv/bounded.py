@@ -38,11 +38,19 @@ DESCRIPTOR = (64 << 32) | 0x540
 # service tag follow the time counter and a strict-priority descriptor of that level takes the tag into its
 # rank; the eligibility entry only once thirteen shaped flows wait and the sorter releases down to the
 # thirteenth. Depths are in core cycles from the first edge with the reset pins low.
+# The last three are the misses of release 2.2's netlists (run 030). Each is reached by the fill run: the
+# flow queue's head-read slot with every input scripted and the macros' read data left to the search, the
+# head stage's turn and picked-read registers from a prefix that ends where the fill run with the macros' own
+# model shows the difference. u_head.head_refusals[0] has no entry: a refusal needs seven refused head reads in
+# a row, which neither the fill run of 13 flows to 2,000 cycles nor one of 64 flows to 1,500 cycles reached.
 ENTRIES = {
     "u_sched.level_count[1][2]/D 1": {"kind": "level", "level": 1, "prefix": 145, "depth": 170},
     "u_sched.level_count[0][0]/D 1": {"kind": "level", "level": 0, "prefix": 145, "depth": 170},
     "u_sched.level_count[2][0]/D 1": {"kind": "level", "level": 2, "prefix": 145, "depth": 170},
     "u_elig.entry_data[12][35]/D 1": {"kind": "fill", "flows": 13, "prefix": 860, "depth": 920},
+    "u_flowq.head_read_q_slot[1]/D 1": {"kind": "fill", "flows": 13, "prefix": 400, "depth": 400},
+    "u_head.pending_next/D 1": {"kind": "fill", "flows": 13, "prefix": 375, "depth": 400},
+    "u_head.picked_read/D 1": {"kind": "fill", "flows": 13, "prefix": 363, "depth": 400},
 }
 
 
