@@ -11,7 +11,7 @@ define equiv-bounded-run
 	  --cell-models '$(EQUIV_BOUNDED_MODELS)' --simulate '$(EQUIV_BOUNDED_SIMULATE)' $(2)
 endef
 
-# Each listed miss must end in a found difference; about 25 minutes
+# Each listed miss must end in a found difference; about 45 minutes for the seven entries (run 030)
 .PHONY: equiv-bounded equiv-bounded-bad
 equiv-bounded: equiv
 	$(call equiv-bounded-run,$(EQUIV_BOUNDED_DIR))
