@@ -876,6 +876,73 @@ problems that the work met.
        commit 353ec68 (1,569 of 1,569 points), then ends with no answer at both grades: the checker finds no
        relation between the registers, whose names and grouping changed.
      - moderate
-     - None yet: the step stays open in the README. The logic behind the registers is attempt 2's, the bench
-       and sign-off's function checks pass, and the final netlists are proved equal to the release RTL.
-     - ``make equiv-previous`` (no answer), run 028
+     - Closed in release 2.3: the proof runs on a copy of the synthesized netlist with release 2.1's names for
+       the 2,944 moved registers, a renaming checked to be one to one and to leave every connection as it was,
+       and the netlist is proved equal to the release RTL in the same run (row S-1). 1,569 of 1,569 points
+       against release 2.1's RTL at both grades; the bad cases end in a found difference.
+     - ``make equiv-previous`` (no answer) in run 028; ``make equiv-previous`` and ``equiv-previous-bad``,
+       run 030
+
+Release 2.3
+-----------
+
+Release 2.3 closes release 2.2's open items on release 2.2's layouts, whose final DEFs it keeps byte for byte;
+it changes no RTL, constraint, flow script or setting. The rows are the problems that the work met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S-1
+     - The equivalence checker pairs free registers by name. Against release 2.1's RTL, whose flow registers
+       are array elements where the release RTL has registers of each flow's generate block, it ended with no
+       answer (7,002 registers without partner), also when its hints carried the synthesis ladder with release
+       2.1's names. The pages on its jobs, pairing and hints that its help names are not on this machine.
+     - moderate
+     - ``make equiv-previous`` proves the synthesized netlist equal to the release RTL, renames a copy of it
+       by the rules of ``tests/equiv/previous_names.txt`` (checked one to one, and byte for byte with the
+       renaming undone), and proves the copy equal to release 2.1's RTL. ``make rename-bad`` holds the
+       renaming's checks to failing on four bad rule lists and on a copy with two connections traded.
+     - Run 030; ``make rename-bad`` in CI
+   * - S-2
+     - The first ``make equiv-previous-bad`` read the checker's status of the changed-count case by a path that
+       make had expanded before the case's build folder existed, so it reported no difference found after the
+       checker had found one (at ``u_flowq.u_desc_mem_0.u_macro.wen_in``).
+     - minor
+     - The bad cases read their status by a relative path (commit 2bea936).
+     - ``make equiv-previous-bad``, run 030
+   * - S-3
+     - The tables of runs 021, 027 and 028 were broken, two of them by a rewrap. Parsing with docutils finds a
+       malformed table, but not rows joined so that the rest falls into the last cell, which simple tables
+       allow to run on: run 028's table of classes parsed with no message.
+     - minor
+     - The tables are mended. ``make check-docs`` parses every .rst of doc/, runs/ and tools/ and fails on any
+       warning or error, and on a table row that runs past the right edge with a gap of two spaces in its last
+       cell. ``make check-docs-bad`` holds both kinds of bad table to failing.
+     - ``make check-docs`` and ``check-docs-bad`` in CI
+   * - S-4
+     - ``make equiv-mutants`` ran its 37 checks one at a time, 3.7 hours at 1 GHz on release 2.1's netlist.
+     - minor
+     - Checks run ``EQUIV_MUTANTS_JOBS`` at once (2 by default), each with the same folder, job and verdict.
+     - Run 030
+   * - S-5
+     - ``make METAL=1 ... finish`` in a fresh build folder read an empty file list, since the patched copy's
+       description did not exist when the Makefile was read (run 029).
+     - minor
+     - The Makefile includes a file that make remakes after the patched copy and its description, so make
+       reads the Makefile again with the copy in place.
+     - Run 030, a metal ECO from a patch kept outside the repository
+   * - S-6
+     - On release 2.2's final netlists the equivalence mutants end with no answer on four tied pins that the
+       checker had found on release 2.1's (``u_flowq.head_read_q_slot[1]``, ``u_head.head_refusals[0]``,
+       ``u_head.pending_next``, ``u_head.picked_read``), at both grades: no relation between the registers.
+     - moderate
+     - The bounded check has entries for three of them, each reached by the fill run and decided as a found
+       difference. ``head_refusals[0]`` shows only after seven refused head reads in a row, which no fill run
+       made; it stays a listed miss of both checks and is open in the README.
+     - ``make equiv-mutants`` and ``make equiv-bounded``, run 030

@@ -403,7 +403,10 @@ Every change of the RTL after release 2.1 (commit 83ec8fd) must keep its functio
 proves this before a change lands: the netlist that synthesis makes of the changed RTL is proved equal to
 release 2.1's RTL at every output and every macro pin in every cycle, with scan off, and the final netlists
 are then proved equal to the changed RTL, point for point as before (``make equiv-previous`` and
-``make equiv``). A change that holds a macro's address or write data while the macro is not enabled would
+``make equiv``). Where a change renames registers, as release 2.2's flow registers moved from arrays into the
+flows' generate blocks, the proof runs on a copy of the netlist with release 2.1's names for them, made by a
+renaming that is checked to be one to one and to leave every connection as it was, and the netlist is proved
+equal to the changed RTL in the same run, so that every link of the chain is a proof. A change that holds a macro's address or write data while the macro is not enabled would
 need the weaker form, in which those pins are compared only in cycles with the macro's enable asserted;
 release 2.2 holds no macro bus, so every pin is compared in every cycle.
 

@@ -8,25 +8,60 @@ eligible. It is one flat block on ASAP7 with the yield-approved cell list, 128 f
 ten 1R1W 128x64 register-file macros, configured over AHB-Lite, built in two speed grades from one RTL: 850 MHz
 and 1 GHz.
 
-![layout of the 850 MHz grade in release 2.2, the 40 spare groups in magenta](runs/028-layout-850.png)
+![layout of the 850 MHz grade in release 2.2 and 2.3, the 40 spare groups in magenta](runs/028-layout-850.png)
 
 The specification is in doc/: the interface (ports, registers, resets, latency), the design behind it with its
 sizing, clock tree and floorplan, the integration notes and the design review. runs/ records every run that
 decided something.
 
-## Status: release 2.2, standard-cell power cut on release 2.0's outline
+## Status: release 2.3, release 2.2's open items closed on its layouts
 
-Release 2.2 is commit b210e0b; the later commits add its records and this README and change nothing that the
-build or sign-off reads. It cuts the standard cells' power at full load by 15.2% at 850 MHz and 18.4% at 1 GHz,
-on release 2.0's outline, pins and macro places, with release 2.1's function, register map and `ID`
-(0x5046_0102). The RTL puts 133 clock gates below the root gates on register groups that synthesis left clocked
-on every edge though they seldom load: each flow's ring state, next rank and flags in the flow queue (128 gates),
-the drop, raise and overflow counters, and the core end's held access and response (doc/specification.rst,
-Clocks, resets and gating). Each enable is the union of every condition under which a register behind it can
-change, forced open by the core reset. The post-route stage gives data paths' slack back as smaller cells and
-higher threshold voltages, with the clock network, registers and hold cells held, and the tree builder aims its
-slew at 80% of the grade's limit. runs/026 is the breakdown of release 2.1 that chose these levers, runs/027 the
-three attempts, runs/028 the closing runs.
+Release 2.3 is commit 2bea936; the later commits add three entries to the bounded check (which runs at a release,
+not in sign-off or CI), its records, documents and this README, and change nothing that the build, sign-off or CI
+reads. It changes no RTL, constraint, flow script or setting: both grades' final DEFs
+are release 2.2's byte for byte (md5 ba7be05b at 850 MHz, eb6a2bc0 at 1 GHz), with release 2.1's function,
+register map and `ID` (0x5046_0102). It closes what release 2.2 left open in its own verification and records
+(runs/030 is the record):
+
+- The release RTL is proved equal to release 2.1's RTL at both grades (`make equiv-previous`): the synthesized
+  netlist is proved equal to the release RTL (1,968 of 1,968 points), a copy of it gets release 2.1's names for
+  the 2,944 registers that moved into the flows' generate blocks, by a renaming checked to be one to one and to
+  leave every connection as it was, and the copy is proved equal to release 2.1's RTL (1,569 of 1,569 points:
+  every output and every macro pin in every cycle). The checker pairs registers by name, which is why release
+  2.2's attempt ended with no answer (review rows P-15 and S-1). Both bad cases, release 1.3's RTL and a copy of
+  the release RTL with flow 5's count changed, end in a found difference at both grades.
+- `make equiv-mutants` and `make equiv-bounded` ran on release 2.2's netlists at both grades: the checker finds
+  29 of the 37 tied pins at each grade and ends 8 with no answer; the bounded check, given three new entries, decides 7 of those 8 as found
+  differences. `u_head.head_refusals[0]` is decided by neither and stays a listed miss (below).
+- `eco/` holds ECO scripts only; `make METAL=1 ... finish` in an empty build folder makes the patched copy and
+  its description itself, and did so once from a patch kept outside the repository (7 spare gates, 0 routing
+  violations, 4.5 minutes at 850 MHz).
+- The broken tables of runs 021, 027 and 028 are mended, and `make check-docs` (in CI) parses every .rst of doc/,
+  runs/ and tools/ and fails on any warning, error or two table rows joined; its bad cases fail it.
+- `make rebuild-2.x` builds releases 2.0, 2.1 and 2.2 from their commits and held all six final DEFs to the
+  released sums in `releases/released.md5`.
+- CI: `.ci/run` took 1,144 s (19 minutes) on commit 938dc57 at the last landing, after the session's runs had
+  ended, under the aim of about 20 minutes, so no step was shortened; release 2.3 adds the document check and
+  the renaming's bad cases, which take seconds.
+
+**Signed off**: from a clean clone of 2bea936 with an empty build folder, `make signoff RECORD=1` gave `SIGNOFF
+PASS pifo_sched-850: 28 passed` and `make signoff GRADE=1000 RECORD=1` gave `SIGNOFF PASS pifo_sched-1000: 28
+passed`, each with every own check passing and the own equivalence of the final netlist with the RTL (1,968 of 1,968 points); then, one at a
+time on the lock, `signoff run signoff/pifo_sched.toml -D grade=850 --release` gave `SIGNOFF PASS pifo_sched-850: 29 passed` and `-D grade=1000
+--release` gave `SIGNOFF PASS pifo_sched-1000: 29 passed`. The recorded figures did not move: runs/signoff.csv is unchanged. The figures below
+come from these runs and equal release 2.2's (runs/028).
+
+### Release 2.2's change: standard-cell power cut on release 2.0's outline
+
+Release 2.2 (commit b210e0b) cut the standard cells' power at full load by 15.2% at 850 MHz and 18.4% at 1 GHz,
+on release 2.0's outline, pins and macro places. The RTL puts 133 clock gates below the root gates on register
+groups that synthesis left clocked on every edge though they seldom load: each flow's ring state, next rank and
+flags in the flow queue (128 gates), the drop, raise and overflow counters, and the core end's held access and
+response (doc/specification.rst, Clocks, resets and gating). Each enable is the union of every condition under
+which a register behind it can change, forced open by the core reset. The post-route stage gives data paths'
+slack back as smaller cells and higher threshold voltages, with the clock network, registers and hold cells
+held, and the tree builder aims its slew at 80% of the grade's limit. runs/026 is the breakdown of release 2.1
+that chose these levers, runs/027 the three attempts, runs/028 its closing runs.
 
 | standard cells, TT, workload window of 3,001 cycles | release 2.1, 850 MHz | release 2.2, 850 MHz | release 2.1, 1 GHz | release 2.2, 1 GHz |
 |---|---|---|---|---|
@@ -38,19 +73,13 @@ three attempts, runs/028 the closing runs.
 | clock gates (synthesis, root, new) | 0.697 mW | 0.720 mW | 0.787 mW | 0.761 mW |
 | other cells | 2.833 mW | 2.897 mW | 3.522 mW | 3.547 mW |
 
-The figures are the own idle-ratio check's, on the final netlist at the grade's period with the final parasitics,
-and by class from the power breakdown of the same runs (runs/027, on layouts byte-identical to the closing
+The figures are the own idle-ratio check's (run 030's closing runs read the same), on the final netlist at the
+grade's period with the final parasitics, and by class from the power breakdown of the same runs (runs/027, on layouts byte-identical to the closing
 runs'). No enable of a new gate depends on how full the sorters are, so the target figure is the run with every
 enable working. The 850 MHz grade meets its target by 0.01 mW: the `DC` clock gates that keep skew within 40 ps
 cost 0.36 mW there (runs/027, attempt 3; review row P-12).
 
-**Signed off**: from a clean clone of b210e0b with an empty build folder, `make signoff RECORD=1` gave `SIGNOFF
-PASS pifo_sched-850: 28 passed`, `make signoff GRADE=1000 RECORD=1` gave `SIGNOFF PASS pifo_sched-1000: 28
-passed`, and the release runs (`signoff run signoff/pifo_sched.toml -D grade=850 --release` and `-D grade=1000
---release`) gave `SIGNOFF PASS pifo_sched-850: 29 passed` and `SIGNOFF PASS pifo_sched-1000: 29 passed`. Each
-`make signoff` also ran every own check (the gate pulse check among them) and the own equivalence of the final
-netlist with the RTL. runs/028 is the record; the figures below come from those runs, and runs/signoff.csv holds
-the recorded rows.
+Release 2.3's closing runs (above) read these targets on the same layouts:
 
 | target | specification | 850 MHz | 1 GHz |
 |---|---|---|---|
@@ -74,16 +103,13 @@ the recorded rows.
 | resets | random start, every case | 9 of 9 runs | 9 of 9 runs |
 | spare groups | 40 | 40 of 40 | 40 of 40 |
 
-Verification of the change:
+Verification of release 2.2's change:
 
-- Equivalence: `make equiv-previous` proved the synthesized netlist of commit 353ec68's RTL (attempt 2's gates)
-  equal to release 2.1's RTL at every output and every macro pin in every cycle, 1,569 of 1,569 points at both
-  grades. On the release RTL, in which commit 39b1a88 holds each flow's head, count and next rank in registers of
-  the flow's generate block with the same logic, the same check ends with no answer at both grades (no relation
-  found between the registers, 0 of 1,569 points compared), so that step stays open (see below). `make
-  equiv-previous-bad` fails against release 1.3's RTL, as it must (a difference at `ahb_hrdata[1]`). The own
-  equivalence of each final netlist with release 2.2's RTL, in `make signoff`, proves 1,968 of 1,968 points, and
-  sign-off's rtl check passes.
+- Equivalence: release 2.3's `make equiv-previous` proves the release RTL equal to release 2.1's RTL at every
+  output and every macro pin in every cycle at both grades, through the synthesized netlist and its copy with
+  release 2.1's register names (above; runs/030). Release 2.2 itself had proved only commit 353ec68's RTL, before
+  the registers moved into the generate blocks. The own equivalence of each final netlist with the release RTL,
+  in `make signoff`, proves 1,968 of 1,968 points, and sign-off's rtl check passes.
 - Gate pulses: `make own-gate-pulses` runs the workload, registers and review runs under a probe that holds each
   of the 133 gates to the edges on which its specified enable holds, at RTL and on the synthesized and final
   netlists; the flow gates open on 4.0% of the root clock's edges at full load. Its bad cases (a flow gate held
@@ -92,19 +118,22 @@ Verification of the change:
 - Hand-made mutants: 45 of 45 killed (`make hand-mutants`, CI), among them copies of sign-off's four survivors of
   release 2.2's sample, killed by the design's own assertions, the gate pulse check and the idle clock-gate
   check.
-- Releases 2.0 and 2.1 rebuild from their commits with their final DEFs at the released md5 sums (`make
-  rebuild-2.x`, both grades: b54c930e and aa6fc3d5, four of four).
+- Releases 2.0, 2.1 and 2.2 rebuild from their commits with their final DEFs at the released md5 sums (`make
+  rebuild-2.x` at both grades in release 2.3: b54c930e and aa6fc3d5 for 2.0 and 2.1, ba7be05b and eb6a2bc0 for
+  2.2, six of six).
 
 Sign-off's mutants of release 2.2's RTL that its bench does not kill (0, 14, 22 and 26 of 30 at both grades,
-86.7%; control 85% and 80%), and why: 0 and 26 change `in_elig` of one flow or of all, which only the design's
+86.7%; control 80% at both grades in release 2.3's recording runs, where release 2.2's 850 MHz run read 85%),
+and why: 0 and 26 change `in_elig` of one flow or of all, which only the design's
 own assertions see; 22 drops one term of flow 73's gate enable, which changes power only; 14 holds a descriptor
 macro's read enable on, power only. Hand-made copies of all four are killed by the design's assertions, the gate
 pulse check and the idle clock-gate check. Control survivors 91, 92, 106 and 110 are the kinds that release 2.1
 explained (power only, an AHB-Lite protocol violation, a reset that no output shows).
 
 What is closed: the standard-cell power targets of both grades, with every other target of release 2.0 held on
-its outline, pins and macro places; review rows P-1, P-2 and P-4 to P-14, and P-3 up to commit 353ec68 (row
-P-15); the gate pulse check with its bad cases and mutants; releases 2.0 and 2.1 rebuilt from their commits.
+its outline, pins and macro places; review rows P-1 to P-15 and S-1 to S-5; the equivalence of the release RTL
+with release 2.1's RTL; the equivalence mutants and the bounded check on release 2.2's netlists but one entry; the gate pulse check with its bad cases and mutants; the document check;
+releases 2.0, 2.1 and 2.2 rebuilt from their commits.
 
 What is open or rests on estimates:
 
@@ -114,16 +143,14 @@ What is open or rests on estimates:
 - The levers that the plan ranked below the gates were taken only in part: the tree was not rebuilt with fewer
   buffers, and scan chains were not stitched again by clock branch (hold buffers 4,350 and 4,115, against 2,726
   and 2,508 in release 2.1, drawing 0.16 and 0.17 mW); no bus into the macros is held.
-- The equivalence of the release RTL with release 2.1's RTL is not proved: the check ends with no answer once the
-  registers of each flow moved into its generate block (commit 39b1a88), and was proved only for the RTL before
-  that move (353ec68). The bench, sign-off's function checks and the own equivalence of the netlists with the
-  release RTL pass.
-- `make equiv-mutants` and `make equiv-bounded` were not run on release 2.2's netlists: the tied pins of
-  tests/equiv/mutants.txt name release 2.1's netlists.
-- The metal-only ECO targets were run (runs/029, an ID demonstration through seven spare gates) on the layouts of
-  commit 39b1a88 (before attempt 3 changed the clock tree), not on the released ones, with a whole sign-off at 1
-  GHz only (29 passed; `record` failed against release 1.3's rows) and a subset at 850 MHz. `make METAL=1 finish`
-  in a fresh build folder needs the patched copy's design description made first.
+- `u_head.head_refusals[0]` tied to 1 (the head stage's refusal counter never reaches the count that holds a
+  take) is decided neither by the equivalence check, which ends with no answer on release 2.2's netlists where it
+  had found release 2.1's, nor by the bounded check, whose fill runs make no seven refused head reads in a row:
+  `make equiv-mutants` fails on it and on the seven that the bounded check decides, as listed in
+  tests/equiv/mutants.txt (runs/030, review row S-6).
+- The metal-only ECO targets have had no whole sign-off on the released layouts: runs/029 signed off a
+  demonstration on the layouts of commit 39b1a88 at 1 GHz only (29 passed; `record` failed against release 1.3's
+  rows), and run 030 took the same patch through `finish` at 850 MHz on the released layout, with no sign-off run.
 - The gate pulse check runs from a random known start, so it does not see unknown values through the gates; the
   four-state checks do.
 - Sign-off's rtl check leaves some compare points to 20,000 random cycles (220 of 32,391 at 850 MHz, 253 at 1
@@ -136,10 +163,10 @@ What is open or rests on estimates:
   core, and some bounds are loose (runs/025); no synchronizer MTBF; hold repair keeps no setup margin; plain
   OpenSTA reads more slack on the views' `clk` outputs than the team's timer.
 
-Earlier releases: release 2.1 is commit 83ec8fd (runs/025) and release 2.0 commit 0960c3f (runs/024), with the
-same layouts; `make rebuild-2.x` (and `GRADE=1000`) builds both commits in worktrees under `build/releases` and
-holds their final DEFs to the released md5 sums in `releases/released.md5` (four of four matched for release
-2.2). Release 1.3 is commit 3df3b0b, release 1.2 commit 97cbcab, release 1.1 commit fd53c12 and release 1.0
+Earlier releases: release 2.2 is commit b210e0b (runs/028), with the layouts of release 2.3; release 2.1 is
+commit 83ec8fd (runs/025) and release 2.0 commit 0960c3f (runs/024), with the same layouts as each other; `make
+rebuild-2.x` (and `GRADE=1000`) builds the three commits in worktrees under `build/releases` and holds their final
+DEFs to the released md5 sums in `releases/released.md5` (six of six matched for release 2.3). Release 1.3 is commit 3df3b0b, release 1.2 commit 97cbcab, release 1.1 commit fd53c12 and release 1.0
 commit a318ca6; `make rebuild-1.x` checks out 3df3b0b in a worktree, builds releases 1.1, 1.2 (`ECO=1`) and 1.3
 (`METAL=1`) there and holds their final DEFs to the same file; their sign-off stands in runs/020 to runs/022. A
 sign-off run in an earlier release's worktree compares the bench and model locked at that commit's time, so its
@@ -152,16 +179,16 @@ The test command, which CI runs:
 
     make ci
 
-It runs sign-off's function checks of the sources (lock, design, bench and coverage at both grades' periods,
-mutants at the 850 MHz grade's), the 45 hand-made mutants (`make hand-mutants`: the logic that releases 1.2 and
+It runs the document check (every .rst of doc/, runs/ and tools/ parsed with docutils, with its two bad cases)
+and the register renaming's bad cases, sign-off's function checks of the sources (lock, design, bench and
+coverage at both grades' periods, mutants at the 850 MHz grade's), the 45 hand-made mutants (`make hand-mutants`: the logic that releases 1.2 and
 1.3 added, the refused writes of the random runs, the idle clock gates, the gates below the root gates and copies
 of sign-off's survivors), the idle clock-gate check and the gate pulse check at RTL for both grades, beside the
 flow of the 850 MHz grade with the floorplan check and its bad cases (outline, die-area goal, 65%, spare grid, a
 turned macro, a taller die, a moved spare group), the early sign-off of the placed layout, the hand-off views
 with their check and its bad case, the resets from random start states, the bench at the 1 GHz grade's period and
 at periods at which the core and fabric clocks drift, for both grades, and equivalence of the placed netlist with
-the RTL. `.ci/run` passed on a clean clone of c01957a with an empty HOME in 29 minutes (1,729 s), beside two
-sign-off runs; the commits after it change documents and records only.
+the RTL. `.ci/run` passed in 1,144 s on commit 938dc57 at the last landing.
 
 `make signoff` builds the 850 MHz grade's layout from a clean checkout (synthesis, floorplan, supply grid,
 placement with the spare grid, clock tree, global and detailed route, the post-route stage with its power
@@ -173,10 +200,12 @@ worst paths each way and into each macro, the worst slack of each class of endpo
 unless sign-off exits 0 and all of these pass. `make signoff GRADE=1000` does the same for the 1 GHz grade;
 `RELEASE=1` judges the run by the release bars and `RECORD=1` writes its figures to runs/signoff.csv. Whole
 sign-off runs wait on a lock (`SIGNOFF_LOCK`), because one takes up to 14 GB. Other targets: `make
-equiv-previous` (the synthesized netlist against release 2.1's RTL) and `make equiv-previous-bad` (the same
-against release 1.3's, which must fail), `make power-breakdown` (where the standard cells' power goes, from the
+equiv-previous` (the release RTL against release 2.1's RTL, through the synthesized netlist and its copy with
+release 2.1's register names) and `make equiv-previous-bad` (the same against release 1.3's RTL and against the
+release RTL with one flow's count changed, each of which must end in a found difference), `make check-docs` and
+`make rename-bad`, `make power-breakdown` (where the standard cells' power goes, from the
 idle ratio's dumps), `make own-gate-pulses`, `make groute` and `make congestion`, `make compare OLD=folder`,
-`make equiv-mutants`, `make equiv-bounded` and `make equiv-bounded-bad`, `make pin-table`, `make own-bad-cases`
+`make equiv-mutants` (`EQUIV_MUTANTS_JOBS` checks at once), `make equiv-bounded` and `make equiv-bounded-bad`, `make pin-table`, `make own-bad-cases`
 (each own check failing on a bad input), `make rebuild-2.x` and `make rebuild-1.x`, and a metal-only ECO on the
 release layout: `make METAL=1 METAL_PATCH=eco/NAME.patch METAL_FRAGMENT=eco/NAME.fragment METAL_REGISTERS='cells'
 finish` (then `signoff`, `metal-record`), with the spare binding, held-wiring route and splice of release 1.3
