@@ -235,9 +235,13 @@ recording run read 85%; the control figure is not among the recorded ones.
 CI
 --
 
-``.ci/run`` took 1,144 s (19 minutes) on commit 938dc57 when it ran at the last landing, after the session's
-runs had ended, under the aim of about 20 minutes; no step was shortened. Release 2.3 adds ``make check-docs``,
-``check-docs-bad`` and ``rename-bad`` to it.
+``.ci/run`` passed on a clean clone of 017b4d6 (release 2.3 with its records) with an empty HOME, after every
+other run of this record had ended, in 1,164 s (19.4 minutes), under the aim of about 20 minutes, so no step was
+shortened; at the last landing it had taken 1,144 s on commit 938dc57. Release 2.3 adds ``make check-docs``
+(``rst: 35 of 35 files parse with no warning or error``), ``check-docs-bad`` and ``rename-bad`` to it. Its last
+line::
+
+    ci: layout checks exit 0, function checks exit 0
 
 Not run or still open
 ---------------------

@@ -43,3 +43,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 027,2026-12-26,6f199a5,attempt 3 final 1000,38.0,0.0,8.3,,,
 028,2026-12-26,b210e0b,signoff 850,65.25,,9.6,0,0,10862
 028,2026-12-26,b210e0b,signoff 1000,50.1,,8.0,0,0,11003
+030,2026-12-26,2bea936,signoff 850,65.25,,9.6,0,0,10862
+030,2026-12-26,2bea936,signoff 1000,50.1,,8.0,0,0,11003

@@ -40,9 +40,9 @@ register map and `ID` (0x5046_0102). It closes what release 2.2 left open in its
   runs/ and tools/ and fails on any warning, error or two table rows joined; its bad cases fail it.
 - `make rebuild-2.x` builds releases 2.0, 2.1 and 2.2 from their commits and held all six final DEFs to the
   released sums in `releases/released.md5`.
-- CI: `.ci/run` took 1,144 s (19 minutes) on commit 938dc57 at the last landing, after the session's runs had
-  ended, under the aim of about 20 minutes, so no step was shortened; release 2.3 adds the document check and
-  the renaming's bad cases, which take seconds.
+- CI: `.ci/run` passed on a clean clone of 017b4d6 with an empty HOME in 1,164 s (19 minutes) with nothing
+  else running on the machine, under the aim of about 20 minutes, so no step was shortened (938dc57 had taken
+  1,144 s at the last landing); release 2.3 adds the document check and the renaming's bad cases.
 
 **Signed off**: from a clean clone of 2bea936 with an empty build folder, `make signoff RECORD=1` gave `SIGNOFF
 PASS pifo_sched-850: 28 passed` and `make signoff GRADE=1000 RECORD=1` gave `SIGNOFF PASS pifo_sched-1000: 28
@@ -188,7 +188,8 @@ flow of the 850 MHz grade with the floorplan check and its bad cases (outline, d
 turned macro, a taller die, a moved spare group), the early sign-off of the placed layout, the hand-off views
 with their check and its bad case, the resets from random start states, the bench at the 1 GHz grade's period and
 at periods at which the core and fabric clocks drift, for both grades, and equivalence of the placed netlist with
-the RTL. `.ci/run` passed in 1,144 s on commit 938dc57 at the last landing.
+the RTL. `.ci/run` passed on a clean clone of 017b4d6 with an empty HOME in 1,164 s with nothing else running;
+the commits after it change records and this README only.
 
 `make signoff` builds the 850 MHz grade's layout from a clean checkout (synthesis, floorplan, supply grid,
 placement with the spare grid, clock tree, global and detailed route, the post-route stage with its power
