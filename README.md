@@ -46,10 +46,11 @@ register map and `ID` (0x5046_0102). It closes what release 2.2 left open in its
 
 **Signed off**: from a clean clone of 2bea936 with an empty build folder, `make signoff RECORD=1` gave `SIGNOFF
 PASS pifo_sched-850: 28 passed` and `make signoff GRADE=1000 RECORD=1` gave `SIGNOFF PASS pifo_sched-1000: 28
-passed`, each with every own check passing and the own equivalence of the final netlist with the RTL (1,968 of 1,968 points); then, one at a
-time on the lock, `signoff run signoff/pifo_sched.toml -D grade=850 --release` gave `SIGNOFF PASS pifo_sched-850: 29 passed` and `-D grade=1000
---release` gave `SIGNOFF PASS pifo_sched-1000: 29 passed`. The recorded figures did not move: runs/signoff.csv is unchanged. The figures below
-come from these runs and equal release 2.2's (runs/028).
+passed`, each with every own check passing and the own equivalence of the final netlist with the RTL (1,968 of
+1,968 points); then, one at a time on the lock, `signoff run signoff/pifo_sched.toml -D grade=850 --release` gave
+`SIGNOFF PASS pifo_sched-850: 29 passed` and `-D grade=1000 --release` gave `SIGNOFF PASS pifo_sched-1000: 29
+passed`. The recorded figures did not move: runs/signoff.csv is unchanged. The figures below come from these runs
+and equal release 2.2's (runs/028).
 
 ### Release 2.2's change: standard-cell power cut on release 2.0's outline
 
