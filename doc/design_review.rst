@@ -940,7 +940,8 @@ it changes no RTL, constraint, flow script or setting. The rows are the problems
    * - S-6
      - On release 2.2's final netlists the equivalence mutants end with no answer on four tied pins that the
        checker had found on release 2.1's (``u_flowq.head_read_q_slot[1]``, ``u_head.head_refusals[0]``,
-       ``u_head.pending_next``, ``u_head.picked_read``), at both grades: no relation between the registers.
+       ``u_head.pending_next``, ``u_head.picked_read``), at both grades, with thousands of registers left
+       unpaired.
      - moderate
      - The bounded check has entries for three of them, each reached by the fill run and decided as a found
        difference. ``head_refusals[0]`` shows only after seven refused head reads in a row, which no fill run

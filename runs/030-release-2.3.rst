@@ -104,9 +104,9 @@ run time                                    195 min              189 min
 
 The eight with no answer are the same at both grades: the four listed misses of release 2.1
 (``u_sched.level_count[1][2]``, ``[0][0]`` and ``[2][0]``, ``u_elig.entry_data[12][35]``), and four that the
-checker had caught on release 2.1's netlists (in 250 to 370 s) and now ends with ``no relation between the
-registers was found``: ``u_flowq.head_read_q_slot[1]``, ``u_head.head_refusals[0]``, ``u_head.pending_next``
-and ``u_head.picked_read``. The target fails on them, as it must, and they are listed in
+checker had caught on release 2.1's netlists (in 250 to 370 s) and now ends with no answer, thousands of
+registers left without a partner (4,427 for the head-read slot at 850 MHz): ``u_flowq.head_read_q_slot[1]``,
+``u_head.head_refusals[0]``, ``u_head.pending_next`` and ``u_head.picked_read``. The target fails on them, as it must, and they are listed in
 ``tests/equiv/mutants.txt``.
 
 ``make equiv-bounded`` decides listed misses by a bounded check from reset with the macros cut at their pins,
