@@ -117,8 +117,11 @@ from a prefix that ends at the cycle where the fill run with the macros' own mod
 363). Tried on the 850 MHz netlist before the entries were fixed: a prefix of 340 cycles with the enqueue port
 held idle after it found no difference for the head-read slot and the picked read in 400 cycles, and
 ``u_head.head_refusals[0]`` showed no difference in the fill run of 13 flows to 2,000 cycles or of 64 flows to
-1,500 cycles; its fault shows only after seven refused head reads in a row, which neither run makes. It has no
-entry and stays a listed miss of both checks.
+1,500 cycles; its fault shows only after seven refused head reads in a row, which neither run makes. After the
+closing runs a third run was tried on the 850 MHz netlist with a scenario that is not kept: one descriptor each
+for 40 and for 100 flows with dequeues held, then dequeues on, so that takes and the head stage's reads meet
+at descriptor macro 0; neither the run with the macros' model nor the search found a difference in 600 and 800
+cycles. It has no entry and stays a listed miss of both checks.
 
 ``make equiv-bounded`` with the seven entries ran in the same clone at c1410f6, both grades side by side, four
 threads for the equivalence run before it, beside the release runs:
