@@ -216,7 +216,11 @@ which wrap-around comparison guarantees for tags less than 4,096 apart. Tags of 
 tag one take behind, could otherwise put two tags of a level 4,096 apart; a random run found such a case,
 in which an entry was copied and another lost.
 A level with its ``LEVEL_EDF`` bit set and no entry in the sorter or ``ins`` has its service tag follow
-``now / 16``. The service tags and virtual times are on the ungated clock.
+``now / 16``, except at an edge that records a take from the level and at an edge at which a candidate of the
+level enters ``ins``. That candidate was held against the service tag as it stood before the edge, so a move at
+that edge could put it more than 4,096 units from the next candidates of its level. The level's count of entries
+in the sorter and ``ins`` and the entering candidate's level both come from the insert loop, the latter late in
+it. The service tags and virtual times are on the ungated clock.
 
 ``u_elig`` keeps 32 entries of (time, flow, level) in time order, compared with wrap-around on 26 bits, and
 moves its first entry into its release register once ``now`` has reached the time and the register is empty.
@@ -309,7 +313,10 @@ end starts no access while it is low.
 
 ``rst_n`` and ``fab_rst_n`` each go through a ``reset_sync`` in their domain, and ``fab_rst_n`` through a
 second one on ``clk`` for the core end of the crossing. All flops reset synchronously, so every flop maps to
-a scan flop.
+a scan flop. The output of ``rst_n``'s synchronizer clears ``enq_ready`` and ``deq_valid`` and, through one more
+flop, puts the core in reset one edge later. The ports therefore accept nothing at an edge at which the logic
+behind them is in reset, and no synchronizer's first stage drives anything but its second. Both leave reset
+together with the synchronizer's output.
 
 Six root clock gates cover ``u_rank`` (past the port register), the per-flow state and descriptor macros of
 ``u_flowq``, ``u_head``, ``u_sched`` (past its service tags), ``u_elig`` and ``u_deq`` (past the request

@@ -5,6 +5,7 @@ module pifo_deq
   input  logic                   clk,
   input  logic                   gclk,
   input  logic                   reset,
+  input  logic                   port_reset,
 
   // DEQUEUE PORT
   input  logic                   deq_req,
@@ -86,8 +87,10 @@ module pifo_deq
   end
 
   // OUTPUT REGISTER
+  // deq_valid clears one edge ahead of the core's reset, so no descriptor is transferred at an edge in reset; the
+  // gate is open at that edge whenever deq_valid is high, since it counts as busy.
   always_ff @(posedge gclk) begin
-    if (reset) begin
+    if (port_reset) begin
       deq_valid <= 1'b0;
     end else if (output_load) begin
       deq_valid <= ~fifo_empty;

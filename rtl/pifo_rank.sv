@@ -7,6 +7,7 @@ module pifo_rank
   input  logic                   clk,
   input  logic                   gclk,
   input  logic                   reset,
+  input  logic                   port_reset,
 
   // ENQUEUE PORT
   input  logic                   enq_valid,
@@ -140,14 +141,21 @@ module pifo_rank
 
   // The handshake and the slot's first step run on the ungated clock, because a request can arrive while
   // the unit's clock is off.
+  // enq_ready clears one edge ahead of the core's reset, so no descriptor is transferred at an edge in reset.
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      enq_ready <= 1'b0;
+    end else begin
+      enq_ready <= ~init_active & ~cfg_waiting;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      enq_ready <= 1'b0;
       cfg_started <= 1'b0;
       s0_valid <= 1'b0;
       s0_cfg <= 1'b0;
     end else begin
-      enq_ready <= ~init_active & ~cfg_waiting;
       cfg_started <= cfg_waiting | (cfg_started & ~cfg_done);
       s0_valid <= enq_valid & enq_ready;
       s0_cfg <= cfg_started & ~enq_ready;

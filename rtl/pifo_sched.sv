@@ -45,6 +45,11 @@ module pifo_sched
   assign scan_out = '0;
 
   // RESETS
+  // The ports' flops leave service at the edge after the synchronizer's output rises, and the core enters reset
+  // one edge later, so no port accepts a transfer at an edge at which the logic behind it is in reset. Both
+  // leave reset with the synchronizer's output.
+  logic port_reset;
+  logic core_reset_held;
   logic core_reset;
   logic fab_reset;
   logic fab_reset_core;
@@ -52,8 +57,14 @@ module pifo_sched
   reset_sync u_core_reset_sync (
     .clk           (clk),
     .reset_n_async (rst_n),
-    .reset         (core_reset)
+    .reset         (port_reset)
   );
+
+  always_ff @(posedge clk) begin
+    core_reset_held <= port_reset;
+  end
+
+  assign core_reset = port_reset & core_reset_held;
 
   reset_sync u_fab_reset_sync (
     .clk           (fab_clk),
@@ -211,6 +222,7 @@ module pifo_sched
     .clk              (clk),
     .gclk             (gclk_rank),
     .reset            (core_reset),
+    .port_reset       (port_reset),
     .enq_valid        (enq_valid),
     .enq_ready        (enq_ready),
     .enq_desc         (enq_desc),
@@ -386,6 +398,7 @@ module pifo_sched
     .clk                    (clk),
     .gclk                   (gclk_deq),
     .reset                  (core_reset),
+    .port_reset             (port_reset),
     .deq_req                (deq_req),
     .deq_valid              (deq_valid),
     .deq_ready              (deq_ready),
@@ -468,5 +481,24 @@ module pifo_sched
     .cross_error   (cross_error),
     .core_ready    (core_ready)
   );
+
+  // CHECKS
+  // The checks wait for the first reset, because a random start leaves the checked state random until then.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_reset && reset_seen) begin
+      assert (!(enq_valid && enq_ready))
+        else $error("pifo_sched: descriptor transferred in at an edge in reset");
+      assert (!(deq_valid && deq_ready))
+        else $error("pifo_sched: descriptor transferred out at an edge in reset");
+    end
+  end
 
 endmodule

@@ -257,6 +257,7 @@ module pifo_sorter
 
   // LEVEL OCCUPANCY
   logic [LEVEL_BITS-1:0]       entering_level;
+  logic [LEVELS-1:0]           level_entering;
   logic [LEVEL_BITS-1:0]       taken_level;
   logic [LEVEL_COUNT_BITS-1:0] level_count [LEVELS];
 
@@ -264,13 +265,18 @@ module pifo_sorter
   assign taken_level = insert_first ? insert.rank[RANK_BITS-1 -: LEVEL_BITS]
                                     : entries[0].rank[RANK_BITS-1 -: LEVEL_BITS];
 
+  always_comb begin
+    for (int l = 0; l < LEVELS; l++) begin
+      level_entering[l] = insert_next.valid & (entering_level == LEVEL_BITS'(l));
+    end
+  end
+
   always_ff @(posedge gclk) begin
     for (int l = 0; l < LEVELS; l++) begin
       if (reset) begin
         level_count[l] <= '0;
       end else begin
-        level_count[l] <= level_count[l]
-                          + LEVEL_COUNT_BITS'(insert_next.valid & (entering_level == LEVEL_BITS'(l)))
+        level_count[l] <= level_count[l] + LEVEL_COUNT_BITS'(level_entering[l])
                           - LEVEL_COUNT_BITS'(pop_valid & (taken_level == LEVEL_BITS'(l)));
       end
     end
@@ -296,7 +302,9 @@ module pifo_sorter
         if (~advance[TAG_BITS-1]) begin
           level_vtime[l] <= advanced_vtime;
         end
-      end else if (level_edf[l] & (level_count[l] == '0)) begin
+      end else if (level_edf[l] & (level_count[l] == '0) & ~level_entering[l]) begin
+        // An empty level follows now / 16, but not at an edge at which a candidate of it enters the insert
+        // register, since that candidate was held against the service tag as it stands before the edge
         level_stag[l] <= now[EDF_SHIFT +: TAG_BITS];
       end
     end

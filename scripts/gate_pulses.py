@@ -23,7 +23,7 @@ def bus(probe, register, width, offset=0):
 
 # Probe signal and register bit of the netlist, as synthesis names the register after the RTL
 REGISTERS = (
-    [("core_reset", "u_core_reset_sync.stage2"), ("s4_valid", "u_rank.s4_valid"), ("s4_drop", "u_rank.s4_drop")]
+    [("port_reset", "u_core_reset_sync.stage2"), ("core_reset_held", "core_reset_held"), ("s4_valid", "u_rank.s4_valid"), ("s4_drop", "u_rank.s4_drop")]
     + bus("s4_flow", "u_rank.s4_flow", 7)
     + [("insert_valid", f"u_sched.insert[{ENTRY_VALID}]")] + bus("insert_flow", "u_sched.insert", 7)
     + [("first_valid", f"u_sched.entries[0][{ENTRY_VALID}]")] + bus("first_flow", "u_sched.entries[0]", 7)

@@ -34,6 +34,8 @@ module tb_gate_pulses;
   logic [FLOWS-1:0]        flow_clock;
   logic [CSR_GATES-1:0]    csr_clock;
   logic                    root_clock;       // the flow queues' root gate
+  logic                    port_reset;
+  logic                    core_reset_held;
   logic                    core_reset;
   logic                    s4_valid;
   logic                    s4_drop;
@@ -68,6 +70,8 @@ module tb_gate_pulses;
   logic                    s4_cfg;
   logic                    rate_done;
 
+  assign core_reset = port_reset & core_reset_held;
+
 `ifdef NETLIST_NAMES
   // Written for each netlist from its flop and gate names; the flops have only an inverted output
   `include "gate_pulses_names.svh"
@@ -82,7 +86,8 @@ module tb_gate_pulses;
   assign csr_clock[4] = bench.dut.u_csr.u_response_gate.u_icg.GCLK;
   assign root_clock = bench.dut.u_clkctl.u_gate_flowq.u_icg.GCLK;
 
-  assign core_reset = bench.dut.u_core_reset_sync.stage2;
+  assign port_reset = bench.dut.u_core_reset_sync.stage2;
+  assign core_reset_held = bench.dut.core_reset_held;
   assign s4_valid = bench.dut.u_rank.s4_valid;
   assign s4_drop = bench.dut.u_rank.s4_drop;
   assign s4_flow = bench.dut.u_rank.s4_flow;
