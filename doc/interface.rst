@@ -201,13 +201,14 @@ The three formulas, with ``len`` the descriptor's length, ``w`` the flow's 12-bi
 The scale ``2^18`` comes from the ring depth: eight queued packets of 16,383 bytes at factor 4,095 span
 ``8 * 16,383 * 4,095 / 2^18 = 2,047`` units, half the 4,096-unit compare window, which leaves the other half
 as margin (see below). The 15 fraction bits let a 64-byte packet at factor 1 still advance its flow by
-``64 / 8 = 8`` fraction steps, so small packets never stop a flow's finish tag. ``V`` is the start tag of the last start-time fair queuing
-descriptor taken at that level, 32 integer bits wide, so a flow that idles for a long time comes back at
-``V`` and never with a wrapped tag.
+``64 / 8 = 8`` fraction steps, so small packets never stop a flow's finish tag. ``V`` is the highest tag taken from that level so far, of
+any formula, 32 integer bits wide; unlike the service tag it does not follow ``now / 16``. A flow that idles
+for a long time therefore comes back at ``V`` and never with a wrapped tag.
 
 The deadline scale of 16 cycles gives 2,047 units of 16 cycles (38.5 us at 850 MHz, 32.8 us at 1 GHz). A level
-whose bit in ``LEVEL_EDF`` is set has its service tag follow ``now / 16`` while it holds no descriptor in the
-scheduling sorter, so earliest-deadline tags are never compared with a stale service tag.
+whose bit in ``LEVEL_EDF`` is set has its service tag set to ``now / 16`` at every edge at which the level has
+no descriptor in the scheduling sorter or the insert register and none enters them, other than the edge that
+records a take from the level, so earliest-deadline tags are never compared with a stale service tag.
 
 When formulas share a level, their tags are compared as they are: strict priority then ranks a descriptor
 with the tags already waiting at the service tag, and earliest-deadline tags are compared with fair-queuing
@@ -245,9 +246,11 @@ This gives the order that the bench checks:
   register since the edge before; equal ranks leave in the order in which they entered the sorter.
 * The next descriptor of a taken unshaped flow competes from the next edge, so one flow, or several flows
   with interleaved ranks, can take every cycle.
-* A flow that becomes backlogged or eligible enters when the insert register is not needed by a taken flow. At
-  line rate (595 Mpps) about three cycles in ten are free at 850 MHz and four in ten at 1 GHz. Order between a
-  newly entering flow and flows already in the sorter is defined only from the edge at which it entered.
+* A flow that becomes backlogged or eligible enters when the insert register is not needed by a taken flow,
+  so while a request is counted at every edge and every taken flow keeps a descriptor, such a flow waits,
+  whatever its rank. At line rate (595 Mpps) about three cycles in ten are free at 850 MHz and four in ten at
+  1 GHz. Order between a newly entering flow and flows already in the sorter is defined only from the edge at
+  which it entered. The order in which waiting flows enter is free.
 
 Order is free between descriptors of different flows that enter the sorter at the same edge with equal rank
 (one can only come from the insert register, so this does not arise), and between a descriptor and a flow
@@ -292,7 +295,8 @@ Flows and shaping
 -----------------
 
 A flow is shaped while its shaped flag is set. Writing a non-zero ``FLOW_RATE`` sets the flag. Writing zero
-clears it once the flow is in neither the head stage nor the eligibility sorter. At most 32 flags can be set,
+ends at once and clears the flag at the first edge at which the flow is in neither the head stage nor the
+eligibility sorter; until then the flag counts in ``STATUS[13:8]``. At most 32 flags can be set,
 so the eligibility sorter of 32 entries can never overflow. A write that would set a 33rd flag gets an ERROR
 response and changes nothing.
 
@@ -300,7 +304,8 @@ Each time a shaped flow's head descriptor is charged, it is eligible at ``T = ma
 ``next_eligible`` becomes ``T + len * FLOW_RATE``. With ``T`` equal to ``now`` it goes straight to the
 scheduling sorter, otherwise to the eligibility sorter, which releases it once ``now`` has reached ``T``.
 A flow with rate zero is eligible whatever time is stored for it. A shaped flow is charged once per
-descriptor, so it does not take back to back from the insert register.
+descriptor, so it does not take back to back from the insert register: one shaped flow is taken at most once
+in eight cycles (106 Mpps at 850 MHz, 125 Mpps at 1 GHz), whatever its rate.
 
 ``FLOW_RATE`` is in core cycles per byte, unsigned fixed point with 12 fraction bits, 22 bits wide, so
 1/4096 to 1,024 cycles per byte, and its value for a given bit rate depends on the speed grade (see Speed
@@ -371,7 +376,7 @@ read-only register and answer it with OKAY (see Revisions).
    * - 0x001C
      - ``RAISE_COUNT``
      - RO
-     - tags raised to the service tag
+     - tags raised to the service tag; a shaped descriptor that takes the service tag is not counted
    * - 0x0020
      - ``REQ_OVERFLOW_COUNT``
      - RO
@@ -388,7 +393,7 @@ read-only register and answer it with OKAY (see Revisions).
      - ``FLOW_CFG[f]``
      - RW
      - ``[1:0]`` formula (3 gets ERROR), ``[6:4]`` level, ``[27:16]`` weight factor, or deadline in
-       ``[26:16]`` for earliest deadline
+       ``[26:16]`` for earliest deadline; bit 27 is read back but not used by earliest deadline
    * - 0x1004 + 8 f
      - ``FLOW_RATE[f]``
      - RW
@@ -400,7 +405,8 @@ Unlisted bits read as zero. Counters and ``LEVEL_EDF`` reset to zero with the co
 Each access crosses to ``clk`` by a four-phase request and acknowledge handshake with held address and data,
 and the slave inserts wait states until the core answers. An access ends 4 to 12 ``fab_clk`` cycles after its
 address phase while the core runs, and one that gets ERROR one or two cycles later, since that response takes
-two cycles.
+two cycles. An access of another size or to an unaligned address is refused by the slave without crossing: it
+ends with ERROR two cycles after its address phase, also during a core reset.
 A write to a read-only register is refused in the same time, whatever traffic the core carries, and takes no
 enqueue cycle. An access made during a core reset or initialization waits, and ends after initialization,
 once the slave has seen ``core_ready`` through its synchronizer; one made in the first cycles after a fabric
@@ -470,9 +476,12 @@ must be left out, because from release 1.3 on it ends in a bus error.
 Resets
 ------
 
-Both resets are asynchronous at the pins and reach the logic through two-flop synchronizers, so the logic
-behind a reset enters it two edges of its clock after the pin falls and leaves it two edges after the pin
-rises.
+Both resets are asynchronous at the pins and reach the logic through two-flop synchronizers. Counting edges of
+its own clock from the pin's change, the core is in reset from the fourth ``clk`` edge after ``rst_n`` falls,
+and the logic behind ``fab_rst_n`` from the third edge after it falls, each up to the second edge after the
+pin rises. ``enq_ready`` and ``deq_valid`` clear at the third edge after ``rst_n`` falls, one edge ahead of
+the core, so the ports transfer at the first three edges after the fall at most, and a request sampled at the
+third edge after the rise is the first counted, where the time counter also starts.
 
 .. list-table::
    :header-rows: 1
@@ -485,20 +494,22 @@ rises.
      - 8 ``clk`` cycles
      - Empties the rings, both sorters, the insert register, the head stage, the request counter and the
        output FIFO, clears the counters, ``LEVEL_EDF`` and the time counter, and then initializes both state
-       memories word by word (128 cycles) with ``enq_ready`` low. Queued descriptors are discarded; the
-       queue manager's credits and the transmit pipeline's request state reset with the same pin. AHB
-       accesses during the reset and the initialization get wait states and complete once it ends.
+       memories word by word (``N_FLOWS`` cycles) with ``enq_ready`` low. Queued descriptors are discarded;
+       the queue manager's credits and the transmit pipeline's request state reset with the same pin. AHB
+       accesses during the reset and the initialization get wait states and complete once it ends. An access
+       in progress when the reset arrives ends with its result from before the reset or is performed again
+       after initialization, so a write made then may or may not survive the reset.
    * - ``fab_rst_n``
      - 8 ``fab_clk`` cycles
      - Resets the AHB slave and both ends of the crossing. Traffic keeps running. An access cut by the reset
        may or may not have taken effect in the core.
 
-The minimum lengths cover two edges of synchronizer, one edge to force the clock-gate enables on, and one
-clocked edge of every flop behind them, with margin. ``enq_ready`` is low from the first ``clk`` edge at
-which the core is in reset until initialization ends, about 130 cycles after the pin rises, and no other
-port accepts a transfer while its logic is in reset: ``deq_valid`` is low, a request sampled in reset is not
-counted, and ``ahb_hreadyout`` is high with no access taken. A descriptor transferred in the two cycles
-between the pin falling and the core entering reset is discarded by the reset.
+The minimum lengths cover the edges up to the first in reset, one edge to force the clock-gate enables on,
+and one clocked edge of every flop behind them, with margin. ``enq_ready`` stays low until initialization
+ends, about ``N_FLOWS`` + 4 cycles after the pin rises, and no other port accepts a transfer while its logic
+is in reset: ``deq_valid`` is low, a request sampled in reset is not counted, and ``ahb_hreadyout`` is high
+with no access taken. A descriptor transferred in the three cycles between the pin falling and the core
+entering reset is discarded by the reset.
 
 Scan
 ----
