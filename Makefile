@@ -14,8 +14,8 @@ PERIOD_NS := $(PERIOD_NS_$(GRADE))
 export PIFO_GRADE := $(GRADE)
 
 # RELEASES
-# Release 2.3 builds each grade's layout in build/GRADE from the sources, release 2.2's layouts byte for byte,
-# which hold the function of releases 1.2 to 2.1. Releases 1.0 to 2.2 are rebuilt from their own commits:
+# Release 2.4 builds each grade's layout in build/GRADE from the sources. Releases 1.0 to 2.2 are rebuilt from
+# their own commits (release 2.3's layouts are release 2.2's):
 # make rebuild-1.x and rebuild-2.x
 # (EARLIER RELEASES, below). A metal-only ECO on the release layout takes a patch and a fragment by name:
 #   make METAL=1 METAL_PATCH=eco/NAME.patch METAL_FRAGMENT=eco/NAME.fragment METAL_REGISTERS='cells' finish

@@ -222,7 +222,7 @@ puts "flow: [llength $macro_buffers] macros hung on the register tree, $moved fe
 # The tree's levels lie about 40 ps apart, so the nearest feed can still leave a macro 20 ps early. A smaller
 # feed buffer drives the long feed wire more slowly: each macro keeps its feed and takes the size of clock
 # buffer that brings it nearest its domain's flops, as measured. A size other than the first choice must keep
-# the estimated slew at the macro's own buffer 10 ps under the constraints' limit.
+# the estimated slew at the macro's own buffer 20 ps under the constraints' limit.
 source constraints/pifo_sched.grades.sdc
 set slew_bound [expr {$clock_slew_limit - $macro_feed_slew_margin}]
 set sized {}
