@@ -48,7 +48,8 @@ GATES = ([(f"flow_clock[{flow}]", f"u_flowq.g_flow[{flow}].u_gate.u_icg") for fl
             for index, name in enumerate(("drop", "raise", "overflow", "access", "response"))]
          + [("root_clock", "u_clkctl.u_gate_flowq.u_icg")])
 
-STATEMENT = re.compile(r"^\s*([A-Za-z_]\w*)\s+\\(\S+)\s*\((.*?)\)\s*;", re.M | re.S)
+# Synthesis escapes a name only where it needs to, so a top-level register keeps a plain one
+STATEMENT = re.compile(r"^\s*([A-Za-z_]\w*)\s+\\?(\S+)\s*\((.*?)\)\s*;", re.M | re.S)
 
 
 def netlist_names(netlist, out):
