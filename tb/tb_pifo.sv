@@ -176,6 +176,9 @@ module tb_pifo;
   bit     offer_through_reset;
   bit     junk_mode;
   bit     probe_requests;
+  bit     ports_held;           // both ports kept busy from the pin's fall to the end of initialization
+  int     held_in_edges [$];    // edges after the fall that transferred a descriptor in or out
+  int     held_out_edges [$];
   int     discarded_in_reset;
   longint first_request_edge;   // since the core pin last fell
   longint first_accept_edge;
@@ -884,6 +887,58 @@ module tb_pifo;
     endcase
   endfunction
 
+  // PORTS THROUGH A CORE RESET
+  // With ports_held set, the upstream offers, the downstream takes and requests at every edge from the pin's fall
+  // until initialization has ended. Only the first three edges after the fall may transfer, and what they take
+  // is discarded by the reset, so the scoreboard leaves them out. Of the requests, only the one sampled at the
+  // third edge after the rise is counted.
+  localparam int HELD_TRANSFER_EDGES = 3;
+  localparam int HELD_END_EDGES      = FLOWS + 4;   // rise to the first edge at which enq_ready may be high
+
+  function automatic void held_port_cycle(longint edge_number);
+    longint after_fall;
+    longint after_rise;
+    bit transfer_in;
+    bit transfer_out;
+    after_fall = edge_number - core_fall_edge;
+    after_rise = rst_n ? edge_number - core_rise_edge : 0;
+    present_active = 0;
+    offer_taken = 0;
+    last_ready_low = edge_number;
+    fifo_known_empty = 0;
+    if (after_rise >= HELD_END_EDGES) begin
+      ports_held = 0;
+      enq_valid = 1'b0;
+      deq_req = 1'b0;
+      deq_ready = 1'b0;
+      return;
+    end
+
+    enq_valid = 1'b1;
+    enq_flow = 7'(after_fall % 8);
+    deq_ready = 1'b1;
+    transfer_in = enq_ready === 1'b1;
+    transfer_out = deq_valid === 1'b1;
+    if (!rst_n && after_fall <= HELD_TRANSFER_EDGES) begin
+      if (transfer_in) begin
+        held_in_edges.push_back(int'(after_fall));
+        enq_desc[31:0] = enq_desc[31:0] + 32'h0100_0000;
+      end
+      if (transfer_out) begin
+        held_out_edges.push_back(int'(after_fall));
+      end
+    end else if (enq_ready !== 1'b0 || deq_valid !== 1'b0) begin
+      fail($sformatf("core reset: enq_ready %b deq_valid %b with both ports offered at edge %0d, %0d edges after the pin fell%s",
+                     enq_ready, deq_valid, edge_number, after_fall,
+                     rst_n ? $sformatf(" and %0d after it rose", after_rise) : ""));
+    end
+
+    deq_req = !rst_n || after_rise <= 3;
+    if (rst_n && after_rise == 3) begin
+      sample_request(edge_number);
+    end
+  endfunction
+
   // CORE PORT CYCLE
   // Runs at each falling edge of clk: reads the outputs, which are stable until the next rising edge, sets the
   // inputs for that edge and records the transfers that it will make.
@@ -929,6 +984,11 @@ module tb_pifo;
       deq_ready = 1'($urandom_range(0, 1));
       present_active = 0;
       offer_taken = 0;
+      return;
+    end
+
+    if (ports_held) begin
+      held_port_cycle(edge_number);
       return;
     end
 
@@ -4125,6 +4185,70 @@ module tb_pifo;
     check_counters("eligibility churn");
   endtask
 
+  // EMPTY LEVEL FOLLOWING THE TIME
+  // The service tag must stay where a candidate entering the insert register was held against it.
+  // Three rounds of eight long descriptors on a fair-queuing flow of the largest factor carry level 0's service
+  // tag about 5,800 units ahead of now / 16. A late flow's descriptor then reaches the insert register two edges
+  // after the level's last take, at the edge at which the empty level would follow the time again, and waits in
+  // the sorter while a strict-priority and a deadline descriptor of the level enter after it. That window is one
+  // edge wide, so the late enqueue is made one edge early, on time and one edge late, each after a core reset.
+  localparam int JUMP_PUMP   = 50;
+  localparam int JUMP_LATE   = 51;
+  localparam int JUMP_LOW    = 52;
+  localparam int JUMP_NEAR   = 53;
+  localparam int JUMP_START  = 600;   // now at the first round, so both grades run the same core edges
+  localparam int JUMP_OFFSET = 5;     // edges from the last round's requests to the late enqueue
+
+  task automatic edf_jump_attempt(input int offset);
+    string what;
+    what = $sformatf("level following the time, late enqueue %0d edges after the requests", offset);
+    core_reset_pin(CORE_RESET_CYCLES);
+    wait_core_ready();
+    configure_flow(JUMP_PUMP, FORMULA_SFQ, 0, 4095);
+    configure_flow(JUMP_LATE, FORMULA_SFQ, 0, 4095);
+    configure_flow(JUMP_LOW, FORMULA_SP, 0, 0);
+    configure_flow(JUMP_NEAR, FORMULA_EDF, 0, 2000);
+    configure_level_edf(8'h01);
+    ready_mode = READY_HIGH;
+    req_mode = REQ_BUDGET;
+    if (now_at(edge_ahead) >= JUMP_START) begin
+      fail($sformatf("%s: set-up ended at time %0d, after the planned start", what, now_at(edge_ahead)));
+    end
+    while (now_at(edge_ahead) < JUMP_START) begin
+      @(posedge clk);
+    end
+
+    // SERVICE TAG RAISED
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < RING_SLOTS; i++) begin
+        send(JUMP_PUMP, 16383);
+      end
+      cycles(RING_SLOTS + SETTLE_CYCLES);
+      request(RING_SLOTS);
+      if (round < 2) begin
+        cycles(RING_SLOTS + SETTLE_CYCLES);
+      end
+    end
+
+    // LATE CANDIDATE
+    cycles(offset);
+    send(JUMP_LATE, 64);
+    cycles(SETTLE_CYCLES);
+    send(JUMP_LOW, 64);
+    cycles(SETTLE_CYCLES);
+    send(JUMP_NEAR, 64);
+    cycles(SETTLE_CYCLES);
+    drain(what);
+    check_counters(what);
+  endtask
+
+  task automatic test_edf_jump();
+    for (int offset = JUMP_OFFSET - 1; offset <= JUMP_OFFSET + 1; offset++) begin
+      edf_jump_attempt(offset);
+    end
+    configure_level_edf(8'h00);
+  endtask
+
   task automatic test_review2();
     test_case1();
     test_case2();
@@ -4138,6 +4262,7 @@ module tb_pifo;
     test_head_read_hold();
     test_pending_order();
     test_case3();
+    test_edf_jump();
   endtask
 
   // RESETS
@@ -4391,6 +4516,75 @@ module tb_pifo;
       send(f, 100);
     end
     drain("enqueue into the reset");
+  endtask
+
+  // Both ports stay busy as the pin falls, once in each twelfth of the clock period. After initialization the
+  // request of the third edge after the rise is answered, and a fill of levels 4 to 7 leaves in the model's order.
+  localparam int HELD_RESETS = 12;
+
+  task automatic test_ports_through_reset();
+    int in_count [HELD_TRANSFER_EDGES + 1];
+    int out_count [HELD_TRANSFER_EDGES + 1];
+    real phase;
+    string what;
+    for (int e = 0; e <= HELD_TRANSFER_EDGES; e++) begin
+      in_count[e] = 0;
+      out_count[e] = 0;
+    end
+    for (int k = 0; k < HELD_RESETS; k++) begin
+      phase = (real'(k) + real'(pick(5, 95)) / 100.0) / real'(HELD_RESETS);
+      what = $sformatf("ports through a core reset at phase %0.3f", phase);
+
+      // TRAFFIC AT THE FALL
+      use_flows(0, 7);
+      set_lengths(0, 7, 64, 64);
+      choose_mode = CHOOSE_UNIFORM;
+      enq_percent = 100;
+      ready_mode = READY_HIGH;
+      req_mode = REQ_EVERY;
+      cycles(40);
+      @(posedge clk);
+      #(period_ns * phase);
+      held_in_edges.delete();
+      held_out_edges.delete();
+      core_pin_fall();
+      ports_held = 1;
+      enq_percent = 0;
+      req_mode = REQ_OFF;
+      #(period_ns * CORE_RESET_CYCLES);
+      core_pin_rise();
+      while (ports_held) begin
+        @(posedge clk);
+      end
+      foreach (held_in_edges[i]) begin
+        in_count[held_in_edges[i]]++;
+      end
+      foreach (held_out_edges[i]) begin
+        out_count[held_out_edges[i]]++;
+      end
+
+      // FIRST REQUEST AND ORDER
+      wait_core_ready();
+      send(9, 300);
+      wait_sent();
+      cycles(40);
+      if (transferred_count != 1 || outstanding() != 0) begin
+        fail($sformatf("%s: %0d descriptors answered the request of the third edge after the rise", what,
+                       transferred_count));
+      end
+      for (int f = 0; f < 4; f++) begin
+        configure_flow(f, FORMULA_SP, 7 - f, 0);
+      end
+      exact_begin();
+      for (int f = 0; f < 4; f++) begin
+        send(f, 64 + 100 * f);
+        send(f, 1000);
+      end
+      exact_end(what);
+      check_counters(what);
+    end
+    note($sformatf("ports through a core reset: %0d falls, transfers in at edges 1 to 3: %0d %0d %0d, out: %0d %0d %0d",
+                   HELD_RESETS, in_count[1], in_count[2], in_count[3], out_count[1], out_count[2], out_count[3]));
   endtask
 
   // CROSSING SWEEPS
@@ -4693,6 +4887,7 @@ module tb_pifo;
     test_fab_reset_alone();
     test_both_resets();
     test_enqueue_into_reset();
+    test_ports_through_reset();
     test_core_reset_phases();
     test_fab_reset_phases();
     test_both_reset_phases();
@@ -5198,12 +5393,265 @@ module tb_pifo;
     test_queued_drop();
   endtask
 
+  // SHAPED FLAGS CLEARED IN THE ELIGIBILITY SORTER
+  // Flow 73 and two flows drawn with the seed each send one descriptor, charged at once, and after a filler flow
+  // has been taken a second one, whose charge waits in the eligibility sorter. Their rates are cleared there,
+  // 29 more flags fill the 32, and a 33rd must be refused until the heads have moved on. No request is made
+  // until then, so the heads wait in the scheduling sorter and the flags must drop before anything is taken.
+  // The filler keeps the insert register's and the first entry's flows away from the flows under test.
+  localparam int          CLEARED_FLOW   = 73;
+  localparam int          CLEARED_DRAWN  = 2;
+  localparam int          CLEARED_LENGTH = 1000;
+  localparam logic [21:0] CLEARED_RATE   = 22'd16384;   // 4 cycles per byte, so each head waits 4,000 cycles
+  localparam int          CLEARED_WAIT   = 4000;
+
+  task automatic expect_shaped_count(input int count, input string what);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[13:8] != count) begin
+      fail($sformatf("%s: STATUS counts %0d shaped flags, expected %0d", what, status[13:8], count));
+    end
+  endtask
+
+  task automatic test_cleared_flags();
+    int tested [$];
+    int others [$];
+    int filler;
+    int flow;
+    int flags_counted;
+    int remaining;
+    longint earliest;
+    longint count_before;
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit error;
+    bit cut;
+    core_reset_pin(CORE_RESET_CYCLES);
+    wait_core_ready();
+    ready_mode = READY_HIGH;
+
+    // FLOWS
+    tested.push_back(CLEARED_FLOW);
+    while (tested.size() < 1 + CLEARED_DRAWN) begin
+      flow = pick(0, FLOWS - 1);
+      if (!(flow inside {tested})) begin
+        tested.push_back(flow);
+      end
+    end
+    for (int f = 0; f < FLOWS; f++) begin
+      if (!(f inside {tested})) begin
+        others.push_back(f);
+      end
+    end
+    others.shuffle();
+    filler = others.pop_front();
+    note($sformatf("cleared flags: flows %0d, %0d and %0d, filler %0d", tested[0], tested[1], tested[2], filler));
+
+    // HEADS INTO THE ELIGIBILITY SORTER
+    foreach (tested[i]) begin
+      configure_rate(tested[i], CLEARED_RATE);
+    end
+    count_before = transferred_count;
+    foreach (tested[i]) begin
+      send(tested[i], CLEARED_LENGTH);
+    end
+    request(tested.size());
+    wait_sent();
+    earliest = edge_ahead + CLEARED_WAIT;
+    foreach (tested[i]) begin
+      if (records[expected[tested[i]][0]].enq_edge + CLEARED_WAIT < earliest) begin
+        earliest = records[expected[tested[i]][0]].enq_edge + CLEARED_WAIT;
+      end
+    end
+    while (transferred_count < count_before + tested.size()) begin
+      @(posedge clk);
+    end
+    send(filler, 64);
+    request(1);
+    while (transferred_count < count_before + tested.size() + 1) begin
+      @(posedge clk);
+    end
+    foreach (tested[i]) begin
+      send(tested[i], CLEARED_LENGTH);
+    end
+    wait_sent();
+    cycles(SETTLE_CYCLES);
+
+    // RATES CLEARED WHILE THE HEADS WAIT
+    foreach (tested[i]) begin
+      configure_rate(tested[i], 22'd0);
+    end
+    expect_shaped_count(tested.size(), "cleared flags, rates cleared while the heads wait");
+    for (int i = 0; i < SHAPED_LIMIT - tested.size(); i++) begin
+      configure_rate(others[i], 22'(pick(1, 4095)));
+    end
+    expect_shaped_count(SHAPED_LIMIT, "cleared flags, 32 set");
+    ahb_access(1'b1, rate_address(others[SHAPED_LIMIT]), 32'd4096, 3'd2, unused, error, cut);
+    if (!error) begin
+      fail($sformatf("cleared flags: a write that would set a 33rd flag gave OKAY at edge %0d, before the heads could leave at %0d",
+                     ahb_end_core_edge, earliest));
+      flow_rate[others[SHAPED_LIMIT]] = 22'd4096;
+      shaped_flag[others[SHAPED_LIMIT]] = 1;
+    end
+    if (ahb_end_core_edge >= earliest) begin
+      fail("cleared flags: the heads were due to leave before the 33rd flag was tried");
+    end
+    remaining = SHAPED_LIMIT - tested.size() + (error ? 0 : 1);
+
+    // HEADS MOVED ON
+    flags_counted = SHAPED_LIMIT;
+    while (flags_counted > remaining && edge_ahead < earliest + 2 * CLEARED_WAIT) begin
+      cycles(100);
+      reg_read(REG_STATUS, status);
+      flags_counted = status[13:8];
+      if (flags_counted < SHAPED_LIMIT && ahb_end_core_edge < earliest) begin
+        fail($sformatf("cleared flags: %0d flags dropped by edge %0d, before the heads could leave at %0d",
+                       SHAPED_LIMIT - flags_counted, ahb_end_core_edge, earliest));
+      end
+    end
+    if (flags_counted != remaining) begin
+      fail($sformatf("cleared flags: %0d flags set %0d edges after the heads could leave, expected %0d", flags_counted,
+                     edge_ahead - earliest, remaining));
+    end
+    if (outstanding() != 0 || present_active) begin
+      fail("cleared flags: a request was outstanding while the flags were checked");
+    end
+    foreach (tested[i]) begin
+      shaped_flag[tested[i]] = 0;
+      clear_pending[tested[i]] = 0;
+    end
+    configure_rate(others[SHAPED_LIMIT], 22'd4096);
+    check_status_flags("cleared flags, a flag set after the heads left");
+
+    clear_rates();
+    drain("cleared flags");
+    check_status_flags("cleared flags, end");
+    check_counters("cleared flags");
+  endtask
+
+  // SHAPED FLAGS OF EVERY FLOW
+  // Every flow, in batches of 32, gets a rate and two descriptors. The first is charged at once and taken, which
+  // moves the flow's next eligible time ahead, and the second, sent after that take, waits a few hundred cycles
+  // in the eligibility sorter. Once every second descriptor is due to have moved on, the rates are cleared one
+  // at a time with no request made: each flow then waits in the scheduling sorter, in neither the head stage
+  // nor the eligibility sorter, so its flag must be gone from the count by the next STATUS read. The heads are
+  // taken only after that, so that a flag kept by a stale location shows before the take.
+  localparam int          SWEEP_LENGTH = 128;
+  localparam logic [21:0] SWEEP_RATE   = 22'd16384;   // 4 cycles per byte
+  localparam int          SWEEP_CHARGE = SWEEP_LENGTH * int'(SWEEP_RATE) / 4096;
+  localparam int          SWEEP_LEAD   = 100;         // from the second enqueue to its charge, with margin
+  localparam int          SWEEP_MARGIN = 64;          // a full eligibility sorter releasing its entries
+  localparam int          SWEEP_LIMIT  = 4000;
+
+  task automatic sweep_batch(input int batch [$], output bit held);
+    int first_id [$];
+    int second_id [$];
+    int counted;
+    longint count_before;
+    longint leave_edge;
+    logic [31:0] status;
+    string span;
+    held = 0;
+    span = $sformatf("flows %0d to %0d", batch[0], batch[$]);
+
+    // FLAGS SET
+    foreach (batch[i]) begin
+      configure_rate(batch[i], SWEEP_RATE);
+    end
+    expect_shaped_count(batch.size(), $sformatf("shaped flag sweep, %s set", span));
+
+    // FIRST DESCRIPTORS CHARGED AND TAKEN
+    count_before = transferred_count;
+    foreach (batch[i]) begin
+      send(batch[i], SWEEP_LENGTH);
+    end
+    wait_sent();
+    foreach (batch[i]) begin
+      first_id.push_back(expected[batch[i]][$]);
+    end
+    request(batch.size());
+    leave_edge = edge_ahead + SWEEP_LIMIT;
+    while (transferred_count < count_before + batch.size() && edge_ahead < leave_edge) begin
+      @(posedge clk);
+    end
+    if (transferred_count < count_before + batch.size()) begin
+      fail($sformatf("shaped flag sweep: %0d first descriptors of %s not taken after %0d cycles",
+                     count_before + batch.size() - transferred_count, span, SWEEP_LIMIT));
+      drain("shaped flag sweep");
+      held = 1;
+      return;
+    end
+
+    // SECOND DESCRIPTORS INTO THE ELIGIBILITY SORTER
+    foreach (batch[i]) begin
+      send(batch[i], SWEEP_LENGTH);
+    end
+    wait_sent();
+    leave_edge = 0;
+    foreach (batch[i]) begin
+      second_id.push_back(expected[batch[i]][$]);
+      if (records[second_id[i]].enq_edge + SWEEP_LEAD > records[first_id[i]].enq_edge + SWEEP_CHARGE) begin
+        fail($sformatf("shaped flag sweep: flow %0d sent its second descriptor at edge %0d, too late to wait for edge %0d",
+                       batch[i], records[second_id[i]].enq_edge, records[first_id[i]].enq_edge + SWEEP_CHARGE));
+      end
+
+      // The first charge came before the take, so the second head is due by this edge
+      if (records[first_id[i]].seen_edge + SWEEP_CHARGE > leave_edge) begin
+        leave_edge = records[first_id[i]].seen_edge + SWEEP_CHARGE;
+      end
+    end
+    while (edge_ahead < leave_edge + SWEEP_MARGIN) begin
+      @(posedge clk);
+    end
+
+    // RATES CLEARED IN THE SCHEDULING SORTER
+    counted = batch.size();
+    foreach (batch[i]) begin
+      configure_rate(batch[i], 22'd0);
+      shaped_flag[batch[i]] = 0;
+      clear_pending[batch[i]] = 0;
+      reg_read(REG_STATUS, status);
+      if (status[13:8] != counted - 1) begin
+        fail($sformatf("shaped flag sweep: rate of flow %0d cleared in the scheduling sorter, STATUS counts %0d shaped flags, expected %0d",
+                       batch[i], status[13:8], counted - 1));
+        held = 1;
+      end
+      counted = status[13:8];
+    end
+    if (outstanding() != 0 || transferred_count != count_before + batch.size()) begin
+      fail($sformatf("shaped flag sweep: a head of %s was requested before the flags were read", span));
+    end
+
+    // HEADS TAKEN
+    drain("shaped flag sweep");
+  endtask
+
+  // A flag that stays set would make the next batch's 32nd write an ERROR, so the sweep stops at the first one
+  task automatic test_flag_sweep();
+    int batch [$];
+    bit held;
+    core_reset_pin(CORE_RESET_CYCLES);
+    wait_core_ready();
+    ready_mode = READY_HIGH;
+    for (int first = 0; first < FLOWS && !held; first += SHAPED_LIMIT) begin
+      batch.delete();
+      for (int f = first; f < first + SHAPED_LIMIT && f < FLOWS; f++) begin
+        batch.push_back(f);
+      end
+      sweep_batch(batch, held);
+    end
+    check_status_flags("shaped flag sweep, end");
+    check_counters("shaped flag sweep");
+  endtask
+
   task automatic test_registers();
     test_register_map();
     test_bus_sharing();
     test_drops();
     test_changes();
     test_queued();
+    test_cleared_flags();
+    test_flag_sweep();
   endtask
 
   // RANDOM
@@ -5358,6 +5806,7 @@ module tb_pifo;
     core_judged = 0;
     fab_judged = 0;
     offer_through_reset = 0;
+    ports_held = 0;
     junk_mode = 0;
     idle_stretch = 0;
     probe_requests = 0;
@@ -5411,7 +5860,7 @@ module tb_pifo;
       "idle":       watchdog_cycles = 40000;
       "review":     watchdog_cycles = 200000;
       "registers":  watchdog_cycles = 120000;
-      "resets":     watchdog_cycles = 150000;
+      "resets":     watchdog_cycles = 200000;
       default:      watchdog_cycles = 100000;
     endcase
     fork
