@@ -947,3 +947,73 @@ it changes no RTL, constraint, flow script or setting. The rows are the problems
        difference. ``head_refusals[0]`` shows only after seven refused head reads in a row, which no fill run
        made; it stays a listed miss of both checks and is open in the README.
      - ``make equiv-mutants`` and ``make equiv-bounded``, run 030
+
+Release 2.4
+-----------
+
+Release 2.4 mends two faults of the RTL on a new layout of both grades, adds the tests that catch them and one
+that catches a mutant which sign-off's bench run had let through, and corrects eleven statements of the
+interface and integration notes. The rows are the faults and problems that the work met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T-1
+     - An empty level with its ``LEVEL_EDF`` bit set followed ``now / 16`` also at the edge at which a candidate
+       of the level entered ``ins``, held against the service tag from before the edge. Two edges after the
+       level's last take, the service tag could jump from the taken tag back to ``now / 16`` (5,886 to 48 in the
+       test) while the candidate kept a tag held against the old value, so the level's tags came more than
+       4,096 apart. The insert place then decoded at two entries, an entry was copied and another lost, a flow
+       was taken after it had emptied and a descriptor was delivered twice.
+     - serious
+     - A level does not follow at an edge at which a candidate of it enters ``ins``; the term is the one that
+       already counts the level's occupancy.
+     - ``review2``: level 0 with ``LEVEL_EDF`` set, fair queuing at factor 4,095 pushing the service tag far
+       ahead of ``now / 16``, and a candidate reaching ``ins`` two edges after the last take (three offsets);
+       fails on release 2.3's RTL with the flow queue's assertion, and with the scoreboard alone
+   * - T-2
+     - ``enq_ready`` and ``deq_valid`` are flops with a synchronous reset, so they cleared at the first edge at
+       which the core was in reset and both ports transferred at that edge.
+     - minor
+     - The ports clear from the synchronizer's output, and the core enters reset one edge later through one
+       more flop, so no port transfers at an edge in reset. Clearing them one edge earlier, with the core's
+       entry kept, would need the synchronizer's first stage to drive more than its second, which the crossing
+       rules forbid. ``pifo_sched`` asserts that no port transfers at an edge in reset.
+     - ``resets``: twelve falls of ``rst_n`` at phases spread over the period under full traffic both ways;
+       the assertion fires on release 2.3's RTL with the assertion added, while the ports' edges alone are the
+       same in both
+   * - T-3
+     - Sign-off's mutant 22 (flow 73's gate enable without the term of the head's hand-over to the eligibility
+       sorter) was explained as a change of power only. It leaves ``in_elig`` of flow 73 clear, so a cleared
+       flag of a flow whose head waits in the eligibility sorter drops at once, ``STATUS[13:8]`` reads one low
+       and a 33rd flag can be set. Only review case 6 cleared a waiting flow's rate, for flow 75.
+     - moderate
+     - None in the RTL.
+     - ``registers``: flow 73 and two flows drawn at random have their rates cleared while their heads wait,
+       with the count and the 33rd flag checked, and every flow's flag, cleared once its head has left the
+       eligibility sorter, must drop at once (mutants 0 and 26 keep it set)
+   * - T-4
+     - Eleven statements of the interface and integration notes were false, missing or open to two readings
+       (refused sizes, initialization length, ``FLOW_CFG`` bit 27, accesses cut by a reset, waiting flows, ``V``,
+       ``LEVEL_EDF`` following, reset edges, the fastest shaped flow, ``RAISE_COUNT``, writing a zero rate).
+     - minor
+     - Each mended in place.
+     - Read against the RTL
+   * - T-5
+     - The gate pulse check found no flop for the new register ``core_reset_held`` in the synthesized netlist,
+       where synthesis leaves a top-level name unescaped, and failed at that level.
+     - minor
+     - The check reads netlist names with or without escaping.
+     - ``make own-gate-pulses`` at both grades, run 031
+   * - T-6
+     - With the new resets test, ``resets`` ran past its watchdog of 150,000 cycles at the drift period of
+       0.998 ns, where the reset sweeps meet more alignments of the two clocks.
+     - minor
+     - The watchdog of ``resets`` is 200,000 cycles.
+     - ``make bench-drift`` at both grades
