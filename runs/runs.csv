@@ -45,3 +45,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 028,2026-12-26,b210e0b,signoff 1000,50.1,,8.0,0,0,11003
 030,2026-12-26,2bea936,signoff 850,65.25,,9.6,0,0,10862
 030,2026-12-26,2bea936,signoff 1000,50.1,,8.0,0,0,11003
+031,2026-12-27,da63ae9 (work tree),signoff 850,53.8,,8.9,0,0,10714
+031,2026-12-27,b5d8cb1,signoff 850,53.81,,8.9,0,0,10714
+031,2026-12-27,b5d8cb1,signoff 1000,57.76,,8.5,0,0,10962
