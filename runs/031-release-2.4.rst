@@ -139,7 +139,8 @@ Development runs
   core_reset_held)`` on the synthesized netlist, which leaves that top-level name unescaped. The check now reads
   names with or without escaping, and passed at all nine levels on the same layout (review row T-5).
 - ``.ci/run`` on a clean clone of b5d8cb1 with an empty HOME passed in 1,661 s, while the 850 MHz closing run
-  ran on the same machine.
+  ran on the same machine, and on a clean clone of 0b93865 (the release with its records) in 1,123 s with
+  nothing else running.
 
 Not run
 -------
