@@ -152,8 +152,8 @@ turned macro, a taller die, a moved spare group), the early sign-off of the plac
 with their check and its bad case, the resets from random start states, the bench at the 1 GHz grade's period and
 at periods at which the core and fabric clocks drift, for both grades, and equivalence of the placed netlist with
 the RTL. `.ci/run` passed on a clean clone of 0b93865 (release 2.4 with its records) with an empty HOME in
-1,123 s with nothing else running, under the aim of about 20 minutes; the commits after it change this README
-only.
+1,123 s with nothing else running, under the aim of about 20 minutes; the commits after it change this README,
+run 031's text and a comment of the hand-made mutant list (`make hand-mutants`: 49 of 49 after it).
 
 `make signoff` builds the 850 MHz grade's layout from a clean checkout (synthesis, floorplan, supply grid,
 placement with the spare grid, clock tree, global and detailed route, the post-route stage with its power
