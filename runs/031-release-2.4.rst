@@ -145,6 +145,12 @@ Development runs
 Not run
 -------
 
-``make equiv-mutants``, ``make equiv-bounded`` and ``make equiv-previous`` (release 2.3's proof against release
-2.1's RTL, which the mends end) on release 2.4's netlists; the metal-ECO targets on the new layouts;
-``make rebuild-2.x`` and ``make rebuild-1.x``.
+After the closing runs, ``make equiv-mutants EQUIV_MUTANTS_JOBS=5`` on the 850 MHz final netlist (the closing
+clone's, byte for byte) ran in 92 minutes: 29 of the 37 tied pins caught, and the same 8 as on release 2.2's
+netlists (run 030) with no answer: ``u_flowq.head_read_q_slot[1]``, ``u_sched.level_count[1][2]``,
+``u_elig.entry_data[12][35]``, ``u_head.head_refusals[0]``, ``u_head.pending_next``, ``u_head.picked_read``,
+``u_sched.level_count[0][0]`` and ``u_sched.level_count[2][0]`` (``FAIL mutants: 8 not caught``, as listed).
+
+Not run: ``make equiv-mutants`` at 1 GHz and ``make equiv-bounded`` at either grade on release 2.4's netlists;
+``make equiv-previous`` (release 2.3's proof against release 2.1's RTL, which the mends end); the metal-ECO
+targets on the new layouts; ``make rebuild-2.x`` and ``make rebuild-1.x``.

@@ -106,9 +106,11 @@ What is open or rests on estimates:
   while the head waits covers flows 73, 96 and 31; the sweep covers every flow after the head has left.
 - The 850 MHz grade meets its power target by 0.001 mW (9.649 against 9.65 mW), and at 1 GHz the clock tree's
   insertion (299.2 against 300 ps) and slew (52.9 against 53 ps) meet theirs by under 1 ps.
-- Not run on release 2.4's netlists: `make equiv-mutants`, `make equiv-bounded` (run 030 on release 2.2's, where
-  `u_head.head_refusals[0]` stayed undecided by both) and `make equiv-previous`, which proves release 2.3's RTL
-  equal to release 2.1's and runs at commit 2bea936; release 2.4's RTL differs from both by the two mends.
+- `make equiv-mutants` on release 2.4's 850 MHz final netlist catches 29 of the 37 tied pins and ends the same 8
+  as on release 2.2's with no answer (runs/031); it was not run at 1 GHz, and `make equiv-bounded`, which decided
+  7 of the 8 on release 2.2's netlists (run 030, `u_head.head_refusals[0]` undecided by both), was not run on
+  release 2.4's. `make equiv-previous` proves release 2.3's RTL equal to release 2.1's and runs at commit
+  2bea936; release 2.4's RTL differs from both by the two mends.
 - The metal-only ECO targets (eco/, `make METAL=1`) ran at commit 2bea936 on release 2.2's layouts (runs/029 and
   030) and have not run on release 2.4's; they have had no whole sign-off on a released layout.
 - From release 2.2: the tree was not rebuilt with fewer buffers, scan chains were not stitched again by clock
